@@ -1,0 +1,479 @@
+=======================
+FELIS-PPE Specification
+=======================
+
+1. Design
+=========
+
+FELIS-PPE is the power-prediction engine of the emulator compute chip, which
+carries eight instances of it, one for each emulation cluster. In every
+clk_core cycle it can take one probe sample of 128 four-bit toggle counts with
+an 8-bit model-set index. It reads the entry of that set from the set table,
+evaluates a linear and pairwise model of the counts in integer arithmetic,
+clamps the prediction at zero and adds it into the energy of a programmable
+window. It raises a trigger on the sample at which the energy of the current
+window first exceeds a programmed budget.
+
+Throughput is one sample per cycle, sustained, with no back-pressure. The delay
+from a sample on the probe port to its results on the output ports is the same
+for every sample (section 4), because the chip's stop logic counts on it.
+Configuration and table loading use an AHB-Lite slave on the fabric clock hclk.
+What is seen at the ports and registers is specified in FELIS-PPE Interface.
+
+The block is one flat ASAP7 hard macro, closed at 1.1 GHz at the SS corner. It
+contains about 50,000 standard cells (an estimate until the first synthesis)
+and seven ``fakeram_256x128`` memories of 256 words by 128 bits, single port.
+
+The RTL is divided into the units below, one module in each file.
+
+======================  ==========================================================
+Module                  Function
+======================  ==========================================================
+``felis_ppe``           top level, instances only
+``ppe_pkg``             FEATURES and every width and field position derived from it
+``ppe_probe_in``        probe input registers and probe count delay
+``ppe_set_table``       memories, address chains, read registers, delay flops
+``ppe_gather``          channel gather crossbar
+``ppe_pair``            pair selects and pair products
+``ppe_mac``             multipliers, carry-save tree, final adder and clamp
+``ppe_window``          window counter, accumulator, budget compare, output registers
+``ppe_ctrl``            state machine, enable crossing, shadows, valid pipeline
+``ppe_ahb_regs``        AHB-Lite slave, registers and hold registers
+``ppe_table_load``      table commit and reset-seen handshakes
+``ppe_sram``            memory wrapper
+``ppe_clock_gate``      clock gate wrapper (``ICGx1_ASAP7_75t_L``)
+``ppe_sync``            two-flop level synchronizer
+``ppe_reset_sync``      reset synchronizer into the other domain
+======================  ==========================================================
+
+2. Targets
+==========
+
+The block is built to the targets below. Setup is checked at the SS corner
+(0.63 V, 100 C) with on-chip variation, and hold at SS and at FF.
+
+=========================================  ======================================================  =======
+Target                                     Value                                                   Section
+=========================================  ======================================================  =======
+clk_core                                   909 ps (1.1 GHz), uncertainty 27 ps setup, 8 ps hold    8
+hclk                                       2.5 ns (400 MHz), asynchronous to clk_core,             8
+                                           uncertainty 75 ps setup, 8 ps hold
+Modes                                      functional, and scan shift at 100 MHz on both clocks    8
+Probe input delay                          410 ps                                                  11
+Prediction and energy output delay         365 ps                                                  11
+Trigger output delay                       455 ps                                                  11
+AHB input and output delay                 1.25 ns                                                 11
+Probe in to trigger out                    at most 15 cycles, constant                             4
+Throughput                                 one sample per clk_core cycle, sustained                4
+Window accumulate, clear, budget compare   one clk_core cycle with no exception, worst slack       7
+                                           reported on its own
+Starting utilization                       48%                                                     10.1
+SLVT share                                 at most 28% of cells, LVT unrestricted                  10.4
+Static IR drop                             at most 3% per rail, 3.5 mW for each memory             10.3
+=========================================  ======================================================  =======
+
+3. Sizing
+=========
+
+The design has one sizing parameter, FEATURES, the number of linear features.
+It is 24, and any even value from 16 to 32 is accepted after trial synthesis.
+The number of pair terms PAIRS is FEATURES/2. Every width and field position is
+derived from FEATURES in ``ppe_pkg``, and throughput and latency do not depend
+on it.
+
+An entry of the set table holds FEATURES channel selects of 7 bits (one of 128
+channels), 2 x PAIRS pair selects of w = ceil(log2 FEATURES) bits, FEATURES +
+PAIRS signed 16-bit coefficients and a signed 16-bit bias. With F = FEATURES
+and 2 x PAIRS = F, the entry holds::
+
+    ENTRY_BITS = 7F + F w + 16 (F + F/2) + 16 = F (31 + w) + 16
+    MACROS     = ceil(ENTRY_BITS / 128)
+
+The table below gives the result at the two ends of the range and at the
+planned size.
+
+========  ===============  ============  ============  ====  ==========  ======
+FEATURES  Channel selects  Pair selects  Coefficients  Bias  ENTRY_BITS  MACROS
+========  ===============  ============  ============  ====  ==========  ======
+16        112              64            384           16    576         5
+24        168              120           576           16    880         7
+32        224              160           768           16    1,168       10
+========  ===============  ============  ============  ====  ==========  ======
+
+At 24 features the last 16 bits of the seventh memory word (entry bits 880 to
+895) are written and never read. The crossbar has FEATURES selectors, the pair
+unit PAIRS multipliers, and the memory row of the floorplan MACROS memories.
+
+4. Pipeline
+===========
+
+A sample is on the port in cycle c when ``probe_valid`` is 1 at the rising
+clk_core edge that ends cycle c. It moves one stage per cycle with a valid bit
+beside it, and no stage stalls or is bypassed. The table gives the edge at which
+the registers of each stage load, and the work done before that edge.
+
+=====  ======  ================================================  ==============================
+Stage  Edge    Work before the edge                              Registers loaded
+=====  ======  ================================================  ==============================
+P0     c + 1   none                                              set, counts and valid (west
+                                                                 strip)
+P1     c + 2   set index to the select-group memories, which     count delay 1
+               are clocked at this edge
+P2     c + 3   select-group read                                 count delay 2, select read
+                                                                 registers
+X1     c + 4   gather of FEATURES channels, pair-group read      gathered features, pair-group
+                                                                 read registers
+PU     c + 5   pair selects and 4 x 4 bit products,              pair products, features
+               coefficient-group read                            delayed, coefficient read
+                                                                 registers
+M1     c + 6   partial products, first carry-save levels         partial sums
+M2     c + 7   carry-save reduction to two rows                  two rows
+M3     c + 8   final adder and clamp                             prediction
+AC     c + 9   48-bit add, clear, budget compare, window count   output registers
+=====  ======  ================================================  ==============================
+
+The output registers of the sample load at edge c + 9, so its results are on
+the output ports in cycle c + 9. The latency L is therefore 9 cycles from port
+to port, and 6 cycles of the 15-cycle bound are left spare. L is fixed by the
+stage count and never depends on data, set, window, gaps in the input or the
+fabric clock.
+
+Wide pipeline registers are clock gated by the valid of the sample they take,
+through ``ppe_clock_gate``. A gate is open while its domain's reset is asserted
+and in test mode.
+
+5. Arithmetic
+=============
+
+All arithmetic is integer, without rounding. With s_i the channel select i,
+a_j and b_j the pair selects 2j and 2j + 1, and coefficients taken as two's
+complement, the prediction of a sample is::
+
+    feature_i    = probe_count[4 s_i + 3 : 4 s_i]                 unsigned, 0 to 15
+    operand(k)   = feature_k if k < FEATURES, else 0
+    product_j    = operand(a_j) x operand(b_j)                    unsigned, 0 to 225
+    sum          = bias + SUM_i coef_i x feature_i + SUM_j pcoef_j x product_j
+    prediction   = sum if sum > 0, else 0
+
+A pair select code of FEATURES or more selects a zero operand. At 16 and 32
+features every code names a feature, so the zero code exists only at sizes
+that are not a power of two.
+
+The sum is exact in 32 bits at every size. A linear term is at most 2^15 x 15 =
+491,520 in magnitude and a pair term at most 2^15 x 225 = 7,372,800. At 24
+features::
+
+    |sum| <= 24 x 491,520 + 12 x 7,372,800 + 32,768 = 100,302,848 < 2^27
+
+At 32 features the same bound is 133,726,208, still below 2^27 = 134,217,728.
+The sum therefore fits in 28 bits of two's complement, and the prediction,
+which is never negative, is zero-extended to 32 bits.
+
+The window energy fits in 48 bits without wrapping. A prediction is at most
+32,767 x (15 F + 225 F/2 + 1), which is 100,299,787 at 24 features and below
+2^27 at every size. A window holds at most 2^16 samples (FELIS-PPE Interface,
+section 3.2), so its energy stays below 2^27 x 2^16 = 2^43. The budget compare
+is unsigned over 48 bits.
+
+6. Set table
+============
+
+The set table holds one entry for each of the 256 model sets and is addressed
+by the set index of the sample. Memory m holds entry bits 128m + 127 to 128m
+in its word at that address. Fields are packed in the order of use, as the
+table below gives, with F = FEATURES and w = ceil(log2 F).
+
+====================  ===========  ==========================  ==========
+Field                 Index        Low bit, width              At 24
+====================  ===========  ==========================  ==========
+channel select i      0 to F-1     7i, 7 bits                  0 to 167
+pair select k         0 to F-1     PSEL_BASE + w k, w bits     168 to 287
+linear coefficient i  0 to F-1     COEF_BASE + 16i, 16 bits    288 to 671
+pair coefficient j    0 to F/2-1   PCOEF_BASE + 16j, 16 bits   672 to 863
+bias                               BIAS_BASE, 16 bits          864 to 879
+====================  ===========  ==========================  ==========
+
+The bases are PSEL_BASE = 7F, COEF_BASE = PSEL_BASE + F w, PCOEF_BASE =
+COEF_BASE + 16F and BIAS_BASE = PCOEF_BASE + 8F. Pair j takes pair select 2j as
+its first operand and 2j + 1 as its second.
+
+Each memory is read in the cycle in which its first field is needed. A memory
+whose lowest entry bit lies below PSEL_BASE is in the select group, one whose
+lowest bit lies below COEF_BASE in the pair group, and every other memory in
+the coefficient group. The read timing of the groups is given below.
+
+===========  ====================  ===========  ==============  ===========
+Group        Memories at 24        Clocked at   Read registers  Used in
+===========  ====================  ===========  ==============  ===========
+select       M0, M1                c + 2        c + 3           X1
+pair         M2                    c + 3        c + 4           PU
+coefficient  M3 to M6              c + 4        c + 5           M1
+===========  ====================  ===========  ==============  ===========
+
+Each memory has its own chain of address registers, which delays the set index
+to the edge at which the memory is clocked. The chip enable of a memory is the
+valid of the stage whose register holds its address, and its read registers
+load only at the edge after a valid read. An idle memory output, which is
+unknown in the memory model, therefore never reaches the datapath.
+
+A field that shares a memory with an earlier group is read early and delayed in
+flip-flops until its stage. At 24 features the pair selects in M1 (entry bits
+168 to 255, 88 bits) and the coefficients in M2 (bits 288 to 383, 96 bits) wait
+one cycle each, 184 flip-flops in all. Reading all seven memories at edge c + 2
+would cost 120 flip-flops for the pair selects and 2 x 592 for the coefficients
+and bias, 1,304 in all.
+
+The table is written one 128-bit memory word at a time, and only in the IDLE
+state (section 9). No sample is in flight then, so a write never meets a read
+on the memory's single port, and no entry is read while it changes. Every
+memory is instanced through ``ppe_sram``.
+
+7. Window accumulator
+=====================
+
+The accumulate stage AC is a loop of one clk_core cycle, and it sets the
+frequency. It cannot be split, because the energy feeds back every cycle and
+the trigger must name the exact sample. Its structure is as follows.
+
+- The energy register feeds a 48-bit adder whose other input is the prediction
+  register of M3.
+- The window clear is applied as a zero on the feedback input of the adder,
+  not as a multiplexer after it.
+- The budget compare is formed from the same operands (energy, prediction and
+  budget) alongside the add, not from the adder's output.
+- The window count is compared with the window length in parallel.
+
+The rule that the loop implements is specified in FELIS-PPE Interface, section
+3.2. Window length and budget come from shadow registers in clk_core, loaded as
+the state machine starts (section 9). No multicycle path or other timing
+exception is allowed on the loop. The energy register, the adder and the
+trigger register are kept in one leaf group of the clock tree, so that launch
+and capture share their clock path. The loop's worst slack is reported on its
+own.
+
+8. Clocks, resets and modes
+===========================
+
+clk_core and hclk are unrelated. Every path between them starts at a
+synchronized level or at a register that is held while the other side reads it,
+and each is constrained to a maximum delay of one clk_core period. Hold checks
+between the two clocks are removed, because the clocks have no phase relation.
+
+Each reset is active low, released by the chip's reset controller on an edge of
+its own clock, and timed as an input of that clock. No flop has an asynchronous
+reset, because no ASAP7 scan flop has one. hresetn is used directly as the
+synchronous reset of the fabric domain, with no synchronizer in front of it, so
+the fabric works from the first cycle after release. rst_core_n is registered
+once for fanout, and the registered reset is the synchronous reset of every
+clk_core register that has one. Every clock gate is open while its domain's
+reset is asserted, so that registers behind a closed gate are reset too. What
+each reset does alone is specified in FELIS-PPE Interface, section 7.
+
+Each reset reaches the other domain through a synchronizer. hresetn enters
+clk_core through ``ppe_reset_sync`` and clears the compute ends of the commit
+and trigger-clear handshakes. A compute reset sets a reset-seen level in
+clk_core that is held until the fabric acknowledges it through a four-phase
+handshake, so that even a reset of one cycle is seen in hclk.
+
+The crossings are listed below.
+
+===========================  ===============  =================================================
+Signal                       Direction        Scheme
+===========================  ===============  =================================================
+enable                       hclk to core     ``ppe_sync``
+window length and budget     hclk to core     hold registers loaded by the enable write, copied
+                                              to the shadows as the state machine starts
+commit request               hclk to core     four-phase handshake, ``ppe_sync``
+commit word and address      hclk to core     hold registers loaded by an accepted commit,
+                                              stable until the acknowledge has fallen
+commit acknowledge           core to hclk     ``ppe_sync``, outcome held while it is high
+compute state                core to hclk     ``ppe_sync`` on each of two state bits
+trigger level                core to hclk     ``ppe_sync``
+trigger clear                both             four-phase handshake, ``ppe_sync`` each way
+reset-seen level             both             four-phase handshake, ``ppe_sync`` each way
+hresetn                      hclk to core     ``ppe_reset_sync``
+===========================  ===============  =================================================
+
+The block has two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are 0.
+In ``shift`` both are 1, and both clocks run at the shift frequency of section
+2 (Targets). ``scan_mode`` holds both internal resets (the registered compute
+reset and the synchronized fabric reset) inactive and turns every clock gate on
+through its test enable.
+
+9. Control state machine
+========================
+
+The compute domain has one state machine, in ``ppe_ctrl``, with the states
+IDLE, RUNNING and DRAINING. Its transitions are given below. Empty means that
+no valid sample is held in the stages P0 to M3.
+
+==========  ==========  ====================================  ==========================================
+From        To          Condition                             Action
+==========  ==========  ====================================  ==========================================
+IDLE        RUNNING     synchronized enable is 1, empty, and  shadows load window length and budget from
+                        no table write in this cycle          the hold registers, window restarts, P0
+                                                              opens
+RUNNING     DRAINING    synchronized enable is 0              P0 closes
+DRAINING    IDLE        empty                                 none
+any         IDLE        compute reset                         pipeline and window state cleared
+==========  ==========  ====================================  ==========================================
+
+P0 accepts samples only in RUNNING. In DRAINING the samples already accepted
+complete with the normal latency, through the accumulator. Table commits are
+served only in IDLE, with the outcomes of FELIS-PPE Interface, section 6, and
+the state is readable in STATUS.
+
+10. Physical plan
+=================
+
+10.1 Outline
+------------
+
+The die is a rectangle with a width to height ratio of 3:2. Its size follows
+from 48% utilization (cells, taps and memories over the core area) of the
+synthesized netlist with scan flops. The core margin is small, so the core is
+close to 3:2 as well. With the plan's estimate of about 6,000 um2 of standard
+cells, and 7 x 16.72 x 84 um = 9,831 um2 of memory::
+
+    core area = (6,000 + 9,831) / 0.48  = about 33,000 um2
+    width     = sqrt(1.5 x 33,000)      = about 222 um
+    height    = 222 / 1.5               = about 148 um
+
+These figures are the plan's estimate. The first synthesis gives the cell area,
+the same derivation then sets the outline, and the floorplan records the
+synthesized size. The outline is fixed at RTL freeze. The keep-out starts at 62%
+of the die height, about 92 um at the estimate, and must stay clear of the
+84 um memory row with its halo. A core much smaller than the estimate needs
+that check again.
+
+10.2 Floorplan
+--------------
+
+The floorplan follows the data flow from west to east. The wide buses (the 512
+probe bits, the select fields and the coefficients) stay west of the keep-out,
+and only the prediction with its valid (33 bits) crosses it. The sketch shows
+the regions at 24 features. The column marked ``probe`` is the strip of probe
+input registers, and each ``:`` in the memory row is a shared pin channel.
+
+::
+
+                north: clk_core (west part), AHB pins and hclk (east part)
+   +----------------------------------------------------------------------+
+   |p | crossbar        | pair unit, MAC array      | keep-out |  acc,     |
+   |r |                 |                           |          |  output   |
+   |o |-----------------+---------------------------+----------+  regs     |
+   |b | M0  M1 : M2  M3 : M4  M5 : M6               | AHB slave|           |
+   |e |                                             |          |           |
+   +----------------------------------------------------------------------+
+   west: probe pins          south: resets, scan            east: outputs
+
+The placement of each item is given below.
+
+==============================  ===========================================================
+Item                            Placement
+==============================  ===========================================================
+Probe pins (521)                west edge, spread over its whole length on M4 and M6
+Output pins (83)                east edge, ``trig_over_budget`` at its middle with its
+                                register next to the pin
+AHB pins and hclk (87)          north edge, east part
+``clk_core``                    north edge, over the boundary between crossbar and MAC
+                                array, so that the root buffer stands in the logic
+Resets and scan pins (20)       south edge, east of the memory row
+Probe input registers           a strip along the whole west edge
+Crossbar                        over the select-group memories, next to the west strip
+Pair unit and MAC array         over the pair and coefficient memories
+Memories                        one row along the south edge, M0 at the west end
+Accumulator, output registers   east column over the full height, free of memories
+AHB slave and registers         east of the memory row, under the keep-out
+Keep-out                        20 x 20 um, lower-left corner at 75% of the die width and
+                                62% of its height
+==============================  ===========================================================
+
+Every signal pin of ``fakeram_256x128`` lies on one 84 um side edge, with the
+read data at one end. The memories stand upright, and memory m is placed ``FS``
+for even m and ``S`` for odd m. In ``FS`` the pin edge faces west and in ``S``
+it faces east, and in both the read data lies at the north end, next to the
+logic above the row. M0 faces the probe strip under the west end of the
+crossbar. The others form ``S`` and ``FS`` pairs (M1 and M2, M3 and M4, M5 and
+M6) whose pin edges face a shared channel holding the read registers and
+address chains of both.
+
+The keep-out holds the cluster's process and thermal monitor. It gets a hard
+placement blockage and routing blockages on M1 to M4, and rails and straps on
+M1 to M4 stop at its edges. M5 to M7 may cross it. The floorplan script finds
+every object by query.
+
+10.3 Power grid
+---------------
+
+Signals use M1 to M7, and M8 and M9 carry power only. The layers of the grid
+are given below.
+
+=========  ===============================================================
+Layers     Use
+=========  ===============================================================
+M1, M2     rails along the standard cell rows
+M5, M6     straps, with the M5 straps joined to the memories' M4 supply pins
+M8, M9     mesh, whose M9 straps are the block's VDD and VSS pins
+=========  ===============================================================
+
+Static drop is at most 3% of the supply on each of VDD and VSS, at the power of
+the simulated workload with 3.5 mW added for each memory (24.5 mW for seven).
+The figure is the block's own drop from its M9 pins, which are its feed points,
+and this flat level takes the whole limit. At the typical corner's 0.70 V it is
+21 mV. Strap widths and pitches are set in the grid script, and the drop check
+shows whether they meet the limit.
+
+10.4 Clock tree and Vt
+----------------------
+
+LVT is the main flavour, so flops and clock buffers are LVT. SLVT is used on
+critical paths only and stays at 28% of cells or less. The memories' clock
+pins are taken off the macro tree and hung on the register tree, beside their
+read registers. Wide pipeline registers are gated through ``ppe_clock_gate``
+(section 4). The accumulate loop's registers share one leaf group (section 7),
+and port registers are kept near the mean clock arrival. The tree is built with
+the parasitics of the layers that its wires use.
+
+10.5 Scan
+---------
+
+Mux-D scan flops are swapped in after synthesis, and the chains are stitched by
+location after global placement. There are eight chains. Chains 0 to 6 are on
+clk_core and chain 7 is on hclk, so no chain crosses clocks. Reset
+synchronizers are not on a chain, and no chain ends on the first stage of a
+synchronizer. The memories are not scanned.
+
+11. Timing budgets
+==================
+
+Port budgets count from the mean clock arrival at the registers. The time left
+inside the block is the period less the setup uncertainty and the external
+delay, before the 5% OCV derate on the inside path.
+
+===============================  ======  ===========  ========  ===========
+Path                             Period  Uncertainty  External  Left inside
+===============================  ======  ===========  ========  ===========
+Probe inputs to P0               909     27           410       472
+``pred_*`` and ``win_*``         909     27           365       517
+``trig_over_budget``             909     27           455       427
+AHB inputs and outputs           2,500   75           1,250     1,175
+===============================  ======  ===========  ========  ===========
+
+All figures are in ps. The trigger port is loaded with 8 fF and every other
+output with 4 fF. The resets and the scan ports in ``func``, and every port in
+``shift``, have 40% of their clock's period outside the block.
+Port registers may lie 30 to 45 ps off the mean clock arrival, which comes off
+the figures above, so the trigger path keeps at least 382 ps.
+
+A register-to-register path in clk_core has 909 - 27 = 882 ps after
+uncertainty. With the 5% late derate on the data path it may take 882 / 1.05 =
+840 ps, clock-to-output and setup included, when launch and capture share their
+clock path. Where the two registers lie in different regions, the derate on the
+separate clock branches costs about 25 ps more (5% on each side of about 250 ps
+of unshared clock path), so such stages are budgeted at 800 ps.
+
+The memory has only a typical view, so its timing is derated by 10%. Its 218 ps
+clock-to-output counts as 240 ps, which leaves about 600 ps of the 840 ps for
+the wire to the read registers and their setup. Its inputs need 50 ps of setup
+and of hold in that view, 55 ps with the derate.
