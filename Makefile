@@ -1,0 +1,132 @@
+# ----------------------------------------------------------------------------
+# Makefile               Build targets of felis_ppe
+# ----------------------------------------------------------------------------
+
+DESIGN        := felis_ppe
+PLATFORM      := asap7
+BUILD_DIR     ?= build
+WORK_HOME     := $(BUILD_DIR)/$(DESIGN)
+RESULTS       := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/base
+REPORTS       := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN)/base
+LOGS          := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN)/base
+FLOW_CONFIG   := flow/$(DESIGN)/config.mk
+PYTHON        ?= python3
+PYTHON_EXE    ?= python3
+OPENROAD      ?= openroad
+
+VERILOG_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(FLOW_CONFIG) \
+        WORK_HOME=$(WORK_HOME) \
+        NUM_CORES=8 \
+        VERILOG_FILES="$(VERILOG_FILES)" \
+        DONT_USE_CELLS="$(DONT_USE)"
+
+export TMPDIR ?= /tmp
+
+.PHONY: all prune synth floorplan global-place place ci-place ci-checks report ir image outline clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# A hook file newer than the database of the stage that reads it removes that
+# database, so the flow restarts from the stage that changed.
+STAGE_HOOKS := \
+    1_synth.odb:flow/$(DESIGN)/synth_scan.tcl,flow/lib/scan.tcl,flow/lib/report.tcl \
+    2_1_floorplan.odb:$(FLOW_CONFIG),flow/$(DESIGN)/pins.tcl,flow/$(DESIGN)/plan.tcl,flow/$(DESIGN)/floorplan.tcl,flow/lib/pins.tcl,constraints/felis_ppe.sdc,constraints/felis_ppe_flow.sdc \
+    2_2_floorplan_macro.odb:flow/$(DESIGN)/macros.tcl \
+    2_4_floorplan_pdn.odb:flow/$(DESIGN)/pdn.tcl \
+    3_3_place_gp.odb:flow/$(DESIGN)/place_scan.tcl,flow/lib/scan.tcl \
+    3_4_place_resized.odb:flow/$(DESIGN)/place_repair.tcl
+
+prune:
+	@for entry in $(STAGE_HOOKS); do \
+	    odb=$(RESULTS)/$${entry%%:*}; \
+	    for hook in $$(echo $${entry#*:} | tr ',' ' '); do \
+	        if [ -f $$odb ] && [ $$hook -nt $$odb ]; then \
+	            echo "$$hook changed: removing $$odb"; rm -f $$odb; \
+	        fi; \
+	    done; \
+	done
+
+synth: prune
+	$(ORFS) synth
+
+floorplan: prune
+	$(ORFS) floorplan
+
+global-place: prune
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+place: prune
+	$(ORFS) place
+	$(MAKE) --no-print-directory report ir image
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+# Flow through global placement with the scan chains stitched, then the
+# constraint, macro and supply checks on that database in each mode. The
+# checks legalize a copy in memory, so that the grid check sees cells on
+# their rails.
+ci-place: global-place
+	$(MAKE) --no-print-directory ci-checks CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_LEGALIZE=1
+
+CHECK_ODB      ?= $(RESULTS)/3_place.odb
+CHECK_LEGALIZE ?= 0
+CHECK_SDC      := constraints/felis_ppe_func.sdc constraints/felis_ppe_shift.sdc constraints/felis_ppe_flow.sdc
+
+ci-checks:
+	@mkdir -p $(REPORTS) $(LOGS)
+	@for sdc in $(CHECK_SDC); do \
+	    name=$$(basename $$sdc .sdc); \
+	    log=$(LOGS)/check_$$name.log; \
+	    CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$$(realpath $$sdc) CHECK_REPORT=$(REPORTS)/check_$$name.txt \
+	    CHECK_LEGALIZE=$(CHECK_LEGALIZE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_checks.tcl \
+	        RUN_LOG_NAME_STEM=check_$$name > /dev/null 2>&1; \
+	    sed -n '/^SDC READ BEGIN/,/^SDC READ END/p' $$log | grep -E 'WARNING|ERROR|Error' \
+	        && { echo "FAIL $$sdc: STA messages while reading it"; exit 1; }; \
+	    grep -q '^RESULT PASS' $$log || { grep -E '^FAIL|RESULT|Error' $$log; echo "FAIL $$sdc"; exit 1; }; \
+	    echo "pass $$sdc"; \
+	done
+	@echo "ci-checks passed on $(CHECK_ODB)"
+
+# Figures and a layout picture of the placed database
+SUMMARY_NAME ?= place
+
+report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_summary.tcl RUN_LOG_NAME_STEM=$(SUMMARY_NAME)_summary > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_congestion.tcl RUN_LOG_NAME_STEM=$(SUMMARY_NAME)_congestion > /dev/null
+	sed -n '/Final congestion report/,/^Total/p' $(LOGS)/$(SUMMARY_NAME)_congestion.log > $(REPORTS)/$(SUMMARY_NAME)_congestion.txt
+	cat $(REPORTS)/$(SUMMARY_NAME)_summary.txt $(REPORTS)/$(SUMMARY_NAME)_congestion.txt
+
+# Static drop at the typical corner, memories at 3.5 mW each
+ir:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_ir.tcl RUN_LOG_NAME_STEM=$(SUMMARY_NAME)_ir > /dev/null
+	grep -E '^(Net|Worstcase IR drop|Percentage drop|Total power)' $(LOGS)/$(SUMMARY_NAME)_ir.log \
+	    | tee $(REPORTS)/$(SUMMARY_NAME)_ir.txt
+
+IMAGE_ODB ?= $(RESULTS)/3_place.odb
+IMAGE_PNG ?= $(REPORTS)/place.png
+
+image:
+	@mkdir -p $(REPORTS)
+	IMAGE_ODB=$(IMAGE_ODB) IMAGE_BOXES=$(REPORTS)/layout_boxes.txt \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/layout_boxes.tcl > $(LOGS)/layout_boxes.log 2>&1
+	$(PYTHON_EXE) scripts/layout_image.py $(REPORTS)/layout_boxes.txt $(IMAGE_PNG)
+
+# Outline from the synthesized netlist with scan flops
+outline:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/size_outline.tcl
+
+clean:
+	rm -rf $(WORK_HOME)

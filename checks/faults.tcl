@@ -1,0 +1,245 @@
+# ----------------------------------------------------------------------------
+# faults.tcl             Bad placed databases for the checks
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] floorplan_targets.tcl]
+
+read_db $::env(FAULT_IN)
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set units [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+proc first_inst {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]] && [$inst isPlaced]} {
+            return $inst
+        }
+    }
+    error "no placed instance of $pattern"
+}
+
+# Scan flop clocked straight from a port
+proc flop_on_port {port} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL" && [lsearch [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
+            return $inst
+        }
+    }
+    error "no scan flop clocked from $port"
+}
+
+set keepout_x    [expr {[$die xMin] + round($target(keepout_x_fraction) * [$die dx])}]
+set keepout_y    [expr {[$die yMin] + round($target(keepout_y_fraction) * [$die dy])}]
+set keepout_size [expr {round($target(keepout_size_um) * $units)}]
+
+switch $::env(FAULT) {
+    macro_r0 {
+        set inst ""
+        foreach candidate [$block getInsts] {
+            if {[regexp {macro\\?\[0\\?\]} [$candidate getName]] && [[$candidate getMaster] isBlock]} {
+                set inst $candidate
+            }
+        }
+        if {$inst eq ""} {
+            error "no memory M0"
+        }
+        lassign [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]] x y
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setLocation $x $y
+        $inst setPlacementStatus LOCKED
+    }
+
+    probe_north {
+        place_pin -pin_name {probe_count[0]} -layer M5 \
+            -location [list [expr {0.1 * [$die dx] / $units}] [expr {double([$die yMax]) / $units}]] \
+            -pin_size {0.024 0.24} -force_to_die_boundary
+    }
+
+    trigger_corner {
+        place_pin -pin_name trig_over_budget -layer M4 \
+            -location [list [expr {double([$die xMax]) / $units}] [expr {0.95 * [$die dy] / $units}]] \
+            -pin_size {0.24 0.024} -force_to_die_boundary
+    }
+
+    keepout_cell {
+        set inst [first_inst BUFx2_ASAP7_75t_*]
+        $inst setLocation [expr {$keepout_x + $keepout_size / 2}] [expr {$keepout_y + $keepout_size / 2}]
+    }
+
+    keepout_m5 {
+        odb::dbObstruction_create $block [$tech findLayer M5] \
+            $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]
+    }
+
+    keepout_m3_open {
+        foreach obstruction [$block getObstructions] {
+            if {[[[$obstruction getBBox] getTechLayer] getName] eq "M3"} {
+                odb::dbObstruction_destroy $obstruction
+            }
+        }
+    }
+
+    signal_m8 {
+        set net [[$block findBTerm scan_en] getNet]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath [$tech findLayer M8] ROUTED
+        $encoder addPoint [expr {10 * $units}] [expr {10 * $units}]
+        $encoder addPoint [expr {20 * $units}] [expr {10 * $units}]
+        $encoder end
+    }
+
+    utilization_high {
+        # 3,000 unconnected large buffers add about 1,100 um2 of cells
+        set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+        for {set index 0} {$index < 3000} {incr index} {
+            set inst [odb::dbInst_create $block $master fault_fill_$index]
+            $inst setLocation [[$block getCoreArea] xMin] [[$block getCoreArea] yMin]
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    scan_cross_clock {
+        # Two scan flops on different clocks trade their scan inputs
+        set core [[flop_on_port clk_core] findITerm SI]
+        set fabric [[flop_on_port hclk] findITerm SI]
+        set core_net [$core getNet]
+        set fabric_net [$fabric getNet]
+        $core disconnect
+        $fabric disconnect
+        $core connect $fabric_net
+        $fabric connect $core_net
+    }
+
+    scan_end_sync {
+        # scan_out[0] taken from a synchronizer's first stage
+        set stage ""
+        foreach inst [$block getInsts] {
+            if {[string match *_sync.first_stage* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+                set stage $inst
+                break
+            }
+        }
+        if {$stage eq ""} {
+            error "no scanned first stage"
+        }
+        set load [$block findBTerm {scan_out[0]}]
+        set net [$load getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set load [[$iterm getInst] findITerm A]
+            }
+        }
+        $load disconnect
+        $load connect [[$stage findITerm QN] getNet]
+    }
+
+    max_layer_m8 {
+        $block setMaxRoutingLayer [[$tech findLayer M8] getRoutingLevel]
+    }
+
+    scan_skip_flop {
+        # The next flop takes its scan input from the skipped flop's own
+        set next ""
+        foreach inst [$block getInsts] {
+            if {![string match SDF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    set skipped $inst
+                    set next $iterm
+                    break
+                }
+            }
+            if {$next ne ""} {
+                break
+            }
+        }
+        if {$next eq ""} {
+            error "no flop feeds another's scan input"
+        }
+        $next disconnect
+        $next connect [[$skipped findITerm SI] getNet]
+        puts "skipped [$skipped getName]"
+    }
+
+    reset_sync_chained {
+        # The first reset synchronizer stage becomes a scan flop at the head
+        # of chain 0
+        set old ""
+        foreach inst [$block getInsts] {
+            if {[string match *reset_sync.first_stage* [$inst getName]]} {
+                set old $inst
+            }
+        }
+        if {$old eq ""} {
+            error "no reset synchronizer"
+        }
+        set name [$old getName]
+        regsub {^DFFHQN} [[$old getMaster] getName] SDFH scan_name
+        set nets [dict create]
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$old findITerm $pin] getNet]
+        }
+        set location [$old getLocation]
+        odb::dbInst_destroy $old
+        set flop [odb::dbInst_create $block [[ord::get_db] findMaster $scan_name] $name]
+        dict for {pin net} $nets {
+            [$flop findITerm $pin] connect $net
+        }
+        [$flop findITerm SE] connect [[$block findBTerm scan_en] getNet]
+        $flop setLocation {*}$location
+        $flop setPlacementStatus PLACED
+
+        set net [[$block findBTerm {scan_in[0]}] getNet]
+        set head ""
+        while {$head eq ""} {
+            set next ""
+            foreach iterm [$net getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI"} {
+                    set head $iterm
+                } elseif {$pin eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    set next [[[$iterm getInst] findITerm Y] getNet]
+                }
+            }
+            if {$head eq "" && $next eq ""} {
+                error "no scan input on scan_in\[0\]"
+            }
+            if {$head eq ""} {
+                set net $next
+            }
+        }
+        $head disconnect
+        $head connect [dict get $nets QN]
+        [$flop findITerm SI] connect $net
+    }
+
+    slvt_all {
+        # Every LVT cell with an SLVT twin becomes SLVT
+        set swapped 0
+        foreach inst [$block getInsts] {
+            set name [[$inst getMaster] getName]
+            if {[regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin]} {
+                set master [[ord::get_db] findMaster $twin]
+                if {$master ne "NULL" && [$inst swapMaster $master]} {
+                    incr swapped
+                }
+            }
+        }
+        puts "swapped $swapped cells to SLVT"
+    }
+
+    default {
+        error "unknown fault $::env(FAULT)"
+    }
+}
+
+write_db $::env(FAULT_OUT)

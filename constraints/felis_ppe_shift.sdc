@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# felis_ppe_shift.sdc    Scan shift mode constraints
+# ----------------------------------------------------------------------------
+
+set mode       shift
+set scan_state 1
+
+source [file join [file dirname [info script]] felis_ppe.sdc]

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# plan.tcl               Floorplan dimensions of felis_ppe
+# ----------------------------------------------------------------------------
+
+# Macro row, west to east, in um. M0 turns its pins west to the crossbar, the
+# others stand in pairs whose pin edges face a shared channel.
+set ::plan_west_strip   14.04
+set ::plan_channel      12.96
+set ::plan_back_gap      2.16
+set ::plan_orients      {MX R180 MX R180 MX R180 MX}
+set ::plan_macro_master fakeram_256x128
+
+# Register regions, um from the core edge: the P0 input registers along the
+# west edge, the accumulator and output registers in the east column
+set ::plan_probe_strip  5.4
+set ::plan_east_column  10.8
+
+# Keep-out of the process and thermal monitor, by fraction of the die
+set ::plan_keepout_x    0.75
+set ::plan_keepout_y    0.62
+set ::plan_keepout_size 20.0
+
+# Memories by macro number, taken from the first index in the name
+proc plan_macros {} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::plan_macro_master} {
+            continue
+        }
+        if {![regexp {\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+            utl::error FLW 910 "No macro number in [$inst getName]."
+        }
+        lappend macros [list $index $inst]
+    }
+    return [lmap entry [lsort -integer -index 0 $macros] {lindex $entry 1}]
+}
+
+# Lower-left x of each macro slot, in um. A pin edge facing east (R180)
+# opens a channel to the next slot, a back facing east only a gap.
+proc plan_macro_slots {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set master [[ord::get_db] findMaster $::plan_macro_master]
+    set width [expr {double([$master getWidth]) / $units}]
+
+    set x [expr {double([$core xMin]) / $units + $::plan_west_strip}]
+    set slots {}
+    foreach orient $::plan_orients {
+        lappend slots $x
+        if {$orient eq "R180"} {
+            set x [expr {$x + $width + $::plan_channel}]
+        } else {
+            set x [expr {$x + $width + $::plan_back_gap}]
+        }
+    }
+    return $slots
+}
+
+# East end of the macro row in um
+proc plan_macro_row_end {} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $::plan_macro_master]
+    return [expr {[lindex [plan_macro_slots] end] + double([$master getWidth]) / $units}]
+}

@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------------
+# felis_ppe.toml          Sign-off configuration of felis_ppe
+# ----------------------------------------------------------------------------
+
+include = "signoff/felis_ppe.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/felis_ppe/results/asap7/felis_ppe/base/1_synth.v"
+odb   = "build/felis_ppe/results/asap7/felis_ppe/base/6_final.odb"
+gds   = "build/felis_ppe/results/asap7/felis_ppe/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/felis_ppe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/felis_ppe_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "mux-D scan flops are swapped in after synthesis and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload,seed=1"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.ctrl_enable", "u_ahb_regs.trig_clear_req",
+          "u_table_load.request", "u_table_load.reset_seen_ack"]
+reason = "fabric levels into clk_core: enable, trigger clear request, commit request, reset-seen acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.state_running", "u_ctrl.state_active", "u_ctrl.trig_level",
+          "u_ctrl.trig_clear_ack", "u_table_load.acknowledge", "u_table_load.reset_seen"]
+reason = "compute levels into hclk: STATUS state bits, sticky trigger, clear acknowledge, commit acknowledge, reset seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["hresetn"]
+reason = "the fabric reset level reaches clk_core only through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.hold_win_len_m1", "u_ahb_regs.hold_budget"]
+reason = "held from the enable write; the shadows load only after the enable has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.commit_macro", "u_ahb_regs.commit_index", "u_ahb_regs.commit_data"]
+reason = "held from the accepted commit; the memory write follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_table_load.refused"]
+reason = "held with the acknowledge; the fabric reads it after the synchronized acknowledge"
