@@ -37,8 +37,10 @@ all: place
 # Stages
 # ----------------------------------------------------------------------------
 
-# A hook file newer than the database of the stage that reads it removes that
-# database, so the flow restarts from the stage that changed.
+# A stage's database is removed when the content of a hook file that it reads
+# has changed since it was built, so the flow restarts from that stage. The
+# hash of the hooks is kept beside the database, because a fresh checkout
+# gives every file a new date.
 STAGE_HOOKS := \
     1_synth.odb:flow/$(DESIGN)/synth_scan.tcl,flow/lib/scan.tcl,flow/lib/report.tcl \
     2_1_floorplan.odb:$(FLOW_CONFIG),flow/$(DESIGN)/pins.tcl,flow/$(DESIGN)/plan.tcl,flow/$(DESIGN)/floorplan.tcl,flow/lib/pins.tcl,constraints/felis_ppe.sdc,constraints/felis_ppe_flow.sdc \
@@ -48,13 +50,14 @@ STAGE_HOOKS := \
     3_4_place_resized.odb:flow/$(DESIGN)/place_repair.tcl
 
 prune:
+	@mkdir -p $(RESULTS)
 	@for entry in $(STAGE_HOOKS); do \
 	    odb=$(RESULTS)/$${entry%%:*}; \
-	    for hook in $$(echo $${entry#*:} | tr ',' ' '); do \
-	        if [ -f $$odb ] && [ $$hook -nt $$odb ]; then \
-	            echo "$$hook changed: removing $$odb"; rm -f $$odb; \
-	        fi; \
-	    done; \
+	    hash=$$(cat $$(echo $${entry#*:} | tr ',' ' ') | sha1sum | cut -c1-40); \
+	    if [ -f $$odb ] && [ "$$(cat $$odb.hooks 2>/dev/null)" != "$$hash" ]; then \
+	        echo "hooks of $$odb changed: removing it"; rm -f $$odb; \
+	    fi; \
+	    echo $$hash > $$odb.hooks; \
 	done
 
 synth: prune
@@ -130,3 +133,43 @@ outline:
 
 clean:
 	rm -rf $(WORK_HOME)
+
+# ----------------------------------------------------------------------------
+# Tests and continuous integration
+# ----------------------------------------------------------------------------
+
+include checks/Makefile.inc
+
+PYTEST      ?= /usr/bin/python3 -m pytest
+SIGNOFF_CFG := signoff/felis_ppe.toml
+PLACED_DB   := $(RESULTS)/3_place.odb
+CI_STEPS    := test-model test-function place ci-checks ci-floorplan ci-vt check-faults test-early
+
+.PHONY: test-model test-function test-early ci-floorplan ci-vt ci
+
+test-model:
+	$(PYTEST) -q -p no:cacheprovider model
+
+test-function:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci-function
+
+test-early:
+	signoff run $(SIGNOFF_CFG) --early $(PLACED_DB) --out $(BUILD_DIR)/signoff/ci-early
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(PLACED_DB)
+
+ci-vt:
+	$(MAKE) --no-print-directory check-vt VT_ODB=$(PLACED_DB)
+
+# Every step runs, and the closing line counts them
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

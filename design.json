@@ -45,6 +45,7 @@
   "bench": {
     "top": "ppe_tb",
     "files": [
+      "tb/ppe_tb_pkg.sv",
       "tb/ppe_tb.sv"
     ],
     "inc": [],
@@ -54,7 +55,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=workload +seed=2",
+      "+test=window",
+      "+test=bubbles",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=table_commit",
+      "+test=enable",
+      "+test=ahb_errors"
     ]
   },
   "spec": "doc/specification.rst",

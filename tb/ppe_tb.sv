@@ -118,6 +118,7 @@ module ppe_tb;
 
   localparam int P_POS_IDX  = 1;
   localparam int P_ZERO_IDX = 2;
+  localparam int P_HEAVY_IDX = 3;
   localparam int P_CFG      = 4;
 
   logic [551:0] sample_mem [0:MAX_SAMPLES];
@@ -334,6 +335,8 @@ module ppe_tb;
   bit          stream_on        = 1'b0;
   int          bubble_pct       = 0;
   int          stream_idx       = 0;
+  int          stream_lo        = 0;
+  int          stream_hi        = 1;
   int          stream_left      = -1;
   longint      samples_driven   = 0;
   bit          tb_must_accept   = 1'b0;
@@ -441,7 +444,7 @@ module ppe_tb;
       probe_set = sample_set(stream_idx);
       probe_count = sample_counts(stream_idx);
       hist_idx[slot] = stream_idx;
-      stream_idx = (stream_idx + 1) % sample_count;
+      stream_idx = stream_idx + 1 >= stream_hi ? stream_lo : stream_idx + 1;
       samples_driven++;
       if (stream_left > 0)
         stream_left--;
@@ -1123,6 +1126,8 @@ module ppe_tb;
     $readmemh({"tests/cases/", name, "_alt.hex"}, alt_mem);
     $readmemh({"tests/cases/", name, "_params.hex"}, param_mem);
     sample_count = int'(sample_mem[0]);
+    stream_lo = 0;
+    stream_hi = sample_count;
     word_count = int'(table_mem[0]);
     alt_count = int'(alt_mem[0]);
     if (sample_count < 16 || sample_count > MAX_SAMPLES || word_count < MACROS || word_count > MAX_WORDS)
@@ -1208,6 +1213,7 @@ module ppe_tb;
   // Every loaded set is used while running, so any table word that changed shows in a prediction
   task automatic check_table_by_traffic(int count, logic [15:0] win, logic [47:0] budget, string what);
     note($sformatf("%s: predictions over every set", what));
+    stream_idx = count < sample_count ? sample_count - count : 0;
     enable(win, budget, what);
     stream(count, 10);
     disable_engine(what);
@@ -1320,12 +1326,14 @@ module ppe_tb;
     stream(300, 0);
     disable_engine("window 2, median budget");
 
-    note("window of 65,536 with a budget above 2^32");
+    note("window of 65,536 over heavy samples, energy and budget above 2^40");
     windows_before = windows_seen;
-    stream_idx = 0;
+    stream_lo = int'(param_mem[P_HEAVY_IDX]);
+    stream_idx = stream_lo;
     enable(cfg_win(2), cfg_budget(2), "window 65536");
     stream(65536 + 200, 0);
     disable_engine("window 65536");
+    stream_lo = 0;
     if (windows_seen != windows_before + 1)
       fail($sformatf("window 65536: %0d windows closed, expected 1", windows_seen - windows_before));
 
@@ -1373,8 +1381,11 @@ module ppe_tb;
     stream_start(0);
     wait_core(40);
     r = core_resets;
-    core_reset(40);
-    wait_status(S_CORE_RESET, S_CORE_RESET, 8, "DR-01 STATUS shows the compute domain in reset");
+    core_pulse_delay = 0;
+    core_pulse_req = 40;
+    wait_status(S_CORE_RESET, S_CORE_RESET, 5, "DR-01 STATUS shows the compute domain in reset");
+    while (!rst_core_n || core_pulse_req > 0)
+      @(negedge clk_core);
     wait_core(2 * LATENCY);
     if (core_resets != r + 1 || restart_pending)
       fail("DR-04: no acceptance from cycle 2 after rst_core_n was checked");
@@ -1467,6 +1478,7 @@ module ppe_tb;
 
     // STATUS[3]: a commit while the compute domain is in reset gets ERROR
     note("commit while the compute domain is in reset");
+    core_pulse_delay = 0;
     core_pulse_req = 80;
     wait_status(S_CORE_RESET, S_CORE_RESET, 10, "STATUS[3] during rst_core_n");
     write_word_regs(loaded_sets[7], int'(alt_mem[12][131:128]), alt_mem[12][127:0]);
@@ -1581,14 +1593,15 @@ module ppe_tb;
     check_table_by_traffic(600, cfg_win(3), cfg_budget(3), "R2-2 whole words only");
 
     // R2-1: hresetn right after the enable write
-    for (int k = 0; k < 2; k++) begin
-      note($sformatf("R2-1: hresetn %0d hclk cycles after the enable write", k));
+    for (int k = 0; k < 6; k++) begin
+      note($sformatf("R2-1: hresetn %0d hclk cycles after the enable write", k % 2));
       set_config(cfg_win(0), cfg_budget(0));
       stream_start(0);
+      wait_core(rnd_range(0, 7));
       tb_must_not = 1'b0;
       c = make_cmd(1'b1, A_CTRL, 32'h1, R_OKAY);
       c.hook = HOOK_FABRIC_RESET;
-      c.hook_delay = k;
+      c.hook_delay = k % 2;
       c.hook_width = 2;
       id = issue(c);
       wait_done(id);
@@ -1699,6 +1712,7 @@ module ppe_tb;
 
     // compute domain in reset: ERROR while STATUS[3]
     note("commit while the compute domain is in reset");
+    core_pulse_delay = 0;
     core_pulse_req = 80;
     wait_status(S_CORE_RESET, S_CORE_RESET, 10, "STATUS[3] during rst_core_n");
     ahb_write(A_TBL_COMMIT, 32'h0, R_ERROR);
@@ -1791,6 +1805,10 @@ module ppe_tb;
     wait_core(100);
     set_config(cfg_win(0), cfg_budget(0));
     ahb_write(A_CTRL, 32'h1);
+    wait_core(300);
+    note("rst_core_n restarts with the configuration of the last 0 to 1 enable write");
+    core_pulse_delay = 0;
+    core_pulse_req = 3;
     wait_core(300);
     stream_stop();
     disable_engine("second enable write");

@@ -20,6 +20,7 @@ COMMAND = "python3 tests/gen_cases.py"
 P_COUNT = 0
 P_POS_IDX = 1
 P_ZERO_IDX = 2
+P_HEAVY_IDX = 3
 P_CFG = 4
 CFG_SLOTS = 8
 
@@ -55,7 +56,8 @@ def write_case(name, table, samples, alt_words, params):
     write_hex(f"{name}_table.hex", 140, table_rows, "{set[7:0], macro[3:0], word[127:0]}")
     write_hex(f"{name}_alt.hex", 140, alt_rows, "commit words {set[7:0], macro[3:0], word[127:0]}")
     write_hex(f"{name}_samples.hex", 552, sample_rows, "{prediction[31:0], set[7:0], counts[511:0]}")
-    write_hex(f"{name}_params.hex", 64, param_rows[1:], "slots 1.. of {win_len_m1[15:0], budget[47:0]}")
+    write_hex(f"{name}_params.hex", 64, param_rows[1:],
+              "positive, zero and heavy sample index, then {win_len_m1[15:0], budget[47:0]} per configuration")
 
 
 def config(win_len_m1, budget):
@@ -139,20 +141,28 @@ def workload_case(seed, sets):
 def mixed_case():
     rng = random.Random(2024)
     sets = [0x00, 0x11, 0x3C, 0x5A, 0x80, 0xA5, 0xC3, 0xFF]
+    heavy_sets = [0x69, 0xE7]
     table = {}
     for i, s in enumerate(sets):
         if i < 2:
             table[s] = random_entry(rng, (-9000, 3000), (-2000, 500), (-30000, 0))
         else:
             table[s] = random_entry(rng, (-2000, 32767), (-1000, 9000), (-32768, 32767), 0.1)
+    for s in heavy_sets:
+        table[s] = random_entry(rng, (30000, 32767), (30000, 32767), (0, 32767))
     samples = [(rng.choice(sets), random_counts(rng, rng.choice((0.2, 0.6, 1.0)))) for _ in range(1024)]
+    # the last block drives a window of 65,536 samples past 2^40
+    heavy_idx = len(samples)
+    samples += [(rng.choice(heavy_sets), [rng.randrange(10, 16) for _ in range(m.CHANNELS)]) for _ in range(256)]
     preds = [m.predict(table[s], c) for s, c in samples]
+    heavy = preds[heavy_idx:]
     assert preds.count(0) > 20
-    long_window = sum(preds[i % len(preds)] for i in range(40000))
-    assert long_window > 1 << 32
+    long_window = sum(heavy[i % len(heavy)] for i in range(40000))
+    assert long_window > 1 << 41 and sum(heavy[i % len(heavy)] for i in range(65536)) < 1 << 48
     params = {
         P_POS_IDX: find_index(preds, lambda p: p > 0),
         P_ZERO_IDX: find_index(preds, lambda p: p == 0),
+        P_HEAVY_IDX: heavy_idx,
         P_CFG + 0: config(0, 0),
         P_CFG + 1: config(1, m.BUDGET_MAX),
         P_CFG + 2: config(0xFFFF, long_window),
@@ -162,7 +172,7 @@ def mixed_case():
         P_CFG + 6: config(6, median(window_energies(preds, 7))),
         P_CFG + 7: config(99, median(window_energies(preds, 100))),
     }
-    write_case("mixed", table, samples, alt_words_for(rng, sets, 24), params)
+    write_case("mixed", table, samples, alt_words_for(rng, sets + heavy_sets, 24), params)
 
 
 def extreme_case():

@@ -2,88 +2,88 @@
 # config.mk              ORFS settings of felis_ppe
 # ----------------------------------------------------------------------------
 
-export DESIGN_NAME      = felis_ppe
-export DESIGN_NICKNAME  = felis_ppe
-export PLATFORM         = asap7
+export DESIGN_NAME                = felis_ppe
+export DESIGN_NICKNAME            = felis_ppe
+export PLATFORM                   = asap7
 
-BLOCK_DIR              := $(dir $(lastword $(MAKEFILE_LIST)))
-export FLOW_LIB_DIR     = $(abspath $(BLOCK_DIR)/../lib)
-export FLOW_BLOCK_DIR   = $(abspath $(BLOCK_DIR))
-export PROJECT_DIR     ?= $(abspath $(BLOCK_DIR)/../..)
+BLOCK_DIR                        := $(dir $(lastword $(MAKEFILE_LIST)))
+export FLOW_LIB_DIR               = $(abspath $(BLOCK_DIR)/../lib)
+export FLOW_BLOCK_DIR             = $(abspath $(BLOCK_DIR))
+export PROJECT_DIR               ?= $(abspath $(BLOCK_DIR)/../..)
 
 # The top-level Makefile passes VERILOG_FILES from design.json
-export SDC_FILE         = $(PROJECT_DIR)/constraints/felis_ppe_flow.sdc
+export SDC_FILE                   = $(PROJECT_DIR)/constraints/felis_ppe_flow.sdc
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
-export SYNTH_HDL_FRONTEND = slang
-export CORNER            = WC
-export ASAP7_USE_VT      = LVT SLVT
-export DFF_LIB_FILE      = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-export ADDER_MAP_FILE    =
-export SYNTH_ARGS        = -noabc
-export ABC_AREA          = 0
-export ABC_CLOCK_PERIOD_IN_PS = 909
+export SYNTH_HDL_FRONTEND         = slang
+export CORNER                     = WC
+export ASAP7_USE_VT               = LVT SLVT
+export DFF_LIB_FILE               = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export ADDER_MAP_FILE             =
+export SYNTH_ARGS                 = -noabc
+export ABC_AREA                   = 0
+export ABC_CLOCK_PERIOD_IN_PS     = 909
 
-export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-export ADDITIONAL_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS            = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS            = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Scan flops replace the plain ones as soon as the netlist is in the database
-export POST_SYNTH_TCL    = $(FLOW_BLOCK_DIR)/synth_scan.tcl
+export POST_SYNTH_TCL             = $(FLOW_BLOCK_DIR)/synth_scan.tcl
 
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
 
-export CORNERS           = slow fast
-export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export CORNERS                    = slow fast
+export SLOW_LIB_FILES             = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES             = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
 # Outline by scripts/size_outline.tcl (make outline) on the synthesized
-# netlist with scan flops: 6,234 um2 of cells, 194 um2 of taps (estimate)
-# and 9,831 um2 of memories at 48% give 33,874 um2 of core. Rows of 0.27 um
+# netlist with scan flops: 6,219 um2 of cells, 194 um2 of taps (estimate)
+# and 9,831 um2 of memories at 48% give 33,843 um2 of core. Rows of 0.27 um
 # and sites of 0.054 um round it to 226.422 x 149.850 um, inside a 3:2 die
 # with margins of 2 um. Frozen at RTL freeze.
-export DIE_AREA          = 0 0 230.445 153.630
-export CORE_AREA         = 1.998 1.890 228.420 151.740
+export DIE_AREA                   = 0 0 230.445 153.630
+export CORE_AREA                  = 1.998 1.890 228.420 151.740
 
 # Global placement strips the synthesis buffers anyway, and a setup repair
 # without wires here would only follow the unbuffered scan enable
-export REMOVE_ABC_BUFFERS = 1
+export REMOVE_ABC_BUFFERS         = 1
 
-export FOOTPRINT_TCL     = $(FLOW_BLOCK_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_BLOCK_DIR)/floorplan.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_BLOCK_DIR)/macros.tcl
-export MACRO_PLACE_HALO  = 2 2
-export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
-export PDN_TCL           = $(FLOW_BLOCK_DIR)/pdn.tcl
+export FOOTPRINT_TCL              = $(FLOW_BLOCK_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL         = $(FLOW_BLOCK_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL        = $(FLOW_BLOCK_DIR)/macros.tcl
+export MACRO_PLACE_HALO           = 2 2
+export MACRO_ROWS_HALO_X          = 2
+export MACRO_ROWS_HALO_Y          = 2
+export PDN_TCL                    = $(FLOW_BLOCK_DIR)/pdn.tcl
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER          = M2
+export MAX_ROUTING_LAYER          = M7
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY       = 0.62
-export GPL_TIMING_DRIVEN   = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_BLOCK_DIR)/place_scan.tcl
-export POST_RESIZE_TCL     = $(FLOW_BLOCK_DIR)/place_repair.tcl
+export PLACE_DENSITY              = 0.62
+export GPL_TIMING_DRIVEN          = 1
+export GPL_ROUTABILITY_DRIVEN     = 1
+export POST_GLOBAL_PLACE_TCL      = $(FLOW_BLOCK_DIR)/place_scan.tcl
+export POST_RESIZE_TCL            = $(FLOW_BLOCK_DIR)/place_repair.tcl
 
-export SETUP_SLACK_MARGIN  = 0
-export HOLD_SLACK_MARGIN   = 10
-export TNS_END_PERCENT     = 100
+export SETUP_SLACK_MARGIN         = 0
+export HOLD_SLACK_MARGIN          = 10
+export TNS_END_PERCENT            = 100
 
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
 
-export PRE_FINAL_REPORT_TCL = $(FLOW_BLOCK_DIR)/supply_rc.tcl
+export PRE_FINAL_REPORT_TCL       = $(FLOW_BLOCK_DIR)/supply_rc.tcl
