@@ -93,6 +93,7 @@ module felis_ppe
   // --------------------------------------------------------------------------
 
   ppe_reset_sync u_fabric_reset_sync (
+    .source_clk (hclk),
     .clk        (clk_core),
     .reset_n_in (hresetn),
     .scan_mode  (scan_mode),

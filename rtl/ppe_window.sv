@@ -65,8 +65,6 @@ module ppe_window
   // Registers
   // --------------------------------------------------------------------------
 
-  // The energy register shares this gate and loads a meaningless sum during
-  // reset. That sum is never used because the same reset clears open.
   ppe_clock_gate u_accumulate_gate (
     .clk       (clk_core),
     .enable    (m3_valid | core_reset),
@@ -75,10 +73,11 @@ module ppe_window
   );
 
   always_ff @(posedge accumulate_clk) begin
-    energy <= energy_sum;
     if (core_reset) begin
+      energy     <= '0;
       pred_value <= '0;
     end else begin
+      energy     <= energy_sum;
       pred_value <= prediction;
     end
   end

@@ -65,7 +65,7 @@ reason = "compute levels into hclk: STATUS state bits, sticky trigger, clear ack
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["hresetn"]
+from   = ["u_fabric_reset_sync.source_stage"]
 reason = "the fabric reset level reaches clk_core only through its reset synchronizer"
 
 [[crossing]]
