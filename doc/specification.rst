@@ -140,7 +140,10 @@ fabric clock.
 
 Wide pipeline registers are clock gated by the valid of the sample they take,
 through ``ppe_clock_gate``. A gate is open while its domain's reset is asserted
-and in test mode.
+and in test mode. The P0 input registers are not gated and sample the port in
+every cycle, because a gate's enable from ``probe_valid`` would have to settle
+ahead of the gate's clock, which runs ahead of the registers by the depth of
+the tree behind the gate. Only samples that P0's valid marks go further.
 
 5. Arithmetic
 =============

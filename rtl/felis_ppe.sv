@@ -45,7 +45,6 @@ module felis_ppe
   // Control
   logic                      fabric_reset_core;
   logic                      core_reset;
-  logic                      probe_load;
   logic [7:0]                stage_valid;
   logic                      window_start;
   logic [WIN_LEN_W-1:0]      win_len_m1;
@@ -113,11 +112,11 @@ module felis_ppe
     .trig_clear_req    (trig_clear_req),
     .fabric_reset_core (fabric_reset_core),
     .core_reset        (core_reset),
-    // Acceptance reaches the datapath only through probe_load.
+    // Acceptance reaches the datapath only through the stage valids.
     /* verilator lint_off PINCONNECTEMPTY */
     .accept            (),
+    .probe_load        (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .probe_load        (probe_load),
     .stage_valid       (stage_valid),
     .window_start      (window_start),
     .win_len_m1        (win_len_m1),
@@ -186,7 +185,6 @@ module felis_ppe
   ppe_probe_in u_probe_in (
     .clk_core    (clk_core),
     .scan_mode   (scan_mode),
-    .probe_load  (probe_load),
     .p0_valid    (stage_valid[0]),
     .p1_valid    (stage_valid[1]),
     .probe_set   (probe_set),

@@ -7,7 +7,6 @@ module ppe_probe_in
 (
   input  logic               clk_core,
   input  logic               scan_mode,
-  input  logic               probe_load,
   input  logic               p0_valid,
   input  logic               p1_valid,
   input  logic [SET_W-1:0]   probe_set,
@@ -18,19 +17,15 @@ module ppe_probe_in
 
   logic [PROBE_W-1:0] p0_count;
   logic [PROBE_W-1:0] p1_count;
-  logic               p0_clk;
   logic               p1_clk;
   logic               p2_clk;
 
   // P0 input registers
-  ppe_clock_gate u_p0_gate (
-    .clk       (clk_core),
-    .enable    (probe_load),
-    .scan_mode (scan_mode),
-    .gated_clk (p0_clk)
-  );
-
-  always_ff @(posedge p0_clk) begin
+  // These sample the port in every cycle and are not gated. A gate's enable
+  // from probe_valid would have to settle before the gate's clock, which runs
+  // ahead of the registers by the depth of the tree behind the gate. Only
+  // samples that P0's valid marks are taken further.
+  always_ff @(posedge clk_core) begin
     p0_set   <= probe_set;
     p0_count <= probe_count;
   end
