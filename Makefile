@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR ?= /tmp
 
-.PHONY: all prune synth floorplan global-place place ci-place ci-checks report ir image outline clean
+.PHONY: all prune synth floorplan global-place place cts grt route final ci-place ci-checks report ir image outline clean
 
 all: place
 
@@ -47,7 +47,8 @@ STAGE_HOOKS := \
     2_2_floorplan_macro.odb:flow/$(DESIGN)/macros.tcl \
     2_4_floorplan_pdn.odb:flow/$(DESIGN)/pdn.tcl \
     3_3_place_gp.odb:flow/$(DESIGN)/place_scan.tcl,flow/lib/scan.tcl \
-    3_4_place_resized.odb:flow/$(DESIGN)/place_repair.tcl
+    3_4_place_resized.odb:flow/$(DESIGN)/place_repair.tcl \
+    4_1_cts.odb:flow/$(DESIGN)/cts_pre.tcl,flow/$(DESIGN)/cts_post.tcl,flow/lib/clock.tcl
 
 prune:
 	@mkdir -p $(RESULTS)
@@ -72,6 +73,18 @@ global-place: prune
 place: prune
 	$(ORFS) place
 	$(MAKE) --no-print-directory report ir image
+
+cts: prune
+	$(ORFS) cts
+
+grt: prune
+	$(ORFS) grt
+
+route: prune
+	$(ORFS) route
+
+final: prune
+	$(ORFS) finish
 
 # ----------------------------------------------------------------------------
 # Checks and reports
@@ -172,4 +185,43 @@ ci:
 	done; \
 	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
 	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+include flow/views.mk
+include checks/sim.mk
+
+FINAL_DB       := $(RESULTS)/6_final.odb
+SIGNOFF_OUT    := $(BUILD_DIR)/signoff/$(DESIGN)
+SIGNOFF_STEPS  := final views signoff-run final-floorplan final-vt check-clock \
+                  check-clock-faults check-faults check-scan-shift check-scan-shift-fault \
+                  check-reset-x check-reset-x-fault
+FINAL_FAULTS   := $(BUILD_DIR)/checks/final
+
+.PHONY: signoff signoff-run final-floorplan final-vt
+
+signoff-run:
+	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)
+
+final-floorplan:
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(FINAL_DB)
+
+final-vt:
+	$(MAKE) --no-print-directory check-vt VT_ODB=$(FINAL_DB)
+
+# From a clean checkout: every stage to GDS, the views, the whole sign-off
+# run and the project's own checks. Every step runs, and the closing line
+# counts them.
+signoff:
+	@passed=0; failed=0; missed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

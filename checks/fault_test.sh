@@ -21,7 +21,7 @@ if ! FAULT=$fault FAULT_IN=$PLACED_ODB FAULT_OUT=$odb \
 fi
 
 # Check
-FLOORPLAN_ODB=$odb VT_ODB=$odb $run "checks/$script.tcl" > "$log" 2>&1
+FLOORPLAN_ODB=$odb VT_ODB=$odb CLOCK_ODB=$odb $run "checks/$script.tcl" > "$log" 2>&1
 status=$?
 rm -f "$odb"
 

@@ -237,6 +237,55 @@ switch $::env(FAULT) {
         puts "swapped $swapped cells to SLVT"
     }
 
+    loop_off_leaf {
+        # One energy register clocked from the clk_core port net
+        set root [$block findNet clk_core]
+        set inst [$block findInst {u_window.energy\[47\]$_DFF_P_}]
+        if {$inst eq "NULL"} {
+            error "no energy register 47"
+        }
+        [$inst findITerm CLK] connect $root
+    }
+
+    loop_early_capture {
+        # The upper half of the energy register clocked from the port net, so
+        # the carry paths into it are captured a whole insertion delay early,
+        set root [$block findNet clk_core]
+        set moved 0
+        for {set bit 24} {$bit < 48} {incr bit} {
+            set inst [$block findInst "u_window.energy\\\[$bit\\\]\$_DFF_P_"]
+            if {$inst eq "NULL"} {
+                error "no energy register $bit"
+            }
+            [$inst findITerm CLK] connect $root
+            incr moved
+        }
+        puts "moved $moved energy registers to the port net"
+
+        # and every SLVT cell mapped to LVT, as a netlist mapped without SLVT
+        set swapped 0
+        foreach inst [$block getInsts] {
+            set name [[$inst getMaster] getName]
+            if {[regsub {_ASAP7_75t_SL$} $name _ASAP7_75t_L twin]} {
+                set master [[ord::get_db] findMaster $twin]
+                if {$master ne "NULL" && [$inst swapMaster $master]} {
+                    incr swapped
+                }
+            }
+        }
+        puts "swapped $swapped cells to LVT"
+    }
+
+    memory_on_port {
+        # A memory clocked straight from the port, ahead of every register
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                [$inst findITerm clk] connect [$block findNet clk_core]
+                break
+            }
+        }
+    }
+
     default {
         error "unknown fault $::env(FAULT)"
     }

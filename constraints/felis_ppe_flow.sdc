@@ -11,3 +11,12 @@ set scan_state free
 # ORFS copies this file into its results folder, so the shared file is found
 # from the project folder that the flow's settings export.
 source $::env(PROJECT_DIR)/constraints/felis_ppe.sdc
+
+# ----------------------------------------------------------------------------
+# Scan controls
+# ----------------------------------------------------------------------------
+
+# scan_en and scan_mode are static in func and switch only in shift, at
+# 100 MHz, where each sign-off mode times them. Their setup at the functional
+# period is no real path, and would only grow their trees. Hold stays.
+set_false_path -setup -from [get_ports {scan_en scan_mode}]

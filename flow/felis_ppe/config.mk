@@ -73,6 +73,9 @@ export MAX_ROUTING_LAYER          = M7
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY              = 0.62
+# The placer diverged in the east column region (GPL-0307) at the default
+# step of 1.05, with the main overflow still at 0.92
+export MAX_PLACE_STEP_COEF        = 1.02
 export GPL_TIMING_DRIVEN          = 1
 export GPL_ROUTABILITY_DRIVEN     = 1
 export POST_GLOBAL_PLACE_TCL      = $(FLOW_BLOCK_DIR)/place_scan.tcl
@@ -81,6 +84,24 @@ export POST_RESIZE_TCL            = $(FLOW_BLOCK_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN         = 0
 export HOLD_SLACK_MARGIN          = 10
 export TNS_END_PERCENT            = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# LVT buffers, as the flops. Timing repair waits for the port budgets of the
+# built tree, which POST_CTS_TCL reads before it repairs.
+export CTS_BUF_LIST               = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL                = $(FLOW_BLOCK_DIR)/cts_pre.tcl
+export POST_CTS_TCL               = $(FLOW_BLOCK_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING     = 1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export OR_SEED                    = 7
+export SKIP_REPORT_METRICS        = 1
 
 # ----------------------------------------------------------------------------
 # Final report

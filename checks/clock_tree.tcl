@@ -1,0 +1,152 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl         Clock insertion, skew and the accumulate loop
+# ----------------------------------------------------------------------------
+
+# Environment: CLOCK_ODB, a database with a built tree; CLOCK_CORNER, slow
+# or fast; CLOCK_LIBS, that corner's Liberty files; CLOCK_SPEF (optional),
+# its parasitics, else placement estimates. Run from the project folder.
+
+source [file join [file dirname [info script]] clock_targets.tcl]
+
+set failures {}
+proc verdict {name ok detail} {
+    upvar #0 failures failures
+    puts [format "%s %s: %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} {
+        lappend failures $name
+    }
+}
+
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+if {![info exists ::env(CLOCK_ODB)] || ![file exists $::env(CLOCK_ODB)]} {
+    verdict clock_tree 0 "not measured, no database in CLOCK_ODB"
+    exit 1
+}
+
+if {![info exists ::env(CLOCK_LIBS)] || [llength $::env(CLOCK_LIBS)] == 0} {
+    verdict clock_tree 0 "not measured, no Liberty files in CLOCK_LIBS"
+    exit 1
+}
+
+# One corner in the session
+define_corners $corner
+foreach library $::env(CLOCK_LIBS) {
+    read_liberty -corner $corner $library
+}
+read_db $::env(CLOCK_ODB)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc constraints/felis_ppe_func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+    set parasitics "extracted"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+set_propagated_clock [all_clocks]
+puts "corner $corner, $parasitics, [$block getName]"
+
+# ----------------------------------------------------------------------------
+# Insertion delay and skew by clock
+# ----------------------------------------------------------------------------
+
+# Latency of a register clock pin, late rise, in ps
+proc pin_latency {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        return ""
+    }
+    return [expr {$arrival * 1.0}]
+}
+
+foreach clock {clk_core hclk} {
+    set pins [get_pins -quiet -of_objects [all_registers -clock $clock -edge_triggered] -filter "direction == input"]
+    set latencies {}
+    set by_pin {}
+    foreach pin $pins {
+        if {![get_property $pin is_clock]} {
+            continue
+        }
+        set latency [pin_latency $pin]
+        if {$latency ne ""} {
+            lappend latencies $latency
+            lappend by_pin [list [get_full_name $pin] $latency]
+        }
+    }
+    if {[llength $latencies] == 0} {
+        verdict ${clock}_insertion 0 "no register clock pin of $clock has an arrival"
+        continue
+    }
+    set low  [tcl::mathfunc::min {*}$latencies]
+    set high [tcl::mathfunc::max {*}$latencies]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set skew [expr {$high - $low}]
+    set limit_insertion $clock_target(${clock}_insertion_ps_$corner)
+    set limit_skew      $clock_target(${clock}_skew_ps_$corner)
+    verdict ${clock}_insertion_$corner [expr {$high <= $limit_insertion}] \
+        [format "%d sinks, insertion %.1f to %.1f ps, mean %.1f (at most %.0f)" \
+            [llength $latencies] $low $high $mean $limit_insertion]
+    verdict ${clock}_skew_$corner [expr {$skew <= $limit_skew}] \
+        [format "%.1f ps (at most %.0f)" $skew $limit_skew]
+    set ordered [lsort -real -index 1 $by_pin]
+    foreach entry [concat [lrange $ordered 0 2] [lrange $ordered end-2 end]] {
+        puts [format "       %-8s %8.1f  %s" $clock [lindex $entry 1] [lindex $entry 0]]
+    }
+    set mean_latency($clock) $mean
+}
+
+# ----------------------------------------------------------------------------
+# Memories on the register tree
+# ----------------------------------------------------------------------------
+
+# Each memory's clock pin lies within half the skew limit of the registers'
+# mean arrival
+set window [expr {$clock_target(clk_core_skew_ps_$corner) / 2.0}]
+set memories [get_cells -quiet -filter "ref_name == $clock_target(memory_master)" *]
+set off {}
+foreach memory $memories {
+    set pin [get_pins -of_objects $memory -filter "lib_pin_name == clk"]
+    set latency [pin_latency $pin]
+    if {$latency eq "" || ![info exists mean_latency(clk_core)]
+            || abs($latency - $mean_latency(clk_core)) > $window} {
+        lappend off [format "%s at %s" [get_full_name $memory] $latency]
+    }
+}
+verdict memory_clocks [expr {[llength $memories] > 0 && [llength $off] == 0}] \
+    [format "%d memories, %d more than %.0f ps off the register mean %s" [llength $memories] \
+        [llength $off] $window [join $off {, }]]
+
+# ----------------------------------------------------------------------------
+# Accumulate loop
+# ----------------------------------------------------------------------------
+
+set energy [get_cells $clock_target(loop_registers)]
+set nets [dict create]
+foreach cell $energy {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    dict incr nets [get_full_name [get_nets -of_objects $pin]]
+}
+verdict loop_leaf [expr {[llength $energy] > 0 && [dict size $nets] == 1}] \
+    "[llength $energy] energy registers on [dict size $nets] leaf nets ([join [dict keys $nets] {, }])"
+
+if {$corner eq "slow"} {
+    set trigger [get_cells $clock_target(loop_trigger)]
+    set paths [find_timing_paths -from $energy -to [concat $energy $trigger] -path_delay max]
+    if {[llength $paths] == 0} {
+        verdict loop_slack 0 "no timed path from the energy registers"
+    } else {
+        set slack [get_property [lindex $paths 0] slack]
+        verdict loop_slack [expr {$slack >= 0}] [format "worst %.1f ps at SS, setup" $slack]
+        report_checks -from $energy -to [concat $energy $trigger] -path_delay max \
+            -fields {fanout cap slew} -digits 1
+    }
+}
+
+if {[llength $failures]} {
+    puts "RESULT FAIL [join $failures {, }]"
+    exit 1
+}
+puts "RESULT PASS"
