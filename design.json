@@ -63,7 +63,9 @@
       "+test=reset_fabric",
       "+test=table_commit",
       "+test=enable",
-      "+test=ahb_errors"
+      "+test=ahb_errors",
+      "+test=all_sets",
+      "+test=trigger"
     ]
   },
   "spec": "doc/specification.rst",

@@ -113,7 +113,7 @@ module ppe_tb;
   localparam int MAX_SAMPLES = 4096;
   localparam int MAX_WORDS   = 2048;
   localparam int MAX_ALT     = 64;
-  localparam int MAX_PARAMS  = 16;
+  localparam int MAX_PARAMS  = 64;
   localparam int MAX_ACCESS  = 512;
 
   localparam int P_POS_IDX  = 1;
@@ -362,6 +362,7 @@ module ppe_tb;
   bit          win_open         = 1'b0;
   bit          trig_sticky      = 1'b0;
   longint      last_trig_cycle  = -1000;
+  longint      last_trig_port   = -1000;
   longint      preds_seen       = 0;
   longint      triggers_seen    = 0;
   longint      windows_seen     = 0;
@@ -575,6 +576,7 @@ module ppe_tb;
     end
     if (exp_trig) begin
       last_trig_cycle = n - LATENCY;
+      last_trig_port = n;
       trig_sticky = 1'b1;
     end
 
@@ -687,6 +689,7 @@ module ppe_tb;
   bit          perform_on     = 1'b0;
   cmd_t        perform_cmd;
   longint      fabric_resets  = 0;
+  longint      clear_edge [2] = '{-1, -1};
 
   assign ahb_hready = (d_owner == OWN_OTHER) ? other_ready :
                       (d_owner == OWN_DUT)   ? ahb_hreadyout : 1'b1;
@@ -876,6 +879,9 @@ module ppe_tb;
   end
 
   function automatic void apply_write(cmd_t c);
+    // a write whose write edge is the reset edge is cut
+    if (!hresetn)
+      return;
     if (c.size == 3'd2) begin
       case (c.addr)
         A_CTRL: begin
@@ -892,6 +898,12 @@ module ppe_tb;
           if (!c.wdata[0] && mirror_ctrl)
             refuse_from = cyc + 5;
           mirror_ctrl = c.wdata[0];
+        end
+        A_STATUS: begin
+          if (c.wdata[5]) begin
+            clear_edge[0] = clear_edge[1];
+            clear_edge[1] = cyc;
+          end
         end
         A_WIN_LEN:   mirror_win = c.wdata[15:0];
         A_BUDGET_LO: mirror_budget[31:0] = c.wdata;
@@ -1816,6 +1828,120 @@ module ppe_tb;
   endtask
 
   // ==========================================================================
+  // Test: all_sets
+  // ==========================================================================
+
+  // Every set holds its own entry, so a memory address bit that is stuck
+  // merges two sets, and the selects rotate so that every selector takes
+  // every channel and every pair code
+  task automatic test_all_sets();
+    read_case("all_sets");
+    power_up();
+    load_table();
+    enable(cfg_win(0), cfg_budget(0), "all_sets");
+    stream(sample_count, 0);
+    disable_engine("all_sets");
+    enable(cfg_win(1), cfg_budget(1), "all_sets, one-sample windows");
+    stream(sample_count, 25);
+    disable_engine("all_sets, one-sample windows");
+    check_sticky_trigger("all_sets");
+  endtask
+
+  // ==========================================================================
+  // Test: trigger
+  // ==========================================================================
+
+  // Case 15: a W1C of the trigger while the clear before it is still in its
+  // handshake clears again, so a trigger between the two writes is cleared.
+  // The stream stops at a sweep of offsets around the two writes.
+  task automatic check_clear_in_progress();
+    int          ids [2];
+    int          needed;
+    cmd_t        c;
+    logic [31:0] status;
+    note("case 15: second W1C of the trigger while the first clear is in progress");
+    needed = 0;
+    enable(16'h0, 48'h0, "clear in progress");
+    for (int d = 0; d < 12; d++) begin
+      stream_start(0);
+      wait_core(30);
+      ids[0] = issue(make_cmd(1'b1, A_STATUS, S_TRIGGER, R_OKAY));
+      c = make_cmd(1'b1, A_STATUS, S_TRIGGER, R_OKAY);
+      c.gap = 2;
+      ids[1] = issue(c);
+      wait_core(d);
+      stream_stop();
+      wait_done(ids[1]);
+      wait_hclk(16);
+      read_status(status);
+      if (last_trig_port <= clear_edge[1] - 2) begin
+        if (last_trig_port >= clear_edge[0] + 5)
+          needed++;
+        if (status[5])
+          fail($sformatf("case 15: sticky trigger still 1 at 16 hclk cycles after a second W1C (last trigger %0d, W1C edges after cycles %0d and %0d)",
+                         last_trig_port, clear_edge[0], clear_edge[1]));
+      end else begin
+        ahb_write(A_STATUS, S_TRIGGER);
+        wait_hclk(8);
+        read_expect(A_STATUS, 32'h0, S_TRIGGER, "case 15: W1C with no trigger near");
+      end
+      trig_sticky = 1'b0;
+    end
+    disable_engine("clear in progress");
+    note($sformatf("case 15: %0d of 12 offsets put a trigger between the first clear and the second W1C", needed));
+    if (needed == 0)
+      fail("bench: no trigger fell between a first clear and the second W1C");
+  endtask
+
+  // hresetn first sampled 0 at the write edge of a W1C cuts it, and one cycle
+  // later it does not
+  task automatic check_clear_cut_by_reset();
+    cmd_t c;
+    for (int k = 0; k < 2; k++) begin
+      note($sformatf("hresetn %0d hclk cycles after the write edge of a trigger W1C", k));
+      enable(16'h0, 48'h0, "clear and hresetn");
+      stream(8, 0);
+      disable_engine("clear and hresetn");
+      wait_hclk(4);
+      read_expect(A_STATUS, S_TRIGGER, S_TRIGGER, "sticky trigger before W1C and hresetn");
+      c = make_cmd(1'b1, A_WIN_LEN, 32'h0000_0123, R_OKAY);
+      c.hook = HOOK_FABRIC_RESET;
+      c.hook_delay = 1 + k;
+      c.hook_width = 2;
+      void'(issue(c));
+      void'(issue(make_cmd(1'b1, A_STATUS, S_TRIGGER, R_ANY)));
+      while (fab_hook_req > 0 || fab_rst_left > 0 || !hresetn || cmd_queue.size() > 0)
+        @(negedge hclk);
+      wait_hclk(8);
+      if (k == 0) begin
+        read_expect(A_STATUS, S_TRIGGER, S_TRIGGER, "W1C cut by hresetn at its write edge cleared the sticky trigger");
+        ahb_write(A_STATUS, S_TRIGGER);
+        wait_hclk(8);
+      end
+      read_expect(A_STATUS, 32'h0, S_TRIGGER, "sticky trigger after W1C");
+      trig_sticky = 1'b0;
+    end
+  endtask
+
+  task automatic test_trigger();
+    read_case("trigger");
+    power_up();
+    load_table();
+
+    // budget compare at every bit, with one-sample windows of exact predictions
+    note("budget bits");
+    for (int k = 0; P_CFG + k <= MAX_PARAMS && param_mem[P_CFG + k] != '0; k++) begin
+      enable(cfg_win(k), cfg_budget(k), $sformatf("budget 0x%012h", cfg_budget(k)));
+      stream(4, 0);
+      disable_engine("budget bits");
+    end
+
+    check_clear_in_progress();
+    check_clear_cut_by_reset();
+    check_sticky_trigger("trigger");
+  endtask
+
+  // ==========================================================================
   // Test: ahb_errors
   // ==========================================================================
 
@@ -1870,7 +1996,7 @@ module ppe_tb;
     init_state();
     #0.001;
     note($sformatf("seed %0d, clk_core %0.3f ns, hclk %0.3f ns from %0.3f ns", seed, core_period, HCLK_PERIOD_NS, hclk_phase + 0.2));
-    limit_ns = test_name == "window" ? 400_000.0 : 150_000.0;
+    limit_ns = test_name == "window" || test_name == "all_sets" ? 400_000.0 : 150_000.0;
     fork
       begin
         #(limit_ns);
@@ -1887,6 +2013,8 @@ module ppe_tb;
       "table_commit": test_table_commit();
       "enable":       test_enable();
       "ahb_errors":   test_ahb_errors();
+      "all_sets":     test_all_sets();
+      "trigger":      test_trigger();
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_core(LATENCY + 4);

@@ -50,7 +50,7 @@ def write_case(name, table, samples, alt_words, params):
     for set_index, counts in samples:
         p = m.predict(table[set_index], counts)
         sample_rows.append((p << 520) | (set_index << 512) | m.counts_to_bits(counts))
-    param_rows = [0] * (P_CFG + CFG_SLOTS)
+    param_rows = [0] * max(P_CFG + CFG_SLOTS, max(params) + 1)
     for slot, value in params.items():
         param_rows[slot] = value
     write_hex(f"{name}_table.hex", 140, table_rows, "{set[7:0], macro[3:0], word[127:0]}")
@@ -209,6 +209,90 @@ def extreme_case():
     write_case("extreme", table, samples, alt_words_for(rng, sets, 4), params)
 
 
+def all_sets_case():
+    rng = random.Random(4242)
+    sets = list(range(m.SETS))
+    codes = 1 << m.PAIR_SEL_W
+
+    # Every set gets its own entry. Channel and pair selects rotate with the set,
+    # so each selector takes every channel and every pair code, and positive
+    # coefficients make every feature bit move the prediction.
+    table = {}
+    for s in sets:
+        table[s] = m.Entry(
+            chan_sel=[(s + (53 + 29 * (s >> 7)) * i) % m.CHANNELS for i in range(m.FEATURES)],
+            pair_sel=[(s + 11 * k) % codes for k in range(2 * m.PAIRS)],
+            coef=[rng.randint(1, 4000) for _ in range(m.FEATURES)],
+            pair_coef=[rng.randint(1, 1500) for _ in range(m.PAIRS)],
+            bias=rng.randint(0, 20000),
+        )
+    samples = []
+    for s in sets:
+        samples += [(s, [5] * m.CHANNELS), (s, [10] * m.CHANNELS), (s, random_counts(rng))]
+    rng.shuffle(samples)
+    preds = [m.predict(table[s], c) for s, c in samples]
+
+    # A stuck address bit of any memory makes two sets share a word, and some
+    # sample of each set must then predict differently.
+    by_set = {s: [] for s in sets}
+    for (s, counts), p in zip(samples, preds):
+        by_set[s].append((counts, p))
+    for s in sets:
+        for bit in range(m.SET_W):
+            other = s ^ (1 << bit)
+            for macro in range(m.MACROS):
+                words = table[s].words()
+                words[macro] = table[other].words()[macro]
+                alias = m.Entry.from_words(words)
+                assert any(m.predict(alias, c) != p for c, p in by_set[s]), (s, bit, macro)
+
+    params = {P_POS_IDX: find_index(preds, lambda p: p > 0), P_ZERO_IDX: 0,
+              P_CFG + 0: config(15, median(window_energies(preds, 16))),
+              P_CFG + 1: config(0, median(preds))}
+    write_case("all_sets", table, samples, alt_words_for(rng, sets, 4), params)
+
+
+def split_even(total, parts):
+    low, extra = divmod(total, parts)
+    return [low + (1 if k < extra else 0) for k in range(parts)]
+
+
+def entry_for_prediction(rng, wanted):
+    # With every count at 15 a feature is 15 and a product 225
+    limit = (1 << (m.COEF_W - 1)) - 1
+    pair_total = max(-m.PAIRS * limit, min(m.PAIRS * limit, wanted // 225))
+    rest = wanted - 225 * pair_total
+    linear_total = max(-m.FEATURES * limit, min(m.FEATURES * limit, rest // 15))
+    entry = m.Entry(
+        chan_sel=[rng.randrange(m.CHANNELS) for _ in range(m.FEATURES)],
+        pair_sel=[rng.randrange(m.FEATURES) for _ in range(2 * m.PAIRS)],
+        coef=split_even(linear_total, m.FEATURES),
+        pair_coef=split_even(pair_total, m.PAIRS),
+        bias=rest - 15 * linear_total,
+    )
+    assert m.predict(entry, [15] * m.CHANNELS) == wanted
+    return entry
+
+
+def trigger_case():
+    rng = random.Random(4848)
+
+    # Two exact predictions whose bits alternate, so that a budget of P - 1
+    # (trigger) and of P (none) moves every low budget bit both ways
+    low_pred = 0x2AAAAAB
+    high_pred = 0x5555556
+    table = {0x3A: entry_for_prediction(rng, low_pred), 0xC5: entry_for_prediction(rng, high_pred)}
+    samples = [(0x3A, [15] * m.CHANNELS), (0xC5, [15] * m.CHANNELS)] * 8
+    budgets = [low_pred - 1, low_pred, high_pred - 1, high_pred]
+
+    # No energy of a one-sample window reaches these, unless one high bit is lost
+    budgets += [(1 << bit) | (low_pred - 1) for bit in range(low_pred.bit_length() + 1, m.ENERGY_W)]
+    params = {P_POS_IDX: 0, P_ZERO_IDX: 0}
+    for k, budget in enumerate(budgets):
+        params[P_CFG + k] = config(0, budget)
+    write_case("trigger", table, samples, alt_words_for(rng, sorted(table), 4), params)
+
+
 # ----------------------------------------------------------------------------
 # Register access list
 # ----------------------------------------------------------------------------
@@ -335,6 +419,8 @@ def main():
     workload_case(2, [0x02, 0x0B, 0x19, 0x24, 0x38, 0x4D, 0x5F, 0x66, 0x70, 0x8A, 0x93, 0xA1, 0xBB, 0xCD, 0xEF, 0xFF])
     mixed_case()
     extreme_case()
+    all_sets_case()
+    trigger_case()
     access_list()
 
 
