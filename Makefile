@@ -164,7 +164,7 @@ test-model:
 	$(PYTEST) -q -p no:cacheprovider model
 
 test-function:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci-function
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
 
 test-early:
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DB) --out $(BUILD_DIR)/signoff/ci-early
@@ -176,16 +176,20 @@ ci-vt:
 	$(MAKE) --no-print-directory check-vt VT_ODB=$(PLACED_DB)
 
 # Every step runs, and the closing line counts them
-ci:
+define run_steps
 	@passed=0; failed=0; missed=""; \
-	for step in $(CI_STEPS); do \
+	for step in $(2); do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	done; \
 	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "$(1): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+ci:
+	$(call run_steps,ci,$(CI_STEPS))
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -213,15 +217,6 @@ final-vt:
 	$(MAKE) --no-print-directory check-vt VT_ODB=$(FINAL_DB)
 
 # From a clean checkout: every stage to GDS, the views, the whole sign-off
-# run and the project's own checks. Every step runs, and the closing line
-# counts them.
+# run and the project's own checks
 signoff:
-	@passed=0; failed=0; missed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
-	done; \
-	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))

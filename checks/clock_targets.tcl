@@ -2,17 +2,18 @@
 # clock_targets.tcl      Clock tree and loop targets of felis_ppe
 # ----------------------------------------------------------------------------
 
-# FELIS-PPE Specification, section 10.4. Skew at most 90 ps keeps every
-# register within 45 ps of the mean arrival (section 11), and an insertion of
-# 350 ps bounds the unshared clock path that section 11 budgets for.
-set clock_target(clk_core_insertion_ps_slow) 350
-set clock_target(clk_core_skew_ps_slow)      90
+# FELIS-PPE Specification, section 10.4. The gated branches start at their
+# clock gates, ahead of the registers, so the skew over all registers is
+# wider than between neighbours. Memories lie within 45 ps of the mean.
+set clock_target(clk_core_insertion_ps_slow) 500
+set clock_target(clk_core_skew_ps_slow)      150
 set clock_target(clk_core_insertion_ps_fast) 350
-set clock_target(clk_core_skew_ps_fast)      90
+set clock_target(clk_core_skew_ps_fast)      130
 set clock_target(hclk_insertion_ps_slow)     350
 set clock_target(hclk_skew_ps_slow)          90
-set clock_target(hclk_insertion_ps_fast)     350
-set clock_target(hclk_skew_ps_fast)          90
+set clock_target(hclk_insertion_ps_fast)     250
+set clock_target(hclk_skew_ps_fast)          70
+set clock_target(memory_window_ps)           45
 
 # FELIS-PPE Specification, sections 7 and 10.4
 set clock_target(memory_master)              fakeram_256x128

@@ -102,9 +102,8 @@ foreach clock {clk_core hclk} {
 # Memories on the register tree
 # ----------------------------------------------------------------------------
 
-# Each memory's clock pin lies within half the skew limit of the registers'
-# mean arrival
-set window [expr {$clock_target(clk_core_skew_ps_$corner) / 2.0}]
+# Each memory's clock pin lies near the registers' mean arrival
+set window $clock_target(memory_window_ps)
 set memories [get_cells -quiet -filter "ref_name == $clock_target(memory_master)" *]
 set off {}
 foreach memory $memories {

@@ -249,10 +249,11 @@ the trigger must name the exact sample. Its structure is as follows.
 The rule that the loop implements is specified in FELIS-PPE Interface, section
 3.2. Window length and budget come from shadow registers in clk_core, loaded as
 the state machine starts (section 9). No multicycle path or other timing
-exception is allowed on the loop. The energy register, the adder and the
-trigger register are kept in one leaf group of the clock tree, so that launch
-and capture share their clock path. The loop's worst slack is reported on its
-own.
+exception is allowed on the loop. The 48 energy registers, which launch and
+capture the loop, share one leaf buffer behind the accumulate clock gate, so
+that launch and capture share their whole clock path. The trigger register is
+clocked every cycle and so lies on the ungated tree. The loop's worst slack is
+reported on its own.
 
 8. Clocks, resets and modes
 ===========================
@@ -432,11 +433,27 @@ shows whether they meet the limit.
 
 LVT is the main flavour, so flops and clock buffers are LVT. SLVT is used on
 critical paths only and stays at 28% of cells or less. The memories' clock
-pins are taken off the macro tree and hung on the register tree, beside their
-read registers. Wide pipeline registers are gated through ``ppe_clock_gate``
+pins are taken off the macro tree and hung on the register tree. Each memory
+has a clock buffer of its own beside the nearest leaf buffer of the ungated
+tree, fed from the tree level that brings the memory nearest the registers'
+mean arrival. Wide pipeline registers are gated through ``ppe_clock_gate``
 (section 4). The accumulate loop's registers share one leaf group (section 7),
 and port registers are kept near the mean clock arrival. The tree is built with
 the parasitics of the layers that its wires use.
+
+The tree's targets are given below. The gated branches start at their clock
+gates, ahead of the registers, so the skew over all registers of a clock is
+wider than the skew between neighbours that section 11 budgets for.
+
+=========================================  ======  ======
+Figure (ps)                                SS      FF
+=========================================  ======  ======
+clk_core insertion delay, latest register  500     350
+clk_core skew over all registers           150     130
+hclk insertion delay, latest register      350     250
+hclk skew over all registers               90      70
+Memory clock pin from the register mean    45      45
+=========================================  ======  ======
 
 10.5 Scan
 ---------

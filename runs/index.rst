@@ -5,13 +5,20 @@ FELIS-PPE Run Records
 1. Runs
 =======
 
-The table lists each run that decided something. Slack is at SS with 5% OCV and the locked uncertainties, clocks ideal before the tree.
+The table lists each run that decided something. Slack is at SS with 5% OCV
+and the locked uncertainties, with ideal clocks before the tree and propagated
+clocks after it. Runs r2a and r2b have no summary, so their figures come from
+the flow's repair reports. The hold figure of r2b was taken before its repair,
+which failed.
 
-=====  =============================  ================  ==========  =====  ===========  ========  =========  =========
-Run    Stage reached                  clk_core WNS ps   TNS ps      Hold   Overflow     DRC       Cells      Util. %
-=====  =============================  ================  ==========  =====  ===========  ========  =========  =========
-r1     detailed placement (3_place)   +80.3             0           -9.3   0            not run   48,356     47.4
-=====  =============================  ================  ==========  =====  ===========  ========  =========  =========
+=====  =============================  ================  ==========  ========  ===========  ========  =========  =========
+Run    Stage reached                  clk_core WNS ps   TNS ps      Hold      Overflow     DRC       Cells      Util. %
+=====  =============================  ================  ==========  ========  ===========  ========  =========  =========
+r1     detailed placement (3_place)   +80.3             0           -9.3      0            not run   48,356     47.4
+r2a    clock tree (4_1_cts)           -129.6            not run     not run   not run      not run   not run    not run
+r2b    clock tree (4_1_cts), failed   not run           not run     -116.1    0            not run   not run    not run
+r2c    global route (5_1_grt)         +72.9             0           -63.9     0            not run   51,377     48.4
+=====  =============================  ================  ==========  ========  ===========  ========  =========  =========
 
 2. Run r1: first full-size placement
 ====================================
@@ -27,7 +34,196 @@ left for repair after the clock tree.
 
 The crossing from the hresetn port into the clk_core reset synchronizer misses
 its 909 ps bound by 138 ps, because the port's 1,000 ps hclk input delay is
-counted inside the bound. This is open (signoff/pending).
+counted inside the bound. The port is now registered once in hclk ahead of
+the synchronizer (commit 659e9e1), and the crossing starts at that register.
 
 The figures are in place_r1_summary.txt and the layout in place_r1.png. The
 clock tree, routing and sign-off were not run.
+
+3. Run r2a: first clock tree
+============================
+
+The first clock tree was built on the RTL of commit 659e9e1, in which hresetn
+is registered in hclk ahead of its synchronizer and the energy register is
+reset. The tree uses the M5 wire estimate for clock nets (``set_wire_rc -clock
+-layer M5``) and the LVT buffers BUFx4, BUFx8 and BUFx12f. The memories' clock
+pins were taken off the macro tree before the tree was built, and the 48
+energy registers were moved onto one leaf (BUFx16f). Repair followed the tree,
+with the port budgets read again from the built tree.
+
+The repair after the tree ended with these lines::
+
+    [INFO RSZ-0094] Found 1433 endpoints with setup violations.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    worst slack max -129.62
+    [INFO RSZ-0032] Inserted 1829 hold buffers.
+
+The skew report shows the memory clock arriving well after that of the read
+registers::
+
+     589.01 source latency u_set_table.g_macro[2].u_sram.u_ram/clk ^
+    -293.54 target latency u_set_table.g_pair_group.pair_read[271]$_DFF_P_/CLK ^
+
+Path reports at SS with placement parasitics show three causes.
+
+The clock gate of the P0 input registers (``u_probe_in.u_p0_gate.u_icg``)
+failed its clock gating check at ENA by 103.7 ps. Its enable comes from the
+probe_valid port, which has 410 ps of input delay, through an AND4. The gate
+sits ahead of the 520 registers it clocks, so its clock arrives at 198.6 ps
+against a launch reference of 355.4 ps. Commit ca06412 removes the gate. The
+P0 registers now sample the port in every cycle, and only the samples that
+P0's valid bit marks go further. The testbench passes all nine runs after the
+change.
+
+scan_en reaches the SE pins of the hclk registers at 964.3 ps against a
+required time of 866.8 ps (slack -97.5 ps). The flow's own constraints leave
+the scan controls free so that shift paths get hold repair, and they therefore
+time this path at the functional period. Sign-off never times it, because func
+holds scan_en at 0 and shift runs at 10 ns. The flow's constraints now drop
+setup checks from scan_en and scan_mode. Hold checks from both are kept.
+
+The memories had been hung on the leaf nets of the nearest ungated registers.
+Four of them shared one leaf net along the memory row, which put their clock
+at 589 ps against about 294 ps at the read registers. Each memory now gets its
+own clock buffer (BUFx12f) beside the nearest free leaf buffer of the ungated
+tree. The buffer is fed from the tree level, up to three levels up, that
+brings the memory nearest the mean clock arrival of the registers.
+
+The three paths in r2a and in r2b, the next run with the fixes, are compared
+below (SS, placement parasitics).
+
+========================================  ======================  ==================
+Path                                      r2a                     r2b
+========================================  ======================  ==================
+P0 clock gate enable, slack ps            -103.7                  no gate
+scan_en to hclk SE pins, setup slack ps   -97.5                   not timed
+Memory clock arrival, ps                  589.0                   339.1 to 401.1
+Register clock arrival, ps                293.5 (read register)   357.0 (mean)
+========================================  ======================  ==================
+
+Global route, routing and sign-off were not run on r2a.
+
+4. Run r2b: clock tree on the new RTL
+=====================================
+
+Global placement of the new RTL stopped with this error::
+
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+The divergence was in the east column region, whose overflow rose from 0.199
+to 0.241 while the main overflow was 0.92. With MAX_PLACE_STEP_COEF set to
+1.02 (default 1.05) placement completed. The global route estimate after
+placement shows 15.06% usage and no overflow.
+
+The memory clocks of r2b arrive at 350.4, 339.1, 352.1, 345.2, 401.1, 371.3
+and 366.6 ps at SS with placement parasitics, against a register mean of
+357.0 ps. The clock arrival of each register group at SS before repair is
+given below.
+
+===========================  ========  =========  =========  =========  =========
+Group                        Clock     Registers  Least ps   Mean ps    Most ps
+===========================  ========  =========  =========  =========  =========
+``u_probe_in.p0_*``          clk_core  520        379.2      392.3      441.4
+``u_probe_in.p1_*``          clk_core  512        335.6      342.5      354.9
+``u_set_table.*``            clk_core  1083       166.0      355.8      421.7
+``u_mac.*``                  clk_core  330        216.0      361.7      385.9
+``u_window.*``               clk_core  145        275.0      374.6      391.2
+``u_ahb_regs.*``             hclk      467        168.2      174.8      202.8
+===========================  ========  =========  =========  =========  =========
+
+Hold repair after the tree failed in detailed placement::
+
+    [INFO RSZ-0046] Found 1507 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5326 hold buffers.
+    [ERROR DPL-0036] Detailed placement failed.
+
+The worst hold slack before repair was -116.1 ps at
+``u_probe_in.p0_count[70]$_DFF_P_/D``. Nine instances were left unplaced,
+all of them P1 and P2 count registers next to the probe strip.
+
+The probe inputs have no minimum input delay. The 5% early and late derates on
+either side of an insertion delay near 400 ps leave about 40 ps of hold to fix
+at every P0 register before any skew, and the P0 registers also arrive 35 ps
+after the mean on average. A plain BUFx2 hold buffer gives about 20 ps, so
+each register took about five and the probe strip ran out of room. The delay
+cells HB1xp67 to HB4xp67 (LVT) are barred by the platform's ``*xp*`` pattern.
+They are now freed for the repair after the tree.
+
+Timing after repair, global route and sign-off were not run on r2b.
+
+5. Run r2c: hold repair with delay cells
+========================================
+
+Run r2c repeats r2b with the delay cells freed. The repair after the tree
+ended with these lines::
+
+    [INFO RSZ-0046] Found 1507 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1975 hold buffers.
+    worst slack max 95.68
+    worst slack min 10.01
+    tns max 0.00
+
+These are the flow's own figures over both corners with placement parasitics.
+The hold slack is counted against a margin of 10 ps. The hold repair of r2b
+and r2c is compared below.
+
+=================================  ===========  ===========
+Item                               r2b          r2c
+=================================  ===========  ===========
+Hold endpoints found               1507         1507
+Hold buffers inserted              5326         1975
+Detailed placement                 failed       passed
+Setup slack after repair, ps       not run      +95.68
+Hold slack after repair, ps        not run      +10.01
+=================================  ===========  ===========
+
+The clock check (``checks/clock_tree.tcl``) was run on 4_1_cts with placement
+parasitics and the platform's clock wire estimate. Its figures are given
+below.
+
+=================================  ===============  ===============
+Figure                             SS               FF
+=================================  ===============  ===============
+clk_core insertion, ps             347.9 to 485.9   223.5 to 344.3
+clk_core mean insertion, ps        402.2            270.0
+clk_core skew, ps                  137.9            120.8
+hclk skew, ps                      58.6             49.9
+=================================  ===============  ===============
+
+hclk insertion at SS is 196.3 to 254.9 ps. Memory 4, at 458.8 ps at SS, is the
+one memory more than 45 ps off the mean. The 48 energy registers share one
+leaf net, and the accumulate loop's worst slack at SS is +239.1 ps.
+
+Global route finished with no overflow at 15.99% usage. The repair after
+global route found no setup violations and 114 hold endpoints::
+
+    [INFO RSZ-0032] Inserted 116 hold buffers.
+
+The summary at global route (``scripts/place_summary.tcl``) uses the sign-off
+func constraints with propagated clocks and placement parasitics. Its figures
+are given below.
+
+=================================  ================  =================
+Check                              Worst slack, ps   Failing endpoints
+=================================  ================  =================
+clk_core setup, SS                 +72.9             0
+hclk setup                         +635.9            0
+Crossings (max delay)              +433.4            0
+Accumulate loop                    +239.1            0
+Hold, FF                           -63.9             597
+Hold, SS                           -57.9             73
+=================================  ================  =================
+
+Nearly all the failing hold endpoints are P0 registers, on paths from the
+probe and scan inputs. Note that the summary applies the platform's single
+clock wire estimate (51 ohm/um) to placement parasitics. This lengthens the
+clock paths to the P0 leaves (one leaf buffer shows 92 ps into 6.5 fF), so its
+hold figures are pessimistic against the flow's own view at global route.
+Extracted figures follow from the routed run.
+
+At global route r2c has 51,377 cells (45,288 logic cells, 6,084 buffers, 3,949
+flops, 12 clock gates, 7 memories). The LVT share is 92.1% and the SLVT share
+7.9%, and utilization is 48.4%.
+
+The figures of r2c stop at global route. Detailed routing, DRC, extraction and
+sign-off are not covered by this record.

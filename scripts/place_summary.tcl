@@ -10,9 +10,17 @@ set odb  [expr {[info exists ::env(SUMMARY_ODB)] ? $::env(SUMMARY_ODB) : "$::env
 set stem [expr {[info exists ::env(SUMMARY_NAME)] ? $::env(SUMMARY_NAME) : "place"}]
 read_db $odb
 
-# Sign-off view of the functional mode: scan controls held by case analysis
+# Sign-off view of the functional mode: scan controls held by case analysis.
+# With a built tree, port budgets count from its mean arrival.
+set propagated [expr {[info exists ::env(SUMMARY_PROPAGATED)] && $::env(SUMMARY_PROPAGATED)}]
+if {$propagated} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(PROJECT_DIR)/constraints/felis_ppe_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$propagated} {
+    set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 set channel [open $::env(REPORTS_DIR)/${stem}_summary.txt w]
@@ -38,7 +46,7 @@ proc clock_figures {clock corner delay} {
     return [list $slack $total [llength $paths]]
 }
 
-out "# Slack in ps, functional mode, 5% OCV, locked uncertainties"
+out "# Slack in ps, functional mode, 5% OCV, locked uncertainties, [expr {$propagated ? "propagated clocks" : "ideal clocks"}], placement parasitics"
 out [format "%-10s %-6s %-6s %10s %12s %10s" clock corner check worst total failing]
 foreach clock {clk_core hclk} {
     foreach {corner delay check} {slow max setup fast min hold slow min hold} {

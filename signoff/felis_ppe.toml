@@ -7,7 +7,7 @@ design  = "design.json"
 patience = 3
 
 [files]
-synth = "build/felis_ppe/results/asap7/felis_ppe/base/1_synth.v"
+synth = "build/felis_ppe/results/asap7/felis_ppe/base/1_2_yosys.v"
 odb   = "build/felis_ppe/results/asap7/felis_ppe/base/6_final.odb"
 gds   = "build/felis_ppe/results/asap7/felis_ppe/base/6_final.gds"
 
@@ -39,6 +39,20 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "mux-D scan flops are swapped in after synthesis and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["pred_value[27]", "pred_value[28]", "pred_value[29]", "pred_value[30]", "pred_value[31]"]
+reason = "the clamped prediction is below 2^27 at 24 features, so the top five bits of the 32-bit port are 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "a slave without burst support tells a transfer by HTRANS[1] alone; SEQ and NONSEQ, IDLE and BUSY are served alike"
 
 # ----------------------------------------------------------------------------
 # Power

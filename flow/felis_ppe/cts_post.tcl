@@ -5,6 +5,7 @@
 source $::env(FLOW_LIB_DIR)/clock.tcl
 
 set block [ord::get_db_block]
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # ----------------------------------------------------------------------------
 # Memories on the register tree
@@ -36,7 +37,15 @@ set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/felis_ppe_flow.sdc
 set_propagated_clock [all_clocks]
 
+# Input ports have no minimum delay, and the 5% derates on each side of
+# the insertion delay leave about 40 ps of hold to fix at every probe
+# register. The platform bars the delay cells (*xp*); they take that in one
+# or two cells where plain buffers need five.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+
 estimate_parasitics -placement
+puts "clock arrival by register group (count, least, mean, most)"
+arrival_summary {u_probe_in.p0_* u_probe_in.p1_* u_set_table.* u_gather.* u_pair.* u_mac.* u_window.* u_ctrl.* u_ahb_regs.* u_table_load.*}
 repair_timing_helper
 
 detailed_placement

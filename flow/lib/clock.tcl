@@ -225,3 +225,24 @@ proc join_one_leaf {block pins master_name} {
     $driver swapMaster $master
     puts "[llength $pins] pins on leaf net $leaf_name, from [dict size $counts] leaf nets, driven by [$driver getName] ($master_name)"
 }
+
+# Late arrival of the clock pins of the registers whose names match each
+# pattern: count, least, mean and most, in ps
+proc arrival_summary {patterns} {
+    foreach pattern $patterns {
+        set values {}
+        foreach pin [get_pins -quiet $pattern/CLK] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival ne "" && ![string match *INF* $arrival]} {
+                lappend values $arrival
+            }
+        }
+        if {[llength $values] == 0} {
+            puts [format "%-36s no clocked pins" $pattern]
+            continue
+        }
+        puts [format "%-36s %5d  %7.1f %7.1f %7.1f" $pattern [llength $values] \
+            [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+            [tcl::mathfunc::max {*}$values]]
+    }
+}
