@@ -81,8 +81,13 @@ export GPL_ROUTABILITY_DRIVEN     = 1
 export POST_GLOBAL_PLACE_TCL      = $(FLOW_BLOCK_DIR)/place_scan.tcl
 export POST_RESIZE_TCL            = $(FLOW_BLOCK_DIR)/place_repair.tcl
 
+# Extraction after routing read up to 5% more slew than the global route
+# estimate on high-fanout nets, over the 320 ps Liberty limit
+export SLEW_MARGIN                = 15
+export CAP_MARGIN                 = 10
 export SETUP_SLACK_MARGIN         = 0
-export HOLD_SLACK_MARGIN          = 10
+# Extraction took 7 ps of the 10 ps hold margin on scan shift paths (run r2)
+export HOLD_SLACK_MARGIN          = 15
 export TNS_END_PERCENT            = 100
 
 # ----------------------------------------------------------------------------

@@ -166,7 +166,23 @@ proc scan_connect_out {block port net} {
         }
     }
     $load_term disconnect
-    $load_term connect $net
+    if {$load_term eq $bterm} {
+        # A port without its buffer gets one beside its pin, so that no flop
+        # drives the port wire
+        set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+        set name   [string map {[ _ ] {}} $port]
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
+        set pin    [lindex [$bterm getBPins] 0]
+        set box    [$pin getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        set port_net [odb::dbNet_create $block ${name}_port]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+        $bterm connect $port_net
+    } else {
+        $load_term connect $net
+    }
     if {$old ne "NULL" && [$old getITermCount] <= 1 && [$old getBTermCount] == 0} {
         foreach term [$old getITerms] {
             set inst [$term getInst]
