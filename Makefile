@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR ?= /tmp
 
-.PHONY: all prune synth floorplan global-place place cts grt route final ci-place ci-checks report ir image outline clean
+.PHONY: all prune synth floorplan global-place place cts grt route final ci-place ci-checks report ir image review outline clean
 
 all: place
 
@@ -139,6 +139,14 @@ image:
 	IMAGE_ODB=$(IMAGE_ODB) IMAGE_BOXES=$(REPORTS)/layout_boxes.txt \
 	    $(OPENROAD) -exit -no_init -no_splash scripts/layout_boxes.tcl > $(LOGS)/layout_boxes.log 2>&1
 	$(PYTHON_EXE) scripts/layout_image.py $(REPORTS)/layout_boxes.txt $(IMAGE_PNG)
+
+# Output port and cross-region stage timing of the routed database
+review:
+	@mkdir -p $(REPORTS)
+	REVIEW_ODB=$(RESULTS)/6_final.odb REVIEW_SPEF=$(RESULTS)/6_final.spef \
+	REVIEW_LIBS="$(call CORNER_LIBS,SLOW)" $(OPENROAD) -exit -no_init -no_splash -threads 4 \
+	    scripts/review_timing.tcl > $(LOGS)/review_timing.log 2>&1
+	sed -n '/^# Worst setup slack/,$$p' $(LOGS)/review_timing.log | grep -v '^\[WARNING' | tee $(REPORTS)/review_timing.txt
 
 # Outline from the synthesized netlist with scan flops
 outline:

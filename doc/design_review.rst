@@ -76,32 +76,37 @@ their plusarg, and the physical checks are those of the flow and of sign-off.
      - minor
      - MAC array over the coefficient memories, west of the keep-out. Only the
        prediction crosses.
-     - placed layout picture, floorplan check
+     - placed and routed layout pictures (runs r1, r2), floorplan check
+       (run r2)
    * - DR-10
      - The memory's pins lie on one side edge, so no orientation faces them
        north as planned.
      - minor
      - Upright ``FS`` and ``S`` memories, read data at the north end, pairs
        facing shared channels.
-     - floorplan check of orientations
+     - floorplan check of orientations (run r2)
    * - DR-11
      - The memory row reached the east edge, so the trigger pin lay beside a
        memory.
      - minor
      - A memory-free east column holds the accumulator and output registers.
-     - placed timing report of the output ports
+     - output port timing, extracted (run r2: worst +199.7 ps at
+       ``trig_over_budget``)
    * - DR-12
      - The ``clk_core`` pin on the south edge ran 84 um over a memory before
        reaching a row.
      - minor
      - ``clk_core`` on the north edge, between crossbar and MAC array.
-     - floorplan check of pin sides, clock tree insertion report
+     - floorplan check of pin sides, clock tree insertion report (run r2:
+       297 to 380 ps at SS)
    * - DR-13
      - 840 ps holds only on a shared clock path. Across regions the derate
        costs about 25 ps more, and port registers lie 30 to 45 ps off.
      - minor
      - 800 ps for stages across regions, and one leaf group for the loop.
-     - placed timing report at SS, the loop's own slack report
+     - timing of stages across regions and the loop's own slack report,
+       extracted (run r2: loop +237.5 ps, MAC array to the east column
+       +237.0 ps)
    * - DR-14
      - The block was to take a share of the chip's 3%, since the drops of the
        levels add.

@@ -18,6 +18,7 @@ r1     detailed placement (3_place)   +80.3             0           -9.3      0 
 r2a    clock tree (4_1_cts)           -129.6            not run     not run   not run      not run   not run    not run
 r2b    clock tree (4_1_cts), failed   not run           not run     -116.1    0            not run   not run    not run
 r2c    global route (5_1_grt)         +72.9             0           -63.9     0            not run   51,377     48.4
+r2     GDS and sign-off (6_final)     +85.9             0           +3.0      0            0         51,377     48.4
 =====  =============================  ================  ==========  ========  ===========  ========  =========  =========
 
 2. Run r1: first full-size placement
@@ -227,3 +228,70 @@ flops, 12 clock gates, 7 memories). The LVT share is 92.1% and the SLVT share
 
 The figures of r2c stop at global route. Detailed routing, DRC, extraction and
 sign-off are not covered by this record.
+
+6. Run r2: routing, GDS and the first whole sign-off run
+========================================================
+
+Run r2 continues r2c through detailed routing, fill, extraction and GDS, with
+the flow of commit d5b5f48 and the RTL of commit ca06412. Detailed routing
+took 40 minutes on 8 threads with a peak of 22 GB, and ended with no
+violation after 19,889 in its first pass. The layout is in route_r2.png.
+
+The whole run ``signoff run signoff/felis_ppe.toml`` gave these lines.
+
+::
+
+    FAIL  electrical   6 of 13 items passed, 88 s
+            fail slew/func/SS: 78 pins over; worst _51863_/A 0.3369 ns (at most 0.32)
+            fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[4], scan_out[5], scan_out[6], scan_out[7]
+    FAIL  slack        36 of 37 items passed, 89 s
+            fail pending/*: nothing fails under the pending row felis_ppe:slack: remove the row
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL felis_ppe (not signed off): 26 passed; failed: slack, electrical, record
+
+Every other group passed, in both modes at SS, TT and FF, among them slack,
+clocks, drc (no marker beyond the stock classes), lvs, routing, ir, power,
+equiv, rtl, gatesim, crossings and mutants. The whole output is in
+signoff_r2.txt. Its main figures are given below.
+
+===============================  ==================
+Figure                           Run r2
+===============================  ==================
+Setup slack, func, SS            +85.9 ps
+Setup slack, shift, SS           +407.3 ps
+Hold slack, FF                   +3.0 ps
+Clock skew (sign-off)            79.7 ps
+Clock slew                       42.2 ps
+Port skew                        41.2 ps
+Power (workload, TT)             57.6 mW, 46.2 mW of it in the memories
+Static drop                      0.49% (3.4 mV)
+Utilization                      48.4%
+Wire length                      377,680 um
+===============================  ==================
+
+The slack failure is the stale pending row of r1, whose crossing was fixed in
+commit 659e9e1. The slew misses sit on high-fanout nets, such as a BUFx10
+that drives 100 loads, that the global route estimate had kept under the
+320 ps Liberty limit. scan_out[4] to [7] were driven straight from their last
+flops, because the stitching replaced a tie cell that no port buffer stood
+behind. The worst hold paths are shift paths (``coef_delay`` to
+``pair_read``), which extraction left 3 ps above zero after a 10 ps repair
+margin.
+
+The fixes of commit 1a374cd follow. Repair keeps a 15% slew and 10%
+capacitance margin, stitching puts a BUFx2 ahead of any scan output port
+without one, and the hold margin of repair goes to 15 ps.
+
+The project's own checks on this database are in clock_r2.txt. At SS with
+extraction the clk_core insertion is 297.0 to 380.3 ps with 83.3 ps of skew,
+hclk 145.5 to 170.6 ps with 25.1 ps, every memory is within 45 ps of the
+register mean, the 48 energy registers share one leaf, and the loop's worst
+slack is +237.5 ps. At FF memory 4 lies 47.1 ps after the mean, against
+45 ps, which stays open. The scan shift simulation passed on all 8 chains of
+the final netlist, and the SLVT share is 7.9%.
+
+``make review`` reports the output ports and the stages across regions on the
+same database, at SS with extraction (review_r2.txt). The trigger port keeps
++199.7 ps, the prediction and energy ports +308.1 and +288.2 ps, and the probe
+inputs into P0 +141.8 ps. The MAC array reaches the east column with
++237.0 ps, and the memories reach their read registers with +514.5 ps.

@@ -46,8 +46,8 @@ export FAST_LIB_FILES             = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ----------------------------------------------------------------------------
 
 # Outline by scripts/size_outline.tcl (make outline) on the synthesized
-# netlist with scan flops: 6,219 um2 of cells, 194 um2 of taps (estimate)
-# and 9,831 um2 of memories at 48% give 33,843 um2 of core. Rows of 0.27 um
+# netlist with scan flops: 6,213 um2 of cells, 194 um2 of taps (estimate)
+# and 9,831 um2 of memories at 48% give 33,830 um2 of core. Rows of 0.27 um
 # and sites of 0.054 um round it to 226.422 x 149.850 um, inside a 3:2 die
 # with margins of 2 um. Frozen at RTL freeze.
 export DIE_AREA                   = 0 0 230.445 153.630
