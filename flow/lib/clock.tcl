@@ -246,3 +246,81 @@ proc arrival_summary {patterns} {
             [tcl::mathfunc::max {*}$values]]
     }
 }
+
+# Late arrival of the latest clock pin on a net, in ps
+proc net_latest_arrival {net} {
+    set latest ""
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+        if {$pin eq ""} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && ![string match *INF* $arrival]
+                && ($latest eq "" || $arrival > $latest)} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+
+# Leaf buffers of port registers whose latest register lies more than limit
+# ps after the clock's mean arrival are fed from the net one level up, as
+# long as that brings them closer, for up to two levels. Sign-off holds
+# registers on port paths near the mean, since port budgets count from it.
+proc pull_late_leaves {block patterns clock limit} {
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set pin [$inst findITerm CLK]
+                if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+                    set net [$pin getNet]
+                    set driver [$net getFirstOutput]
+                    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                        dict set leaves [$net getName] [$driver getInst]
+                    }
+                }
+            }
+        }
+    }
+    for {set pass 0} {$pass < 3} {incr pass} {
+        estimate_parasitics -placement
+        set mean [mean_register_arrival $clock]
+        set moved {}
+        dict for {name buffer} $leaves {
+            set net [$block findNet $name]
+            set latest [net_latest_arrival $net]
+            if {$latest eq "" || $latest - $mean <= $limit} {
+                continue
+            }
+            set feed [[$buffer findITerm A] getNet]
+            set upper [$feed getFirstOutput]
+            if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+                continue
+            }
+            set higher [[[$upper getInst] findITerm A] getNet]
+            [$buffer findITerm A] connect $higher
+            lappend moved [list $name $buffer $feed $latest]
+        }
+        if {[llength $moved] == 0} {
+            break
+        }
+        estimate_parasitics -placement
+        set kept 0
+        foreach entry $moved {
+            lassign $entry name buffer feed before
+            set after [net_latest_arrival [$block findNet $name]]
+            if {$after eq "" || abs($after - $mean) >= abs($before - $mean)} {
+                [$buffer findITerm A] connect $feed
+            } else {
+                incr kept
+            }
+        }
+        puts [format "port leaves, pass %d: mean %.1f ps, %d late leaves moved up, %d kept" \
+            $pass $mean [llength $moved] $kept]
+    }
+}
