@@ -20,12 +20,3 @@ source $::env(PROJECT_DIR)/constraints/felis_ppe.sdc
 # 100 MHz, where each sign-off mode times them. Their setup at the functional
 # period is no real path, and would only grow their trees. Hold stays.
 set_false_path -setup -from [get_ports {scan_en scan_mode}]
-
-# ----------------------------------------------------------------------------
-# Fanout
-# ----------------------------------------------------------------------------
-
-# A select net of 106 loads read 348 ps of slew after extraction against the
-# 320 ps Liberty limit, where the repair's estimate had kept it under. Repair
-# splits such nets; sign-off's modes set no fanout limit of their own.
-set_max_fanout 40 [current_design]

@@ -19,6 +19,7 @@ r2a    clock tree (4_1_cts)           -129.6            not run     not run   no
 r2b    clock tree (4_1_cts), failed   not run           not run     -116.1    0            not run   not run    not run
 r2c    global route (5_1_grt)         +72.9             0           -63.9     0            not run   51,377     48.4
 r2     GDS and sign-off (6_final)     +85.9             0           +3.0      0            0         51,377     48.4
+r3     make signoff, clean checkout   +67.5             0           +0.3      0            0         52,117     48.6
 =====  =============================  ================  ==========  ========  ===========  ========  =========  =========
 
 2. Run r1: first full-size placement
@@ -295,3 +296,60 @@ same database, at SS with extraction (review_r2.txt). The trigger port keeps
 +199.7 ps, the prediction and energy ports +308.1 and +288.2 ps, and the probe
 inputs into P0 +141.8 ps. The MAC array reaches the east column with
 +237.0 ps, and the memories reach their read registers with +514.5 ps.
+
+7. Run r3: make signoff from a clean checkout
+=============================================
+
+Run r3 is ``make signoff`` in a fresh clone at commit 1a374cd, which carries
+the fixes of section 6. It rebuilt every stage to GDS in about 70 minutes,
+wrote the hand-off views, ran the whole sign-off run in both modes and then
+the project's own checks. Detailed routing ended with no violation. The
+sign-off lines and the step summary are in signoff_r3.txt.
+
+::
+
+    FAIL  electrical   7 of 13 items passed, 87 s
+            fail slew/func/SS: 77 pins over; worst _55337_/A 0.3478 ns (at most 0.32), _55340_/A1 0.3478 ns (at most 0.32)
+    FAIL  clocks       15 of 16 items passed, 280 s
+            fail port_skew/func/SS/clk_core: 0.04804 ns (at most 0.04545), u_probe_in.p0_count[50]$_DFF_P_/CLK at 0.3595, mean 0.3115; 21 of 610 port registers over
+    SIGNOFF FAIL felis_ppe (not signed off): 25 passed; failed: clocks, electrical; open: record
+    failed steps: signoff-run check-reset-x
+    signoff: 10 passed, 2 failed
+
+The scan output ports now have their buffers, and every other group passed
+in both modes at SS, TT and FF. The run's figures are compared with run r2
+below.
+
+===============================  ==========  ==========
+Figure                           Run r2      Run r3
+===============================  ==========  ==========
+Setup slack, func, SS            +85.9 ps    +67.5 ps
+Setup slack, shift, SS           +407.3 ps   +431.8 ps
+Hold slack, FF                   +3.0 ps     +0.3 ps
+Clock skew (sign-off)            79.7 ps     92.0 ps
+Port skew, clk_core              41.2 ps     48.0 ps
+Power (workload, TT)             57.6 mW     57.9 mW
+Static drop                      0.49%       0.45%
+Placed cells                     51,377      52,117
+Utilization                      48.4%       48.6%
+===============================  ==========  ==========
+
+The slew misses sit on one select net of 106 loads, driven by a BUFx10 that
+placement inserted. The 15% slew margin of repair did not reach it, because
+the repair's estimate kept the net under its limit. The port skew misses are
+P0 registers along the west edge, the farthest leaves from the clock pin.
+The worst hold path is now a shift path between two P0 registers on
+different leaves.
+
+The own checks passed but the four-state reset simulation, whose power-up
+case stays open as before. At SS the clk_core insertion was 284.8 to
+384.0 ps with 99.3 ps of skew, every memory was within 45 ps of the
+register mean at both corners, and the loop's worst slack was +210.1 ps
+(clock_r3.txt). The scan shift simulation passed on all 8 chains, and each
+planted fault was caught.
+
+The fixes of commit d74abc0 follow. After the tree, the leaf buffers of port
+registers that lie more than 20 ps after the mean are fed from the net one
+level up while that brings them closer; on the r3 tree this took the latest
+P0 register from 63 to 29 ps after the mean (placement estimate). The flow's
+own constraints set a fanout limit of 40, so that repair splits wide nets.
