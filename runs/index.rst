@@ -20,6 +20,7 @@ r2b    clock tree (4_1_cts), failed   not run           not run     -116.1    0 
 r2c    global route (5_1_grt)         +72.9             0           -63.9     0            not run   51,377     48.4
 r2     GDS and sign-off (6_final)     +85.9             0           +3.0      0            0         51,377     48.4
 r3     make signoff, clean checkout   +67.5             0           +0.3      0            0         52,117     48.6
+r4     make signoff, clean checkout   +2.5              0           -2.9      0            0         52,460     48.7
 =====  =============================  ================  ==========  ========  ===========  ========  =========  =========
 
 2. Run r1: first full-size placement
@@ -353,3 +354,54 @@ registers that lie more than 20 ps after the mean are fed from the net one
 level up while that brings them closer; on the r3 tree this took the latest
 P0 register from 63 to 29 ps after the mean (placement estimate). The flow's
 own constraints set a fanout limit of 40, so that repair splits wide nets.
+
+8. Run r4: make signoff with the leaf pull and the fanout limit
+===============================================================
+
+Run r4 is ``make signoff`` in a fresh clone at commit afc2166. A first
+attempt at commit d74abc0 stopped in global placement with GPL-0307, because
+the fanout limit in the flow's constraints changed the placer's
+timing-driven repair. The limit now applies in the repair after placement
+buffering, where it split 335 nets with 496 buffers, and global placement was
+the same as in r3. After the tree, the leaf pull moved 7, 7 and 5 P0 leaves
+up in its three passes. The lines of the sign-off run follow (signoff_r4.txt).
+
+::
+
+    FAIL  slack        34 of 36 items passed, 94 s
+            fail hold/func/FF: -0.00288 ns (at least 0), scan_in[0] to u_probe_in.p0_count[5]$_DFF_P_/SI; 1 of 7966 endpoints miss, by 0.00288 ns in all
+    FAIL  clocks       13 of 16 items passed, 301 s
+            fail port_skew/func/SS/clk_core: 0.066271 ns (at most 0.04545), u_probe_in.p0_count[5]$_DFF_P_/CLK at 0.3886, mean 0.3223; 49 of 610 port registers over
+    SIGNOFF FAIL felis_ppe (not signed off): 25 passed; failed: slack, clocks; open: record
+    failed steps: signoff-run check-reset-x
+    signoff: 10 passed, 2 failed
+
+The fanout limit cleared the slew misses, and electrical passed. The leaf
+pull made the port skew worse instead of better: the latest P0 register
+came 66.3 ps after the mean at SS, against 48.0 ps in r3, and 49 port
+registers were over the limit. The pull judged each move on placement
+estimates, which do not see the longer wire from the higher net to the
+leaf once it is routed. The same register also closes the one hold miss, a
+shift path from scan_in[0], and setup slack fell to +2.5 ps.
+
+===============================  ==========  ==========
+Figure                           Run r3      Run r4
+===============================  ==========  ==========
+Setup slack, func, SS            +67.5 ps    +2.5 ps
+Hold slack, FF                   +0.3 ps     -2.9 ps
+Port skew, clk_core, SS          48.0 ps     66.3 ps
+Slew over the limit, SS          77 pins     none
+Placed cells                     52,117      52,460
+Power (workload, TT)             57.9 mW     57.8 mW
+Static drop                      0.45%       0.49%
+===============================  ==========  ==========
+
+The own clock check passed at both corners (clock_r4.txt), with clk_core
+insertion 305.0 to 413.9 ps and 108.9 ps of skew at SS and the loop's worst
+slack at +219.2 ps.
+
+The leaf pull is taken out again, and the fanout limit stays. The flow at the
+head of the repository is therefore r3's with the fanout limit, and has not
+been run as a whole. The P0 port skew needs a fix judged on extracted
+clock arrivals, such as the P0 leaves placed at the middle of the probe strip
+or a leaf level of their own.

@@ -28,15 +28,6 @@ foreach inst [$block getInsts] {
 join_one_leaf $block $loop_pins BUFx16f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
-# Port registers near the mean
-# ----------------------------------------------------------------------------
-
-# The P0 leaves along the west edge came 48 ps after the mean in run r3,
-# over the 45 ps that sign-off allows registers on port paths
-set_propagated_clock [all_clocks]
-pull_late_leaves $block {u_probe_in.p0_* u_window.pred_* u_window.win_* u_window.trig_*} clk_core 20
-
-# ----------------------------------------------------------------------------
 # Port budgets and repair
 # ----------------------------------------------------------------------------
 

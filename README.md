@@ -6,27 +6,30 @@ clamped 32-bit power prediction, accumulates it over a programmable window and
 raises an over-budget trigger 9 cycles after the sample, at 1.1 GHz, with
 seven 256x128 SRAMs for the model-set table.
 
-![routed layout](runs/route_r2.png)
+![routed layout](runs/route_r4.png)
 
-The design is not signed off. The last whole sign-off run (run r2) failed on
-slew, scan output buffers and the run record, and the fixes are in the flow
-(see runs/index.rst). The memory figures rest on the typical-only fakeram
-model and are estimates.
+The design is not signed off. The last whole sign-off runs from a clean
+checkout (runs r3 and r4) passed every group but two: the skew of the P0
+port registers against the clock's mean arrival (48.0 ps in r3, 66.3 ps in
+r4, against 45.45 ps) and one hold path at FF in r4 (-2.9 ps). The flow at
+the head is r3's with the fanout fix of r4 and has not been run as a whole.
+The memory figures rest on the typical-only fakeram model and are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured r3 | Measured r4 |
 |---|---|---|---|
-| clk_core setup slack, SS, extracted, func | >= 0 at 909 ps | +85.9 ps | r2 |
-| Hold slack, FF, extracted | >= 0 | +3.0 ps | r2 |
-| Accumulate loop, single cycle | >= 0, no exception | +237.5 ps | r2 |
-| Throughput | 1 sample per cycle | 1.0 | bench, test=workload |
-| Probe to trigger latency | <= 15, constant | 9, constant | bench |
-| Starting utilization | 48% | 47.9% (synthesized netlist), 48.4% routed | r2 |
-| SLVT share | <= 28% | 7.9% | r2 |
-| Cells | about 50,000 | 50,545 synthesized | r2 |
-| Static drop per rail | <= 3% | 0.49% | r2, sign-off |
-| clk_core insertion and skew, SS | 500 ps, 150 ps | 380.3 ps, 83.3 ps | r2 |
-| Memory clock from register mean | 45 ps | 47.1 ps at FF (memory 4) | r2 |
-| Line and branch coverage | 90% | 100%, 100% | bench |
+| clk_core setup slack, SS, extracted, func | >= 0 at 909 ps | +67.5 ps | +2.5 ps |
+| Hold slack, FF, extracted | >= 0 | +0.3 ps | -2.9 ps |
+| Port registers from the mean arrival | <= 45.45 ps | 48.0 ps | 66.3 ps |
+| Slew | <= 320 ps | 77 pins over | met |
+| Accumulate loop, single cycle | >= 0, no exception | +210.1 ps | +219.2 ps |
+| Throughput | 1 sample per cycle | 1.0 | 1.0 |
+| Probe to trigger latency | <= 15, constant | 9, constant | 9, constant |
+| Starting utilization | 48% | 47.9% (netlist), 48.6% routed | 48.7% routed |
+| SLVT share | <= 28% | 7.9% | 7.9% |
+| Cells | about 50,000 | 50,545 synthesized | 50,545 synthesized |
+| Static drop per rail | <= 3% | 0.45% | 0.49% |
+| DRC and LVS | clean | clean | clean |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% |
 
 Figures come from the run records in runs/index.rst.
 
@@ -61,7 +64,7 @@ with their bad-input tests, and `signoff run --early` on the placed database.
 From a clean checkout it builds every stage to GDS, writes the hand-off views
 (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC), runs the whole
 `signoff run signoff/felis_ppe.toml` in both modes, and then the project's own
-checks. It takes about two hours on 8 threads and 22 GB. The own checks cover
+checks. It took about 80 minutes on 8 threads, with 22 GB at its peak (run r4). The own checks cover
 what the command does not measure:
 
 | Check | Target | Bad input it was seen to fail on |
