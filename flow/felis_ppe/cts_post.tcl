@@ -5,7 +5,6 @@
 source $::env(FLOW_LIB_DIR)/clock.tcl
 
 set block [ord::get_db_block]
-orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # ----------------------------------------------------------------------------
 # Memories on the register tree

@@ -15,7 +15,7 @@ r4, against 45.45 ps) and one hold path at FF in r4 (-2.9 ps). The flow at
 the head is r3's with the fanout fix of r4 and has not been run as a whole.
 The memory figures rest on the typical-only fakeram model and are estimates.
 
-| Target | Specification | Measured r3 | Measured r4 |
+| Target | Specification | Run r3 (commit 1a374cd) | Run r4 (commit afc2166) |
 |---|---|---|---|
 | clk_core setup slack, SS, extracted, func | >= 0 at 909 ps | +67.5 ps | +2.5 ps |
 | Hold slack, FF, extracted | >= 0 | +0.3 ps | -2.9 ps |
@@ -31,7 +31,11 @@ The memory figures rest on the typical-only fakeram model and are estimates.
 | DRC and LVS | clean | clean | clean |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% |
 
-Figures come from the run records in runs/index.rst.
+Figures come from the run records in runs/index.rst. Throughput, latency and
+coverage come from the bench at the same commits. Closed: the routed layout
+is DRC and LVS clean, and setup, slew (r4), drop and power pass sign-off.
+Open: port skew, one hold path (r4) and the run record, as listed in
+signoff/pending.
 
 ## RTL freeze
 
