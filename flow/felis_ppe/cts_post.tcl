@@ -7,6 +7,27 @@ source $::env(FLOW_LIB_DIR)/clock.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# P0 registers on a branch of their own
+# ----------------------------------------------------------------------------
+
+# Sign-off holds registers on port paths within 5% of the period (45.45 ps)
+# of the mean arrival. The tree builder hung the P0 leaves along the west
+# edge on tips up to 100 um away, and they came up to 48 ps (run r3) and
+# 77 ps (run r5, placement estimate) after the mean. Four branch buffers
+# along the strip now feed them, from a root fed by the level of the tree
+# that brings them nearest the mean.
+set_propagated_clock [all_clocks]
+port_branch $block probe {u_probe_in.p0_*} clk_core clk_core 4 BUFx12f_ASAP7_75t_L
+
+# Other port registers, at the end of long leaf wires on the east side, in
+# the channels between the memories and at the chain ends, came up to 42 ps
+# (run r6) and 55 ps (run r7, with a limit of 20 ps here) after the mean at
+# global route, where the placement estimate had them within 20 ps. Leaves
+# of port registers more than 10 ps late are fed by a bridge buffer from
+# higher up the tree.
+bridge_late_leaves $block clk_core 10 BUFx12f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # Memories on the register tree
 # ----------------------------------------------------------------------------
 
