@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR ?= /tmp
 
-.PHONY: all prune synth floorplan global-place place cts grt route final ci-place ci-checks report ir image review outline clean
+.PHONY: all prune synth floorplan global-place place cts grt route eco final ci-place ci-checks report ir image review outline clean
 
 all: place
 
@@ -81,9 +81,37 @@ grt: prune
 	$(ORFS) grt
 
 route: prune
-	$(ORFS) route
+	$(ORFS) $(RESULTS)/5_2_route.odb
 
-final: prune
+# ECO on the routed database (flow/felis_ppe/eco.tcl): the database is
+# extracted (eco_extract.tcl), and leaf clock buffers of late port registers
+# and cells of failing setup paths are swapped to the SLVT cell of the same
+# footprint, which needs no new routing. Detailed routing's own database is
+# kept as 5_2_route_noeco.odb, and the ECO writes 5_2_route.odb, which fill
+# and the final report then read. The ECO runs again when detailed routing
+# has written a new database or when the content of its scripts has changed.
+ECO_STAMP := $(RESULTS)/5_2_route.odb.eco
+ECO_HOOKS := flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_extract.tcl flow/$(DESIGN)/supply_rc.tcl flow/lib/clock.tcl \
+             constraints/felis_ppe.sdc constraints/felis_ppe_flow.sdc
+
+eco: route
+	@odb=$(RESULTS)/5_2_route.odb; raw=$(RESULTS)/5_2_route_noeco.odb; \
+	if [ ! -f $(ECO_STAMP) ] || [ $$odb -nt $(ECO_STAMP) ]; then \
+	    cp -p $$odb $$raw && rm -f $(ECO_STAMP) || exit 1; \
+	fi; \
+	hash=$$(cat $(ECO_HOOKS) | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(ECO_STAMP) 2>/dev/null)" != "$$hash" ]; then \
+	    export ECO_IN=$$(realpath $$raw) ECO_SPEF=$$(realpath $(RESULTS))/5_2_route_noeco.spef \
+	        ECO_OUT=$$(realpath $$odb).new ECO_REPORT=$$(realpath $(REPORTS))/eco.txt; \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract > /dev/null \
+	        || { echo "ECO extraction failed, see $(LOGS)/5_2_eco_extract.log"; exit 1; }; \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco > /dev/null \
+	        || { echo "ECO failed, see $(LOGS)/5_2_eco.log"; exit 1; }; \
+	    mv $$odb.new $$odb && echo $$hash > $(ECO_STAMP); \
+	fi; \
+	cat $(REPORTS)/eco.txt
+
+final: eco
 	$(ORFS) finish
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,247 @@
+# ----------------------------------------------------------------------------
+# eco.tcl                Port skew and setup by Vt swap on the routed database
+# ----------------------------------------------------------------------------
+#
+# Reads the routed database of detailed routing (ECO_IN) and its extracted
+# parasitics (ECO_SPEF, from eco_extract.tcl). Leaf clock buffers of port
+# registers that lie too far after the mean arrival, and then cells of the
+# setup paths that miss the target at the slow corner, are swapped to the
+# SLVT cell of the same footprint, which leaves placement and routing as
+# they are. Hold at the fast corner is measured and reported, not repaired.
+# The result goes to ECO_OUT, with a report of the figures before and after
+# in ECO_REPORT.
+
+# The database alone, without the stage's constraints: those hold input
+# delays with reference pins, which the constraints read below may not
+# replace
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_BLOCK_DIR)/supply_rc.tcl
+
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the register nearest the mean arrival of the built
+# tree, which the constraints pick from the arrivals at the time they are
+# read: they are read once the extracted parasitics are in.
+proc read_constraints {} {
+    set ::clock_tree_built 1
+    source $::env(PROJECT_DIR)/constraints/felis_ppe_flow.sdc
+    set_propagated_clock [all_clocks]
+    # The flow's constraints leave scan_en and scan_mode free, so that
+    # repair sees the shift paths. Sign-off holds both constant in each of
+    # its modes and never times a path from them, so their hold checks are
+    # dropped here.
+    # (through a variable: OpenSTA parses the calling line of an exception
+    # as a list, which a braced argument inside brackets breaks in a proc)
+    set controls [get_ports {scan_en scan_mode}]
+    set_false_path -hold -from $controls
+}
+
+set report [open $::env(ECO_REPORT) w]
+proc note {line} {
+    global report
+    puts $line
+    puts $report $line
+}
+
+# Extraction (eco_extract.tcl), read for each corner, as sign-off does
+proc read_parasitics {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+}
+
+proc slack_line {label} {
+    set setup [sta::worst_slack -max -corner slow]
+    set hold  [sta::worst_slack -min -corner fast]
+    note [format "%-8s setup at slow %8.2f ps, hold at fast %8.2f ps" $label $setup $hold]
+    foreach {delay corner} {max slow min fast} {
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 3 -endpoint_path_count 1] {
+            note [format "         %s %s %8.2f ps  %s to %s" $delay $corner [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    return [list $setup $hold]
+}
+
+# Margins in ps: the flow's own extraction and sign-off's differ by a few ps
+set hold_target  [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 5}]
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 2}]
+
+read_parasitics
+read_constraints
+lassign [slack_line before] setup hold
+
+# ----------------------------------------------------------------------------
+# Port registers near the mean arrival
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the registers on port paths within 5% of the period
+# (45.45 ps) of the mean arrival at each corner. Where one lies more than
+# ECO_PORT_LIMIT ps after the mean at the slow corner, its leaf buffer is
+# swapped to the SLVT cell of the same footprint, and in a second pass the
+# buffer that feeds the leaf. A swap is kept unless it brings the earliest
+# port register of the clock further than the limit before the mean.
+source $::env(FLOW_LIB_DIR)/clock.tcl
+set port_limit [expr {[info exists ::env(ECO_PORT_LIMIT)] ? $::env(ECO_PORT_LIMIT) : 38}]
+set block [ord::get_db_block]
+set ports [port_registers $block clk_core]
+
+proc port_spread {ports mean} {
+    set late ""
+    set early ""
+    foreach inst $ports {
+        set arrival [clock_arrival "[$inst getName]/CLK"]
+        if {$arrival eq ""} {
+            continue
+        }
+        set offset [expr {$arrival - $mean}]
+        if {$late eq "" || $offset > [lindex $late 1]} {
+            set late [list $inst $offset]
+        }
+        if {$early eq "" || $offset < [lindex $early 1]} {
+            set early [list $inst $offset]
+        }
+    }
+    return [list $late $early]
+}
+
+proc faster_master {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(BUF.*)_ASAP7_75t_L$} $name -> base]} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+set mean [mean_register_arrival clk_core]
+lassign [port_spread $ports $mean] late early
+note [format "port registers: %d, latest %.1f ps after the mean (%s), earliest %.1f ps before" \
+    [llength $ports] [lindex $late 1] [[lindex $late 0] getName] [expr {-[lindex $early 1]}]]
+for {set pass 0} {$pass < 2} {incr pass} {
+    set stages [dict create]
+    foreach inst $ports {
+        set arrival [clock_arrival "[$inst getName]/CLK"]
+        if {$arrival eq "" || $arrival - $mean <= $port_limit} {
+            continue
+        }
+        set stage [net_driver [[$inst findITerm CLK] getNet]]
+        for {set up 0} {$up < $pass && $stage ne "" && [$stage findITerm A] ne "NULL"} {incr up} {
+            set stage [net_driver [[$stage findITerm A] getNet]]
+        }
+        if {$stage ne "" && [faster_master $stage] ne ""} {
+            dict set stages [$stage getName] $stage
+        }
+    }
+    dict for {name stage} $stages {
+        set old [$stage getMaster]
+        set early_before [lindex $early 1]
+        $stage swapMaster [faster_master $stage]
+        set mean [mean_register_arrival clk_core]
+        lassign [port_spread $ports $mean] late early
+        if {[lindex $early 1] < -$port_limit && [lindex $early 1] < $early_before} {
+            $stage swapMaster $old
+            note "port pass $pass: $name kept at [$old getName], which would bring a port register too early"
+        } else {
+            note [format "port pass %d: %s to %s, latest port register now %.1f ps after the mean" \
+                $pass $name [[$stage getMaster] getName] [lindex $late 1]]
+        }
+    }
+}
+set mean [mean_register_arrival clk_core]
+lassign [port_spread $ports $mean] late early
+note [format "port registers: latest %.1f ps after the mean (%s), earliest %.1f ps before" \
+    [lindex $late 1] [[lindex $late 0] getName] [expr {-[lindex $early 1]}]]
+
+if {$hold >= $hold_target && $setup >= $setup_target} {
+    note "no timing repair: hold and setup meet the targets ($hold_target ps, $setup_target ps)"
+    slack_line after
+    close $report
+    write_db $::env(ECO_OUT)
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair by threshold voltage alone
+# ----------------------------------------------------------------------------
+
+# LVT and SLVT cells of one function share their footprint and pins, so a
+# swap leaves every cell and wire in place and needs no routing. Repair that
+# would add or move cells needs global routes of the routed nets, which the
+# router does not build here (RSZ-0074), so it is not tried: a miss that
+# swaps cannot mend stays in the report.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+# The resizer's own swap stops in the router's callbacks on a routed
+# database (signal 11 in grt::GlobalRouter::addDirtyNet), so the cells of
+# each failing path are swapped here, slowest first, until it meets the
+# target or has no LVT cell left.
+proc faster_cell {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
+        return ""
+    }
+    return $master
+}
+for {set round 0} {$round < 200} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        break
+    }
+    set path [lindex $paths 0]
+    set best ""
+    set best_delay -1
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne "" && $previous ne "" && [get_property $pin direction] eq "output"} {
+            set inst [sta::sta_to_db_inst $cell]
+            set delay [expr {$arrival - $previous}]
+            if {[faster_cell $inst] ne "" && $delay > $best_delay} {
+                set best $inst
+                set best_delay $delay
+            }
+        }
+        set previous $arrival
+    }
+    if {$best eq ""} {
+        note "no LVT cell left on the path to [get_full_name [get_property $path endpoint]]"
+        break
+    }
+    $best swapMaster [faster_cell $best]
+}
+if {$hold < $hold_target} {
+    note "hold below the target is not repaired here"
+}
+set swapped 0
+set other 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr other
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+        incr swapped
+        note "swapped $name: [dict get $before $name] to [[$inst getMaster] getName]"
+    }
+}
+if {$other} {
+    error "ECO: repair added $other cells, which this stage does not route"
+}
+note "repair: $swapped cells swapped"
+
+# The swapped cells keep their wires, so the parasitics read still hold
+slack_line after
+close $report
+write_db $::env(ECO_OUT)
