@@ -5,9 +5,10 @@
 # Reads the routed database of detailed routing (ECO_IN) and its extracted
 # parasitics (ECO_SPEF, from eco_extract.tcl). Leaf clock buffers of port
 # registers that lie too far after the mean arrival, and then cells of the
-# setup paths that miss the target at the slow corner, are swapped to the
-# SLVT cell of the same footprint, which leaves placement and routing as
-# they are. Hold at the fast corner is measured and reported, not repaired.
+# setup paths that miss the target at the slow corner, and the leaf clock
+# buffers of registers that miss hold from an input port, are swapped to
+# the SLVT cell of the same footprint, which leaves placement and routing as
+# they are. Other hold misses are reported, not repaired.
 # The result goes to ECO_OUT, with a report of the figures before and after
 # in ECO_REPORT.
 
@@ -222,8 +223,58 @@ for {set round 0} {$round < 200} {incr round} {
     }
     $best swapMaster [faster_cell $best]
 }
-if {$hold < $hold_target} {
-    note "hold below the target is not repaired here"
+# Hold misses on paths from input ports: the leaf clock buffer of the
+# capturing register (in later passes the buffers up to three levels above
+# it) is swapped to SLVT, so that the capture edge comes earlier. A swap is kept only where
+# the worst hold at the fast corner rises, setup at the slow corner stays at
+# the target or above, and no port register of clk_core moves beyond the
+# port limit from the mean.
+proc worst_hold {} {
+    return [sta::worst_slack -min -corner fast]
+}
+proc worst_setup {} {
+    return [sta::worst_slack -max -corner slow]
+}
+set tried [dict create]
+for {set pass 0} {$pass < 4 && [worst_hold] < $hold_target} {incr pass} {
+    set paths [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
+        -group_path_count 50 -endpoint_path_count 1]
+    foreach path $paths {
+        set start [get_full_name [get_property $path startpoint]]
+        if {[string first / $start] >= 0} {
+            continue
+        }
+        set end_inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+        set clock_pin [$end_inst findITerm CLK]
+        if {$clock_pin eq "NULL"} {
+            continue
+        }
+        set stage [net_driver [$clock_pin getNet]]
+        for {set up 0} {$up < $pass && $stage ne "" && [$stage findITerm A] ne "NULL"} {incr up} {
+            set stage [net_driver [[$stage findITerm A] getNet]]
+        }
+        if {$stage eq "" || [dict exists $tried [$stage getName]] || [faster_master $stage] eq ""} {
+            continue
+        }
+        dict set tried [$stage getName] 1
+        set hold_before  [worst_hold]
+        set setup_before [worst_setup]
+        set old [$stage getMaster]
+        $stage swapMaster [faster_master $stage]
+        set mean [mean_register_arrival clk_core]
+        lassign [port_spread $ports $mean] late early
+        set hold_now  [worst_hold]
+        set setup_now [worst_setup]
+        if {$hold_now <= $hold_before || $setup_now < min($setup_target, $setup_before)
+                || [lindex $late 1] > $port_limit || [lindex $early 1] < -$port_limit} {
+            $stage swapMaster $old
+            note [format "hold pass %d: %s kept (hold %.2f, setup %.2f ps with the swap)" \
+                $pass [$stage getName] $hold_now $setup_now]
+        } else {
+            note [format "hold pass %d: %s to %s for %s, hold %.2f to %.2f ps, setup %.2f ps" \
+                $pass [$stage getName] [[$stage getMaster] getName] $start $hold_before $hold_now $setup_now]
+        }
+    }
 }
 set swapped 0
 set other 0
