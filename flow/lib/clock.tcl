@@ -599,3 +599,66 @@ proc bridge_late_leaves {block clock limit master_name} {
     estimate_parasitics -placement
     puts [format "bridged %d late port leaves, mean now %.1f ps" $bridged [mean_register_arrival $clock]]
 }
+
+# True when a buffer drives net and no load on it is a buffer: a leaf net.
+# Dummy loads and clock gates may share it with the registers.
+proc is_leaf_net {net} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        return 0
+    }
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal] && [regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Registers that the tree builder left on a trunk net, beside other clock
+# buffers, more than reach um from its driver, sit at the end of a long wire
+# whose slew broke sign-off's 60 ps limit at TT (88 ps at one register in
+# run r9, whose nearest leaf buffer stood 55 um away). Each one gets a leaf
+# buffer of its own beside it, fed from the trunk net.
+proc buffer_trunk_sinks {block reach master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no master $master_name"
+    }
+    set units [$block getDbUnitsPerMicron]
+    set index 0
+    foreach inst [$block getInsts] {
+        set inst_master [$inst getMaster]
+        if {![$inst_master isSequential] || [$inst_master isBlock] || [string match ICG* [$inst_master getName]]} {
+            continue
+        }
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set net [$pin getNet]
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [is_leaf_net $net]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($units)}]
+        if {$distance <= $reach} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $master clkbuf_sink_$index]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set leaf [odb::dbNet_create $block clknet_sink_$index]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf
+        $pin disconnect
+        $pin connect $leaf
+        puts [format "%s on trunk net %s, %.1f um from its driver: leaf buffer %s" \
+            [$inst getName] [$net getName] $distance [$buffer getName]]
+        incr index
+    }
+    puts "registers given a leaf buffer of their own: $index"
+}
