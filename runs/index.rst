@@ -9,7 +9,8 @@ The table lists each run that decided something. Slack is at SS with 5% OCV
 and the locked uncertainties, with ideal clocks before the tree and propagated
 clocks after it. Runs r2a and r2b have no summary, so their figures come from
 the flow's repair reports. The hold figure of r2b was taken before its repair,
-which failed.
+which failed. Runs r6 to r8 were judged on port skew at global route alone
+(section 10).
 
 =====  =============================  ================  ==========  ========  ===========  ========  =========  =========
 Run    Stage reached                  clk_core WNS ps   TNS ps      Hold      Overflow     DRC       Cells      Util. %
@@ -21,6 +22,8 @@ r2c    global route (5_1_grt)         +72.9             0           -63.9     0 
 r2     GDS and sign-off (6_final)     +85.9             0           +3.0      0            0         51,377     48.4
 r3     make signoff, clean checkout   +67.5             0           +0.3      0            0         52,117     48.6
 r4     make signoff, clean checkout   +2.5              0           -2.9      0            0         52,460     48.7
+r5     make signoff, clean checkout   -7.4              -7.4        +2.6      0            0         52,405     48.7
+r9     GDS, ECO and sign-off          +7.1              0           -1.4      0            0         52,553     48.7
 =====  =============================  ================  ==========  ========  ===========  ========  =========  =========
 
 2. Run r1: first full-size placement
@@ -405,3 +408,123 @@ head of the repository is therefore r3's with the fanout limit, and has not
 been run as a whole. The P0 port skew needs a fix judged on extracted
 clock arrivals, such as the P0 leaves placed at the middle of the probe strip
 or a leaf level of their own.
+
+9. Run r5: make signoff of the head flow
+========================================
+
+Run r5 is ``make signoff`` in a fresh clone at commit 7a34c15, the flow of r3
+with the fanout limit of r4. It rebuilt every stage to GDS in about 75
+minutes on 8 threads. The lines of the sign-off run follow (signoff_r5.txt).
+
+::
+
+    OPEN  slack        35 of 36 items passed, 141 s
+            fail setup/func/SS: -0.007354 ns (at least 0), u_set_table.select_read[1]$_DFF_P_/QN to u_gather.features[2]$_DFF_P_/D; 1 of 8873 endpoints miss, by 0.007354 ns in all
+    OPEN  clocks       15 of 16 items passed, 440 s
+            fail port_skew/func/SS/clk_core: 0.046515 ns (at most 0.04545), u_probe_in.p0_count[5]$_DFF_P_/CLK at 0.3694, mean 0.3229; 27 of 610 port registers over
+    SIGNOFF OPEN felis_ppe (not signed off): 26 passed; open: slack, clocks, record
+
+Both misses stood under their pending rows, so the verdict was OPEN. Hold,
+slew and every other group passed in both modes at SS, TT and FF. The own
+checks passed but the four-state reset simulation, whose power-up case stays
+open. At SS the clk_core insertion was 305.8 to 396.2 ps with 90.4 ps of
+skew, and the loop's worst slack was +225.9 ps.
+
+The clock paths of the tree (4_1_cts, placement parasitics) show the cause of
+the P0 port skew. The tree builder hangs the P0 leaf buffers along the west
+edge on the nearest tips of its third level, some of them 100 um away across
+the memory row, so the P0 registers came 383 to 441 ps against a mean of
+364 ps. The same measure at global route gave 58.5 ps after the mean for the
+latest P0 register, and extraction 46.5 ps: the estimates before routing
+read long clock wires on this floorplan as slower than extraction does.
+
+10. Runs r6 to r8: a clock branch for the port registers
+========================================================
+
+These runs restart the flow of r5 at the clock tree, with the databases of r5
+up to placement, whose inputs are unchanged. Each was judged at global route,
+on ``estimate_parasitics -global_routing`` with the sign-off func
+constraints, by the deviation of the registers on port paths from the mean
+clock arrival.
+
+In r6, four branch buffers along the probe strip feed the P0 leaf buffers,
+and a root buffer beside the driver of the chosen tree net feeds the
+branches (``port_branch`` in flow/lib/clock.tcl). Of the nets above a
+nearby register's leaf, the root takes the one that brings the P0 registers
+nearest the mean. The P0 registers came 8 to 18 ps before the mean at global
+route. The latest port registers were then elsewhere: two chain-end
+registers in the channels between the memories at +42 ps, and the window
+outputs on the east edge at +42 ps, each at the end of a long leaf wire.
+
+In r7, leaf buffers of port registers more than 20 ps after the mean get a
+bridge buffer beside the driver of a net higher up, which drives the long
+wire to the leaf alone (``bridge_late_leaves``). One leaf was bridged at the
+tree. At global route the chain-end register in the memory channel came at
++55 ps, where the placement estimate had had it within 20 ps.
+
+r8 lowered the limit to 10 ps and was stopped during the tree: the bridges of
+the leaves behind the accumulate gate were fed from the gate's own output,
+and each one slowed the gate's other leaves, up to 87 ps after the mean. A
+feed net is now driven by a buffer, so no bridge loads a gate's output.
+
+===========================================  =============  =============
+Figure, global route                         r6             r7
+===========================================  =============  =============
+P0 registers from the mean, ps               -18 to -8      -20 to -10
+Latest port register from the mean, ps       +42.3          +55.0
+Window outputs (pred_valid) from the mean    +42.1          +36.3
+===========================================  =============  =============
+
+11. Run r9: the port branch, bridges and the ECO, routed
+========================================================
+
+Run r9 is r8 with the bridge fix, from the clock tree to GDS (the flow of
+commit fd38570; the stages before the tree are r5's, whose inputs are
+unchanged). At the tree the P0 branch took its root from the net
+``clk_core_regs`` and two leaves were bridged. Detailed routing took 58
+minutes on 8 threads and ended with no violation.
+
+The ECO stage (flow/felis_ppe/eco.tcl) read the routed database with the
+flow's own extraction. Before it, the latest port register was the
+chain-end register ``u_set_table.g_macro[3].g_chain.g_p2.p2_set[6]`` at
+40.7 ps after the mean, and the ECO swapped its leaf buffer to SLVT, which
+brought the latest to 33.4 ps. Setup was +7.12 ps. Hold at FF was -4.37 ps
+on ``rst_core_n`` to ``u_ctrl.reset_request``, which that version of the ECO
+only reported. The sign-off run gave these lines (signoff_r9.txt).
+
+::
+
+    OPEN  slack        34 of 36 items passed, 144 s
+            fail hold/func/FF: -0.001394 ns (at least 0), rst_core_n to u_ctrl.reset_request$_DFF_P_/D; 1 of 7966 endpoints miss, by 0.001394 ns in all
+    OPEN  clocks       14 of 16 items passed, 481 s
+            fail slew/func/TT: 87.722 ps (at most 60), u_table_load.refused$_DFFE_PP_/CLK; 1 of 3949 pins over
+    SIGNOFF OPEN felis_ppe (not signed off): 26 passed; open: slack, clocks, record
+
+Port skew passed at 31.6 ps, against 46.5 ps in r5, and setup at +7.1 ps.
+Two new misses remained. The hold miss is the reset input into its register,
+whose leaf is 31 ps after the mean at global route. The clock slew miss is
+one register that the tree builder left on a third-level trunk net, 60 um
+from its driver and 55 um from the nearest leaf buffer; the memory buffer
+that the tree hook hung on the same net in r9 added load there.
+
+Two fixes follow. The ECO now mends hold on paths from input ports by
+swapping the capturing register's leaf buffer, and the buffers up to three
+levels above it, to SLVT, each swap kept only where hold rises and setup,
+port skew and the other limits hold (commit d143748); on r9's routed
+database four swaps took its hold figure from -4.37 to +4.25 ps. At the tree,
+registers left on a trunk net more than 25 um from its driver get a leaf
+buffer of their own (``buffer_trunk_sinks``).
+
+===============================  ==========  ==========
+Figure                           Run r5      Run r9
+===============================  ==========  ==========
+Setup slack, func, SS            -7.4 ps     +7.1 ps
+Hold slack, FF                   +2.6 ps     -1.4 ps
+Port skew, clk_core, SS          46.5 ps     31.6 ps
+Clock skew (sign-off)            84.2 ps     82.2 ps
+Clock slew, TT                   44.2 ps     87.7 ps
+Placed cells                     52,405      52,553
+Utilization                      48.7%       48.7%
+Power (workload, TT)             57.8 mW     57.9 mW
+Static drop                      0.51%       0.49%
+===============================  ==========  ==========
