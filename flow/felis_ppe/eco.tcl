@@ -237,14 +237,17 @@ proc worst_setup {} {
 }
 set tried [dict create]
 for {set pass 0} {$pass < 4 && [worst_hold] < $hold_target} {incr pass} {
-    set paths [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
-        -group_path_count 50 -endpoint_path_count 1]
-    foreach path $paths {
+    # The paths are read out first: a swap invalidates the path objects
+    set candidates {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
+            -group_path_count 50 -endpoint_path_count 1] {
         set start [get_full_name [get_property $path startpoint]]
-        if {[string first / $start] >= 0} {
-            continue
+        if {[string first / $start] < 0} {
+            lappend candidates [list $start [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]]
         }
-        set end_inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+    }
+    foreach candidate $candidates {
+        lassign $candidate start end_inst
         set clock_pin [$end_inst findITerm CLK]
         if {$clock_pin eq "NULL"} {
             continue
