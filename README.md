@@ -6,36 +6,42 @@ clamped 32-bit power prediction, accumulates it over a programmable window and
 raises an over-budget trigger 9 cycles after the sample, at 1.1 GHz, with
 seven 256x128 SRAMs for the model-set table.
 
-![routed layout](runs/route_r4.png)
+![routed layout](runs/route_r12.png)
 
-The design is not signed off. The last whole sign-off runs from a clean
-checkout (runs r3 and r4) passed every group but two: the skew of the P0
-port registers against the clock's mean arrival (48.0 ps in r3, 66.3 ps in
-r4, against 45.45 ps) and one hold path at FF in r4 (-2.9 ps). The flow at
-the head is r3's with the fanout fix of r4 and has not been run as a whole.
-The memory figures rest on the typical-only fakeram model and are estimates.
+Run r12, `make signoff` from a fresh clone (commits f105487 to a73c500, see
+runs/index.rst, section 13), passed every sign-off group in both modes at
+SS, TT and FF. Its sign-off run left only the run record open. A second
+whole run on the same databases, `signoff run signoff/felis_ppe.toml
+--record`, printed SIGNOFF PASS and wrote runs/signoff.csv, a file that the
+command generates and later runs compare against. The memory figures rest on
+the typical-only fakeram model and are estimates.
 
-| Target | Specification | Run r3 (commit 1a374cd) | Run r4 (commit afc2166) |
+| Target | Specification | Run r5 (commit 7a34c15) | Run r12 (commit a73c500) |
 |---|---|---|---|
-| clk_core setup slack, SS, extracted, func | >= 0 at 909 ps | +67.5 ps | +2.5 ps |
-| Hold slack, FF, extracted | >= 0 | +0.3 ps | -2.9 ps |
-| Port registers from the mean arrival | <= 45.45 ps | 48.0 ps | 66.3 ps |
-| Slew | <= 320 ps | 77 pins over | met |
-| Accumulate loop, single cycle | >= 0, no exception | +210.1 ps | +219.2 ps |
+| clk_core setup slack, SS, extracted, func | >= 0 at 909 ps | -7.4 ps | +4.0 ps |
+| Hold slack, FF, extracted | >= 0 | +2.6 ps | +3.7 ps |
+| Port registers from the mean arrival | <= 45.45 ps | 46.5 ps | 28.5 ps |
+| Clock slew at register pins, TT | <= 60 ps | 44.2 ps | 42.8 ps |
+| Accumulate loop, single cycle | >= 0, no exception | +225.9 ps | +236.3 ps |
 | Throughput | 1 sample per cycle | 1.0 | 1.0 |
 | Probe to trigger latency | <= 15, constant | 9, constant | 9, constant |
-| Starting utilization | 48% | 47.9% (netlist), 48.6% routed | 48.7% routed |
-| SLVT share | <= 28% | 7.9% | 7.9% |
+| Starting utilization | 48% | 48.7% routed | 48.7% routed |
+| SLVT share | <= 28% | 7.8% | 7.8% |
 | Cells | about 50,000 | 50,545 synthesized | 50,545 synthesized |
-| Static drop per rail | <= 3% | 0.45% | 0.49% |
+| Static drop per rail | <= 3% | 0.51% | 0.48% |
+| Power (workload, TT) | | 57.8 mW | 57.9 mW |
 | DRC and LVS | clean | clean | clean |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% |
 
 Figures come from the run records in runs/index.rst. Throughput, latency and
-coverage come from the bench at the same commits. Closed: the routed layout
-is DRC and LVS clean, and setup, slew (r4), drop and power pass sign-off.
-Open: port skew, one hold path (r4) and the run record, as listed in
-signoff/pending.
+coverage come from the bench at the same commits. Three steps of the flow
+closed the misses of r5: after the tree, the P0 port registers get a clock
+branch of their own along the probe strip, leaves of other late port
+registers get a bridge buffer, and registers far out on trunk nets get a
+leaf buffer; an ECO stage on the routed database then swaps clock buffers
+and cells of failing paths to SLVT cells of the same footprint, which needs
+no new routing. Open: the four-state reset simulation's power-up case
+(signoff/pending).
 
 ## RTL freeze
 
@@ -65,10 +71,12 @@ with their bad-input tests, and `signoff run --early` on the placed database.
 
     make signoff
 
-From a clean checkout it builds every stage to GDS, writes the hand-off views
+From a clean checkout it builds every stage to GDS, with the ECO stage
+(`make eco`, flow/felis_ppe/eco.tcl) between detailed routing and fill, writes the hand-off views
 (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC), runs the whole
 `signoff run signoff/felis_ppe.toml` in both modes, and then the project's own
-checks. It took about 80 minutes on 8 threads, with 22 GB at its peak (run r4). The own checks cover
+checks. Run r12 took about 100 minutes to GDS on 8 threads, 50 of them in
+detailed routing, with 23 GB at its peak. The own checks cover
 what the command does not measure:
 
 | Check | Target | Bad input it was seen to fail on |
