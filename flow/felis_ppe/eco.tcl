@@ -109,13 +109,25 @@ proc port_spread {ports mean} {
     return [list $late $early]
 }
 
-proc faster_master {inst} {
+# The SLVT cell of the same footprint as an LVT cell, or ""
+proc faster_cell {inst} {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(BUF.*)_ASAP7_75t_L$} $name -> base]} {
+    if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
         return ""
     }
     set master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-    return [expr {$master eq "NULL" ? "" : $master}]
+    if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
+        return ""
+    }
+    return $master
+}
+
+# The same for a clock buffer alone, so that no clock gate is swapped
+proc faster_master {inst} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    return [faster_cell $inst]
 }
 
 set mean [mean_register_arrival clk_core]
@@ -180,19 +192,8 @@ foreach inst [$block getInsts] {
 }
 # The resizer's own swap stops in the router's callbacks on a routed
 # database (signal 11 in grt::GlobalRouter::addDirtyNet), so the cells of
-# each failing path are swapped here, slowest first, until it meets the
-# target or has no LVT cell left.
-proc faster_cell {inst} {
-    set name [[$inst getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
-        return ""
-    }
-    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-    if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
-        return ""
-    }
-    return $master
-}
+# each failing path are swapped here (faster_cell), slowest first, until it
+# meets the target or has no LVT cell left.
 for {set round 0} {$round < 200} {incr round} {
     set paths [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
         -group_path_count 1 -endpoint_path_count 1]

@@ -2,6 +2,28 @@
 # clock.tcl              Clock net helpers after the tree is built
 # ----------------------------------------------------------------------------
 
+# Master of name, or an error where the libraries have none
+proc find_master {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "no master $name"
+    }
+    return $master
+}
+
+# Clock pin of a register (no memory, no clock gate) that a net reaches, or ""
+proc register_clock_pin {inst} {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+        return ""
+    }
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return ""
+    }
+    return $pin
+}
+
 # True when the clock net reaches root through buffers and inverters only
 proc reaches_root_ungated {net root} {
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -37,12 +59,8 @@ proc free_leaves {block root} {
     set leaves {}
     set checked [dict create]
     foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
-            continue
-        }
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        set clock_pin [register_clock_pin $inst]
+        if {$clock_pin eq ""} {
             continue
         }
         set net [$clock_pin getNet]
@@ -90,10 +108,7 @@ proc mean_register_arrival {clock} {
 # the leaf buffer's input net or a trunk net above it, whichever brings the
 # memory closest to the registers' mean arrival.
 proc hang_memories {block entries master_name clock} {
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "no master $master_name"
-    }
+    set master [find_master $master_name]
     set units [$block getDbUnitsPerMicron]
     set used  [dict create]
     set index 0
@@ -218,10 +233,7 @@ proc join_one_leaf {block pins master_name} {
         puts "[llength $pins] pins on net $leaf_name of [$driver getName], not resized"
         return
     }
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "no master $master_name"
-    }
+    set master [find_master $master_name]
     $driver swapMaster $master
     puts "[llength $pins] pins on leaf net $leaf_name, from [dict size $counts] leaf nets, driven by [$driver getName] ($master_name)"
 }
@@ -281,10 +293,7 @@ proc prune_empty_buffers {net} {
 # latest registers nearest the mean arrival. The group is the registers
 # whose names match one of patterns, and name prefixes the new cells.
 proc port_branch {block name patterns root_name clock branches master_name} {
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "no master $master_name"
-    }
+    set master [find_master $master_name]
     set units [$block getDbUnitsPerMicron]
 
     # Leaf nets of the group: driven by a buffer, most loads in the group
@@ -333,13 +342,8 @@ proc port_branch {block name patterns root_name clock branches master_name} {
     set y_root [expr {($y_low + $y_high) / 2}]
     set nearest ""
     foreach inst [$block getInsts] {
-        set inst_master [$inst getMaster]
-        if {![$inst_master isSequential] || [$inst_master isBlock] || [string match ICG* [$inst_master getName]]
-                || [in_group [$inst getName] $patterns]} {
-            continue
-        }
-        set pin [$inst findITerm CLK]
-        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        set pin [register_clock_pin $inst]
+        if {$pin eq "" || [in_group [$inst getName] $patterns]} {
             continue
         }
         lassign [$inst getLocation] inst_x inst_y
@@ -494,10 +498,7 @@ proc port_registers {block clock} {
 # never loads a gate's own output, which the first bridges slowed by up to
 # 70 ps for the leaves behind it (run r8, stopped at the tree).
 proc bridge_late_leaves {block clock limit master_name} {
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "no master $master_name"
-    }
+    set master [find_master $master_name]
     set leaves [dict create]
     foreach inst [port_registers $block $clock] {
         set pin [$inst findITerm CLK]
@@ -562,7 +563,6 @@ proc bridge_late_leaves {block clock limit master_name} {
             $bridge setPlacementStatus PLACED
             [$bridge findITerm A] connect $feed
             estimate_parasitics -placement
-            set arrival [clock_arrival [lindex $pins 0]]
             set now_latest ""
             foreach pin $pins {
                 set arrival [clock_arrival $pin]
@@ -621,19 +621,12 @@ proc is_leaf_net {net} {
 # run r9, whose nearest leaf buffer stood 55 um away). Each one gets a leaf
 # buffer of its own beside it, fed from the trunk net.
 proc buffer_trunk_sinks {block reach master_name} {
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "no master $master_name"
-    }
+    set master [find_master $master_name]
     set units [$block getDbUnitsPerMicron]
     set index 0
     foreach inst [$block getInsts] {
-        set inst_master [$inst getMaster]
-        if {![$inst_master isSequential] || [$inst_master isBlock] || [string match ICG* [$inst_master getName]]} {
-            continue
-        }
-        set pin [$inst findITerm CLK]
-        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        set pin [register_clock_pin $inst]
+        if {$pin eq ""} {
             continue
         }
         set net [$pin getNet]
