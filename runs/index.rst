@@ -598,3 +598,8 @@ Static drop                      0.49%       0.48%
 SLVT share                       not run     7.8%
 Accumulate loop slack, SS        not run     +236.3 ps
 ===============================  ==========  ==========
+
+Commit ce9d17a, made after r12, shares two helpers in flow/lib/clock.tcl and
+one in the ECO script. The tree stage rerun from r12's placed database gave
+a 4_1_cts.odb with the same sha1 (b60a9a8f...) as r12's, and the ECO on r12's
+routed database wrote the same report, so r12's figures stand for it.

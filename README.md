@@ -29,18 +29,22 @@ the typical-only fakeram model and are estimates.
 | SLVT share | <= 28% | 7.8% | 7.8% |
 | Cells | about 50,000 | 50,545 synthesized | 50,545 synthesized |
 | Static drop per rail | <= 3% | 0.51% | 0.48% |
-| Power (workload, TT) | | 57.8 mW | 57.9 mW |
+| Power (workload, TT) | none set | 57.8 mW | 57.9 mW |
 | DRC and LVS | clean | clean | clean |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% |
 
 Figures come from the run records in runs/index.rst. Throughput, latency and
-coverage come from the bench at the same commits. Three steps of the flow
+coverage come from the bench at the same commits. Four changes to the flow
 closed the misses of r5: after the tree, the P0 port registers get a clock
 branch of their own along the probe strip, leaves of other late port
 registers get a bridge buffer, and registers far out on trunk nets get a
 leaf buffer; an ECO stage on the routed database then swaps clock buffers
 and cells of failing paths to SLVT cells of the same footprint, which needs
-no new routing. Open: the four-state reset simulation's power-up case
+no new routing. Commit ce9d17a, after r12, only restructures the clock
+hook and ECO scripts: the tree stage rerun on r12's placed database gave a
+byte-identical database, and the ECO on r12's routed database an identical
+report. Closed: every sign-off group and the run record. Open: the
+four-state reset simulation's power-up case, an own check that still fails
 (signoff/pending).
 
 ## RTL freeze
