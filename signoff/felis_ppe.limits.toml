@@ -114,3 +114,11 @@ max    = 15
 figure = "trigger_latency_spread_cycles"
 value  = "bench_max_trigger_latency_cycles - bench_min_trigger_latency_cycles"
 max    = 0
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 35404                       # 230.445 x 153.630 um die, 48% starting utilization at RTL freeze
