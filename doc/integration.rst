@@ -46,13 +46,12 @@ synchronizer needs. The first sample accepted after ``rst_core_n`` is given in
 FELIS-PPE Interface, section 7.1. An AHB transfer in the first cycle after
 ``hresetn`` is served.
 
-Power-up is the exception. The synchronizers have no reset, so they hold
-unknown values until the fabric's cleared enable has passed through them. At
-power-up both resets must be asserted together, with both clocks running, and
-``rst_core_n`` must stay low until at least 3 clk_core cycles after the first
-hclk edge at which ``hresetn`` is sampled low. A shorter power-up reset leaves
-the compute state unknown for up to 2 cycles, and the engine can then start
-once without an enable write. No output port is unknown in that case.
+Power-up needs no special sequence. A single-cycle ``rst_core_n`` leaves every
+compute register known, in any order with ``hresetn``, and the engine stays
+idle until software writes the enable after STATUS.core_in_reset has returned
+to 0 (FELIS-PPE Interface, section 7.1). The fabric registers are unknown until
+``hresetn`` has been sampled low once, so software must not access the block
+before that.
 
 3. Pins and keep-out
 ====================

@@ -61,10 +61,11 @@ tell the accepted samples from the outputs.
 
 The state becomes RUNNING within 4 clk_core cycles after the write edge
 (section 4) of the CTRL write that sets the enable, provided that the pipeline
-is empty and no commit is being written. It leaves RUNNING within 4 clk_core
-cycles after the write edge of the CTRL write that clears the enable, or after
-the hclk edge at which ``hresetn`` is first sampled 0. Section 7.1 gives the
-exact cycle after ``rst_core_n``.
+is empty, no commit is being written and STATUS.core_in_reset is 0. It leaves
+RUNNING within 4 clk_core cycles after the write edge of the CTRL write that
+clears the enable, or after the hclk edge at which ``hresetn`` is first sampled
+0. After ``rst_core_n`` the engine stays in IDLE until the enable is written
+again (section 7.1).
 
 Every value of ``probe_set`` names a set. A sample whose set has not been
 written since power-up gives unknown results. Neither reset changes the table.
@@ -220,7 +221,8 @@ The fields of each register are given below.
 ==========  =====  =============  ======  ==================================================
 Register    Bits   Field          Access  Description
 ==========  =====  =============  ======  ==================================================
-CTRL        0      enable         RW      1 runs the engine
+CTRL        0      enable         RW      1 runs the engine, held at 0 while core_in_reset
+                                          is 1
 STATUS      0      running        RO      compute state is RUNNING
 STATUS      1      active         RO      compute state is not IDLE
 STATUS      2      busy           RO      a commit is in flight, 0 after ``hresetn``
@@ -297,14 +299,18 @@ ends it. Entering the reset has these effects.
 - STATUS.core_in_reset becomes 1, and while it is 1 a TBL_COMMIT write gets
   ERROR. A commit that is busy is cancelled. busy falls and error is set, and
   the word is either written completely or not at all.
-- The table, the fabric registers and the hold registers are not changed.
+- While STATUS.core_in_reset is 1 the enable is held at 0, and a CTRL write
+  that sets it has no effect.
+- The table, the other fabric registers and the hold registers are not
+  changed.
 
-Let cycle 0 be the first cycle after the reset in which ``rst_core_n`` is 1 at
-the edge that ends it. If the enable has been 1 for at least 4 clk_core cycles
-before cycle 1, the first sample accepted is the one on the port in cycle 2,
-and samples in cycles 0 and 1 are not accepted. This holds for a reset of any
-length, a single cycle included. The engine starts with the window length and
-budget of the last enable write.
+STATUS.core_in_reset returns to 0 after the release (section 8). The engine
+stays in IDLE, and no sample is accepted, until a CTRL write sets the enable
+after that. The state then becomes RUNNING as section 2 gives, with the window
+length and budget of that write (section 5.3). This holds for a reset of any
+length, a single cycle at power-up included, and in any order with
+``hresetn``. The compute state is known from the clk_core edge after the one
+that first samples ``rst_core_n`` at 0, even before the fabric has been reset.
 
 7.2 hresetn alone
 -----------------
@@ -407,8 +413,8 @@ No.  Case                                         Outcome
                                                   free
 15   W1C of trigger while an earlier clear is     the second clear follows the first, so the
      in progress                                  level is cleared at least once after each W1C
-16   CTRL write while ``rst_core_n`` is 0         the enable takes effect after release, as in
-                                                  section 7.1
+16   CTRL write setting the enable while          no effect, the enable stays 0 (section 7.1)
+     core_in_reset is 1
 ===  ===========================================  ===============================================
 
 Software that needs a word written waits for busy to read 0 before it sets the

@@ -277,7 +277,15 @@ Each reset reaches the other domain through a synchronizer. hresetn enters
 clk_core through ``ppe_reset_sync`` and clears the compute ends of the commit
 and trigger-clear handshakes. A compute reset sets a reset-seen level in
 clk_core that is held until the fabric acknowledges it through a four-phase
-handshake, so that even a reset of one cycle is seen in hclk.
+handshake, so that even a reset of one cycle is seen in hclk. The fabric holds
+the enable at 0 while it sees the level, and the compute side admits no start
+until the level has fallen. The compute side also starts only on an enable
+that it has seen at 0 since the reset began, taken from the third cycle, once
+the synchronizer holds no level from before the reset. The engine therefore
+starts again only with an enable write made after the reset, even when a
+register of either domain holds a stale value at power-up, and the compute
+state is known after a single-cycle ``rst_core_n`` at power-up, whatever the
+order of the two resets and before ``hresetn`` has acted.
 
 The crossings are listed below.
 

@@ -44,6 +44,7 @@ module felis_ppe
 
   // Control
   logic                      fabric_reset_core;
+  logic                      reset_seen;
   logic                      core_reset;
   logic [7:0]                stage_valid;
   logic                      window_start;
@@ -111,6 +112,7 @@ module felis_ppe
     .trigger           (trig_over_budget),
     .trig_clear_req    (trig_clear_req),
     .fabric_reset_core (fabric_reset_core),
+    .reset_seen        (reset_seen),
     .core_reset        (core_reset),
     // Acceptance reaches the datapath only through the stage valids.
     /* verilator lint_off PINCONNECTEMPTY */
@@ -172,6 +174,7 @@ module felis_ppe
     .core_reset        (core_reset),
     .fabric_reset_core (fabric_reset_core),
     .state_idle        (state_idle),
+    .reset_seen        (reset_seen),
     .table_write       (table_write),
     .table_macro       (table_macro),
     .table_index       (table_index),

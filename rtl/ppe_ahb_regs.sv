@@ -199,8 +199,10 @@ module ppe_ahb_regs
   logic [WIN_LEN_W-1:0] win_len_m1;
   logic [ENERGY_W-1:0]  budget;
 
+  // A compute reset clears the enable before the fabric answers it, so the
+  // engine restarts only with a new enable write.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!hresetn || core_in_reset) begin
       ctrl_enable <= 1'b0;
     end else if (done_write && hit_ctrl) begin
       ctrl_enable <= ahb_hwdata[0];

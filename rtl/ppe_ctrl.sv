@@ -16,6 +16,7 @@ module ppe_ctrl
   input  logic                 trigger,
   input  logic                 trig_clear_req,
   input  logic                 fabric_reset_core,
+  input  logic                 reset_seen,
   output logic                 core_reset,
   output logic                 accept,
   output logic                 probe_load,
@@ -67,13 +68,34 @@ module ppe_ctrl
 
   // IDLE is active = 0, RUNNING is running = 1, DRAINING is active = 1 with
   // running = 0. Both bits are registers because each crosses to STATUS alone.
+  // After a compute reset the engine starts only on an enable that has been
+  // seen at 0 since the reset began, so that an enable level left from before
+  // the reset, or from power-up in either domain, is never taken for a write.
+  // The synchronizer still shows older levels for two cycles, so a 0 counts
+  // from the third cycle on. No start either while the reset waits for the
+  // fabric's answer, because the fabric clears the enable before it answers.
+  logic enable_flushed;
+  logic enable_armed;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      enable_flushed <= 1'b0;
+      enable_armed   <= 1'b0;
+    end else begin
+      enable_flushed <= 1'b1;
+      if (enable_flushed && !enable_sync) begin
+        enable_armed <= 1'b1;
+      end
+    end
+  end
+
   // IDLE is entered only with the pipeline empty and admits no sample, so the
   // start needs no check of its own that the pipeline is empty.
   logic empty;
   logic start;
 
   assign empty = ~|stage_valid;
-  assign start = ~state_active & enable_sync & ~table_write;
+  assign start = ~state_active & enable_armed & enable_sync & ~table_write & ~reset_seen;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin

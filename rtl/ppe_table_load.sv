@@ -21,6 +21,7 @@ module ppe_table_load
   input  logic               core_reset,
   input  logic               fabric_reset_core,
   input  logic               state_idle,
+  output logic               reset_seen,
   output logic               table_write,
   output logic [MACRO_W-1:0] table_macro,
   output logic [SET_W-1:0]   table_index,
@@ -32,7 +33,6 @@ module ppe_table_load
   logic acknowledge;
   logic acknowledge_sync;
   logic refused;
-  logic reset_seen;
   logic reset_seen_sync;
   logic reset_seen_ack;
   logic reset_seen_ack_sync;
