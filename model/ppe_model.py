@@ -28,7 +28,6 @@ ENTRY_BITS = BIAS_BASE + COEF_W
 MACROS = (ENTRY_BITS + WORD_BITS - 1) // WORD_BITS
 
 LATENCY = 9
-RESET_TO_ACCEPT = 2
 
 PRED_W = 32
 ENERGY_W = 48
@@ -354,6 +353,8 @@ class Registers:
         if addr in TABLE_REGISTERS and self.busy:
             return ERROR, None
         if addr == CTRL:
+            if self.core_in_reset:
+                return OKAY, None
             enable = wdata & 1
             if enable and not self.ctrl:
                 self.hold = (self.win_len, (self.budget_hi << 32) | self.budget_lo)
@@ -382,6 +383,21 @@ class Registers:
             self.commits.append((self.tbl_index & 0xFF, self.tbl_index >> 8, word))
             self.busy = True
         return OKAY, None
+
+    def core_reset(self):
+        """STATUS.core_in_reset rises. A busy commit is cancelled."""
+        self.core_in_reset = True
+        self.ctrl = 0
+        self.running = False
+        self.active = False
+        self.trigger = False
+        if self.busy:
+            self.busy = False
+            self.error = True
+
+    def core_reset_done(self):
+        """The enable stays 0 until the next CTRL write."""
+        self.core_in_reset = False
 
     def commit_done(self, written):
         """The compute side finished the handshake: written in IDLE, else refused."""

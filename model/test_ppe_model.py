@@ -227,6 +227,36 @@ def test_enable_copies_configuration():
     assert regs.hold == (7, (0xFFFF << 32) | 99)
 
 
+def test_core_reset_holds_enable():
+    regs = m.Registers()
+    regs.access(1, m.WIN_LEN, 7)
+    regs.access(1, m.CTRL, 1)
+    assert regs.hold == (7, m.BUDGET_MAX)
+    regs.core_reset()
+    assert regs.access(0, m.CTRL) == (m.OKAY, 0)
+    assert regs.access(0, m.STATUS) == (m.OKAY, m.STATUS_CORE_RESET)
+    regs.access(1, m.WIN_LEN, 3)
+    assert regs.access(1, m.CTRL, 1) == (m.OKAY, None)
+    assert regs.access(0, m.CTRL) == (m.OKAY, 0)
+    assert regs.hold == (7, m.BUDGET_MAX)
+    regs.core_reset_done()
+    assert regs.access(0, m.CTRL) == (m.OKAY, 0)
+    regs.access(1, m.CTRL, 1)
+    assert regs.access(0, m.CTRL) == (m.OKAY, 1)
+    assert regs.hold == (3, m.BUDGET_MAX)
+
+
+def test_core_reset_cancels_commit():
+    regs = m.Registers()
+    regs.access(1, m.TBL_COMMIT, 0)
+    regs.core_reset()
+    assert regs.access(0, m.STATUS) == (m.OKAY, m.STATUS_CORE_RESET | m.STATUS_ERROR)
+    assert regs.access(1, m.TBL_COMMIT, 0) == (m.ERROR, None)
+    regs.core_reset_done()
+    assert regs.access(1, m.TBL_COMMIT, 0) == (m.OKAY, None)
+    assert len(regs.commits) == 2
+
+
 if __name__ == "__main__":
     for name, function in sorted(globals().items()):
         if name.startswith("test_") and callable(function):
