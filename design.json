@@ -59,13 +59,14 @@
       "+test=workload +seed=2",
       "+test=window",
       "+test=bubbles",
-      "+test=reset_core",
-      "+test=reset_fabric",
+      "+test=reset_core +power_up=before",
+      "+test=reset_fabric +power_up=with",
       "+test=table_commit",
       "+test=enable",
       "+test=ahb_errors",
       "+test=all_sets",
-      "+test=trigger"
+      "+test=trigger",
+      "+test=power_up +power_up=after"
     ]
   },
   "spec": "doc/specification.rst",

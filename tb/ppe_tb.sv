@@ -248,7 +248,7 @@ module ppe_tb;
   // ==========================================================================
 
   // An epoch starts at every enable write that sets CTRL.enable and at every
-  // rst_core_n, which is where the window restarts with the held configuration.
+  // rst_core_n, which is where the window restarts.
   localparam int EPOCHS = 1024;
 
   int          epoch             = 0;
@@ -278,8 +278,9 @@ module ppe_tb;
   // Clocks
   // ==========================================================================
 
-  int core_high_ps;
-  int core_low_ps;
+  int    core_high_ps;
+  int    core_low_ps;
+  string power_up_order = "long";
 
   initial begin : clocks
     int period_ps;
@@ -290,12 +291,15 @@ module ppe_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("power_up=%s", power_up_order))
+      power_up_order = "long";
     period_ps = int'(core_period * 1000.0 + 0.5);
     core_high_ps = period_ps / 2;
     core_low_ps = period_ps - core_high_ps;
     phase_ps = int'((seed * 977 + test_name.len() * 313 + int'(test_name.getc(0)) * 41) % 2500);
     hclk_phase = phase_ps / 1000.0;
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ (test_name.len() << 20) ^ int'(test_name.getc(0));
+    reset_ports_at_power_up();
     fork
       forever begin
         #(core_low_ps / 1000.0) clk_core = 1'b1;
@@ -345,8 +349,9 @@ module ppe_tb;
   longint      accept_from      = -1;
   longint      refuse_from      = -1;
   int          core_rst_left    = 12;
-  longint      release_cycle    = -100;
-  bit          restart_pending  = 1'b0;
+  longint      core_reset_cycle = 0;
+  longint      core_reset_hcyc  = 0;
+  bit          enable_held      = 1'b1;
   longint      zero_at          = -1;
   longint      reset_guard      = 0;
   int          core_pulse_req   = 0;
@@ -386,8 +391,18 @@ module ppe_tb;
     end
     zero_at = r + 2;
     reset_guard = r + LATENCY + 1;
+    core_reset_cycle = r;
+    core_reset_hcyc = hcyc;
+
+    // CTRL.enable is held at 0 until STATUS.core_in_reset has fallen, and the
+    // engine waits in IDLE for the next enable write
+    enable_held = 1'b1;
+    mirror_ctrl = 1'b0;
     tb_must_accept = 1'b0;
-    restart_pending = mirror_ctrl;
+    tb_must_not = 1'b1;
+    accept_from = -1;
+    refuse_from = -1;
+    known_idle = 1'b1;
     new_epoch(hold_win, hold_budget);
     core_resets++;
   endfunction
@@ -417,7 +432,6 @@ module ppe_tb;
       core_rst_left--;
     end else if (!rst_core_n) begin
       rst_core_n = 1'b1;
-      release_cycle = n;
       if (!judge_core) begin
         judge_core = 1'b1;
         last_pred = '0;
@@ -426,14 +440,9 @@ module ppe_tb;
     end
 
     // acceptance expected for the sample of this cycle
-    must_not = !rst_core_n || (n - release_cycle < RESET_TO_ACCEPT) || tb_must_not
-               || (refuse_from >= 0 && n >= refuse_from);
+    must_not = !rst_core_n || tb_must_not || (refuse_from >= 0 && n >= refuse_from);
     if (accept_from >= 0 && n >= accept_from) begin
       accept_from = -1;
-      tb_must_accept = 1'b1;
-    end
-    if (restart_pending && rst_core_n && n - release_cycle == RESET_TO_ACCEPT) begin
-      restart_pending = 1'b0;
       tb_must_accept = 1'b1;
     end
     must_accept = !must_not && tb_must_accept;
@@ -534,7 +543,7 @@ module ppe_tb;
       ep = hist_epoch[slot] % EPOCHS;
       if (pred_valid) begin
         if (hist_must_not[slot])
-          fail($sformatf("sample of cycle %0d was accepted, but no sample may be accepted then (reset, disabled or first cycles after rst_core_n)",
+          fail($sformatf("sample of cycle %0d was accepted, but no sample may be accepted then (reset, disabled, or no enable write since rst_core_n)",
                          n - LATENCY));
         if (epoch_accept[ep] == 2)
           fail($sformatf("sample of cycle %0d accepted after acceptance had stopped in the same enable period",
@@ -885,19 +894,27 @@ module ppe_tb;
     if (c.size == 3'd2) begin
       case (c.addr)
         A_CTRL: begin
-          // the engine starts within 4 clk_core cycles from IDLE, and stops within 4
-          if (c.wdata[0] && !mirror_ctrl) begin
-            hold_win = mirror_win;
-            hold_budget = mirror_budget;
-            new_epoch(hold_win, hold_budget);
-            refuse_from = -1;
-            if (known_idle)
-              accept_from = cyc + 5;
-            known_idle = 1'b0;
+          // case 16: a write that sets the enable while STATUS.core_in_reset
+          // is surely 1 has no effect, and the bench makes no other while it
+          // may be 1
+          if (c.wdata[0] && enable_held) begin
+            if (rst_core_n || cyc - core_reset_cycle < 20)
+              fail("bench: enable written while STATUS.core_in_reset may be 1");
+          end else begin
+            // the engine starts within 4 clk_core cycles from IDLE, and stops within 4
+            if (c.wdata[0] && !mirror_ctrl) begin
+              hold_win = mirror_win;
+              hold_budget = mirror_budget;
+              new_epoch(hold_win, hold_budget);
+              refuse_from = -1;
+              if (known_idle)
+                accept_from = cyc + 5;
+              known_idle = 1'b0;
+            end
+            if (!c.wdata[0] && mirror_ctrl)
+              refuse_from = cyc + 5;
+            mirror_ctrl = c.wdata[0];
           end
-          if (!c.wdata[0] && mirror_ctrl)
-            refuse_from = cyc + 5;
-          mirror_ctrl = c.wdata[0];
         end
         A_STATUS: begin
           if (c.wdata[5]) begin
@@ -1191,11 +1208,67 @@ module ppe_tb;
     sample_count = 1;
   endtask
 
-  // Both resets are asserted from time zero, so no output is judged before they act
-  task automatic power_up();
+  // The long power-up holds both resets from time zero. The others pulse
+  // rst_core_n for exactly one clk_core cycle, with hresetn falling before
+  // it, at the same time or after it, and a valid sample on the probe port
+  // in every cycle from time zero.
+  function automatic void reset_ports_at_power_up();
+    case (power_up_order)
+      "long": ;
+      "before": begin
+        rst_core_n = 1'b1;
+        core_rst_left = 0;
+        core_pulse_delay = 6;
+        core_pulse_req = 1;
+        fab_rst_left = 4;
+      end
+      "with": begin
+        core_rst_left = 0;
+        fab_rst_left = 2;
+      end
+      "after": begin
+        core_rst_left = 0;
+        hresetn = 1'b1;
+        fab_rst_left = 0;
+      end
+      default: fail($sformatf("unknown power-up order '%s'", power_up_order));
+    endcase
+    if (power_up_order != "long") begin
+      probe_valid = 1'b1;
+      probe_set = 8'(rnd());
+      probe_count = {16{rnd()}};
+    end
+  endfunction
+
+  // Outputs are judged from the second cycle after rst_core_n is first
+  // sampled 0, and the probe stays valid through the table load when
+  // keep_probe is set
+  task automatic power_up(bit keep_probe = 1'b0);
+    if (power_up_order != "long")
+      stream_start(0);
+    if (power_up_order == "after") begin
+      while (!judge_core)
+        @(negedge clk_core);
+      wait_core(12);
+      fab_hook_delay = 0;
+      fab_hook_req = 2;
+    end
     while (!judge_core || !judge_fabric)
       @(negedge hclk);
-    wait_status(S_CORE_RESET, 32'h0, 20, "power-up");
+    wait_core_reset_done("power-up");
+    read_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "power-up: CTRL");
+    known_idle = 1'b1;
+    if (!keep_probe)
+      stream_stop();
+  endtask
+
+  // STATUS.core_in_reset rises within 6 hclk cycles of the reset, so it is
+  // read only after that and after the release
+  task automatic wait_core_reset_done(string what);
+    while (!rst_core_n || core_rst_left > 0 || core_pulse_req > 0 || hcyc < core_reset_hcyc + 8)
+      @(negedge hclk);
+    wait_status(S_CORE_RESET, 32'h0, 20, {what, ": STATUS.core_in_reset never fell"});
+    enable_held = 1'b0;
   endtask
 
   task automatic finish_run();
@@ -1386,23 +1459,31 @@ module ppe_tb;
     wait_core(cycles + 2);
   endtask
 
-  // DR-04 (compute side): the sample of cycle 2 after release is the first accepted
-  task automatic check_dr04_core_first_sample();
+  // DR-04 (compute side): no sample after the release is accepted until the
+  // enable is written again, and an enable write during the reset is lost
+  task automatic check_dr04_core_restart();
     longint r;
     note("DR-01, DR-04: rst_core_n alone in mid-traffic, samples on every cycle after release");
     stream_start(0);
     wait_core(40);
     r = core_resets;
     core_pulse_delay = 0;
-    core_pulse_req = 40;
+    core_pulse_req = 120;
     wait_status(S_CORE_RESET, S_CORE_RESET, 5, "DR-01 STATUS shows the compute domain in reset");
-    while (!rst_core_n || core_pulse_req > 0)
-      @(negedge clk_core);
-    wait_core(2 * LATENCY);
-    if (core_resets != r + 1 || restart_pending)
-      fail("DR-04: no acceptance from cycle 2 after rst_core_n was checked");
-    wait_status(S_CORE_RESET, 32'h0, 20, "DR-04 compute reset seen to end");
-    wait_core(100);
+    wait_core(20);
+
+    note("case 16: enable written while STATUS.core_in_reset is 1");
+    read_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "case 16: CTRL held at 0 during rst_core_n");
+    ahb_write(A_CTRL, 32'h1);
+    read_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "case 16: CTRL after an enable write during rst_core_n");
+    if (rst_core_n || core_resets != r + 1)
+      fail("bench: the case 16 writes did not fall inside the reset");
+
+    wait_core_reset_done("DR-04");
+    read_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "DR-04: CTRL after rst_core_n");
+    wait_core(200);
+    enable(cfg_win(3), cfg_budget(3), "DR-04 enable written after rst_core_n");
+    wait_core(200);
     stream_stop();
   endtask
 
@@ -1415,6 +1496,8 @@ module ppe_tb;
     wait_core(4);
     if (pred_value !== '0 || win_energy !== '0)
       fail("DR-03: pred_value or win_energy not cleared by rst_core_n during a pause");
+    wait_core_reset_done("DR-03");
+    enable(cfg_win(3), cfg_budget(3), "DR-03 enable written after rst_core_n");
     stream(100, 0);
     wait_core(LATENCY + 2);
   endtask
@@ -1431,7 +1514,7 @@ module ppe_tb;
     stream_start(0);
     commit_expect(loaded_sets[0], int'(alt_mem[1][131:128]), alt_mem[1][127:0], 1'b0, "DR-01 refused commit");
     stream_stop();
-    check_dr04_core_first_sample();
+    check_dr04_core_restart();
     check_dr03_reset_in_pause();
 
     // DR-01 mid-load: rst_core_n while the table registers are written, engine idle
@@ -1448,7 +1531,7 @@ module ppe_tb;
     ahb_write(A_TBL_DATA0 + 12'd4, alt_mem[3][63:32]);
     ahb_write(A_TBL_DATA0 + 12'd8, alt_mem[3][95:64]);
     ahb_write(A_TBL_DATA0 + 12'd12, alt_mem[3][127:96]);
-    wait_status(S_CORE_RESET, 32'h0, 20, "DR-01 mid-load");
+    wait_core_reset_done("DR-01 mid-load");
     ahb_write(A_TBL_COMMIT, 32'h0);
     wait_not_busy("DR-01 mid-load");
     read_expect(A_STATUS, 32'h0, S_ERROR, "DR-01 mid-load commit in IDLE");
@@ -1472,7 +1555,7 @@ module ppe_tb;
       id = issue(c);
       wait_done(id);
       wait_status(S_BUSY, 32'h0, 30, "R2-3 commit busy must fall after a one-cycle rst_core_n");
-      wait_status(S_CORE_RESET, 32'h0, 20, "R2-3 compute reset seen to end");
+      wait_core_reset_done("R2-3");
       read_status(status);
       if (k == 0 && !status[4])
         fail("R2-4: a commit cancelled by rst_core_n did not set STATUS.error");
@@ -1495,8 +1578,8 @@ module ppe_tb;
     wait_status(S_CORE_RESET, S_CORE_RESET, 10, "STATUS[3] during rst_core_n");
     write_word_regs(loaded_sets[7], int'(alt_mem[12][131:128]), alt_mem[12][127:0]);
     ahb_write(A_TBL_COMMIT, 32'h0, R_ERROR);
-    wait_core(90);
-    wait_status(S_CORE_RESET | S_BUSY, 32'h0, 20, "compute reset seen to end");
+    wait_core_reset_done("STATUS[3]");
+    wait_not_busy("STATUS[3]");
 
     check_table_by_traffic(600, cfg_win(6), cfg_budget(6), "DR-01 no word changed without a commit");
     check_sticky_trigger("reset_core");
@@ -1728,8 +1811,8 @@ module ppe_tb;
     core_pulse_req = 80;
     wait_status(S_CORE_RESET, S_CORE_RESET, 10, "STATUS[3] during rst_core_n");
     ahb_write(A_TBL_COMMIT, 32'h0, R_ERROR);
-    wait_core(90);
-    wait_status(S_CORE_RESET | S_BUSY, 32'h0, 20, "compute reset seen to end");
+    wait_core_reset_done("commit during rst_core_n");
+    wait_not_busy("commit during rst_core_n");
     read_expect(A_STATUS, 32'h0, S_ERROR, "commit with ERROR sets no error bit");
 
     check_table_by_traffic(600, cfg_win(6), cfg_budget(6), "table after commits");
@@ -1818,12 +1901,18 @@ module ppe_tb;
     set_config(cfg_win(0), cfg_budget(0));
     ahb_write(A_CTRL, 32'h1);
     wait_core(300);
-    note("rst_core_n restarts with the configuration of the last 0 to 1 enable write");
+    note("rst_core_n stops the engine, and the next enable write loads the configuration written since");
     core_pulse_delay = 0;
     core_pulse_req = 3;
+    wait_core_reset_done("rst_core_n while RUNNING");
+    read_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after rst_core_n while RUNNING");
+    wait_core(100);
+    tb_must_not = 1'b0;
+    ahb_write(A_CTRL, 32'h1);
+    wait_running("enable written after rst_core_n");
     wait_core(300);
     stream_stop();
-    disable_engine("second enable write");
+    disable_engine("enable written after rst_core_n");
     check_sticky_trigger("enable");
   endtask
 
@@ -1942,6 +2031,31 @@ module ppe_tb;
   endtask
 
   // ==========================================================================
+  // Test: power_up
+  // ==========================================================================
+
+  // The probe is valid in every cycle from time zero. No sample may be
+  // accepted, and every output stays 0, until the enable write that follows
+  // STATUS.core_in_reset reading 0.
+  task automatic test_power_up();
+    read_case("mixed");
+    power_up(1'b1);
+    load_table();
+    wait_core(200);
+    if (preds_seen != 0)
+      fail("power-up: predictions before the first enable write");
+
+    note("first enable write after power-up, probe still valid in every cycle");
+    enable(cfg_win(3), cfg_budget(3), "power-up");
+    wait_core(600);
+    stream_stop();
+    disable_engine("power-up");
+    if (preds_seen < 500)
+      fail($sformatf("power-up: %0d predictions after the enable write, expected 500 or more", preds_seen));
+    check_sticky_trigger("power_up");
+  endtask
+
+  // ==========================================================================
   // Test: ahb_errors
   // ==========================================================================
 
@@ -2015,6 +2129,7 @@ module ppe_tb;
       "ahb_errors":   test_ahb_errors();
       "all_sets":     test_all_sets();
       "trigger":      test_trigger();
+      "power_up":     test_power_up();
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_core(LATENCY + 4);

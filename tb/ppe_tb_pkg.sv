@@ -8,21 +8,20 @@ package ppe_tb_pkg;
   // Sizes and entry field map
   // --------------------------------------------------------------------------
 
-  localparam int FEATURES        = 24;
-  localparam int PAIRS           = FEATURES / 2;
-  localparam int CHAN_SEL_W      = 7;
-  localparam int COUNT_W         = 4;
-  localparam int PAIR_SEL_W      = $clog2(FEATURES);
-  localparam int COEF_W          = 16;
-  localparam int CHAN_BASE       = 0;
-  localparam int PSEL_BASE       = CHAN_BASE + CHAN_SEL_W * FEATURES;
-  localparam int COEF_BASE       = PSEL_BASE + 2 * PAIRS * PAIR_SEL_W;
-  localparam int PCOEF_BASE      = COEF_BASE + COEF_W * FEATURES;
-  localparam int BIAS_BASE       = PCOEF_BASE + COEF_W * PAIRS;
-  localparam int ENTRY_BITS      = BIAS_BASE + COEF_W;
-  localparam int MACROS          = (ENTRY_BITS + 127) / 128;
-  localparam int LATENCY         = 9;
-  localparam int RESET_TO_ACCEPT = 2;
+  localparam int FEATURES   = 24;
+  localparam int PAIRS      = FEATURES / 2;
+  localparam int CHAN_SEL_W = 7;
+  localparam int COUNT_W    = 4;
+  localparam int PAIR_SEL_W = $clog2(FEATURES);
+  localparam int COEF_W     = 16;
+  localparam int CHAN_BASE  = 0;
+  localparam int PSEL_BASE  = CHAN_BASE + CHAN_SEL_W * FEATURES;
+  localparam int COEF_BASE  = PSEL_BASE + 2 * PAIRS * PAIR_SEL_W;
+  localparam int PCOEF_BASE = COEF_BASE + COEF_W * FEATURES;
+  localparam int BIAS_BASE  = PCOEF_BASE + COEF_W * PAIRS;
+  localparam int ENTRY_BITS = BIAS_BASE + COEF_W;
+  localparam int MACROS     = (ENTRY_BITS + 127) / 128;
+  localparam int LATENCY    = 9;
 
   typedef logic [MACROS*128-1:0] entry_t;
 
