@@ -53,23 +53,32 @@ check-scan-shift-fault:
 check-reset-x:
 	sh checks/sim/reset_x.sh $(SIM_DIR)/reset_x
 
-# The energy reset is dropped from a copy of the RTL, and the energy
-# register group must fail.
+# Each fault is planted in a copy of the RTL, and the check must fail on
+# the named signal group. Without the energy reset the energy register stays
+# unknown. Without the arm and reset-seen terms of the start, the enable
+# synchronizer, which has no reset, leaves the compute state unknown after a
+# one-cycle power-up reset.
 RESET_X_FAULT := $(SIM_DIR)/reset_x_fault
 
-check-reset-x-fault:
-	@rm -rf $(RESET_X_FAULT) && mkdir -p $(RESET_X_FAULT)/source
-	@cp -r rtl $(RESET_X_FAULT)/source/
-	@sed -i '/^ *energy *<= .0;/d' $(RESET_X_FAULT)/source/rtl/ppe_window.sv
-	@if cmp -s rtl/ppe_window.sv $(RESET_X_FAULT)/source/rtl/ppe_window.sv; then \
-	    echo "FAIL fault energy_reset: not planted, no energy reset line in rtl/ppe_window.sv"; exit 1; \
+# $(call reset_x_fault,NAME,FILE,SED_SCRIPT,GROUP)
+define reset_x_fault
+	@rm -rf $(RESET_X_FAULT)/$(1) && mkdir -p $(RESET_X_FAULT)/$(1)/source
+	@cp -r rtl $(RESET_X_FAULT)/$(1)/source/
+	@sed -i '$(3)' $(RESET_X_FAULT)/$(1)/source/$(2)
+	@if cmp -s $(2) $(RESET_X_FAULT)/$(1)/source/$(2); then \
+	    echo "FAIL fault $(1): not planted, $(2) unchanged"; exit 1; \
 	fi
-	@sh checks/sim/reset_x.sh $(RESET_X_FAULT) $(RESET_X_FAULT)/source > $(RESET_X_FAULT)/check.log 2>&1; \
+	@sh checks/sim/reset_x.sh $(RESET_X_FAULT)/$(1) $(RESET_X_FAULT)/$(1)/source > $(RESET_X_FAULT)/$(1)/check.log 2>&1; \
 	status=$$?; \
-	grep -E '^(==|FAIL|RESULT)' $(RESET_X_FAULT)/check.log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL energy register' $(RESET_X_FAULT)/check.log; then \
-	    echo "PASS fault energy_reset: check-reset-x fails on the energy register"; \
+	grep -E '^(==|FAIL|RESULT)' $(RESET_X_FAULT)/$(1)/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL $(4):' $(RESET_X_FAULT)/$(1)/check.log; then \
+	    echo "PASS fault $(1): check-reset-x fails on the $(4)"; \
 	else \
-	    echo "FAIL fault energy_reset: check-reset-x exited $$status without an energy register failure"; \
+	    echo "FAIL fault $(1): check-reset-x exited $$status without a failure of the $(4)"; \
 	    exit 1; \
 	fi
+endef
+
+check-reset-x-fault:
+	$(call reset_x_fault,energy_reset,rtl/ppe_window.sv,/^ *energy *<= .0;/d,energy register)
+	$(call reset_x_fault,start_guards,rtl/ppe_ctrl.sv,s/ & enable_armed & enable_sync & ~table_write & ~reset_seen;/ \& enable_sync \& ~table_write;/,compute state)

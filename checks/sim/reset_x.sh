@@ -36,13 +36,19 @@ iverilog -g2012 -o "$out/reset_x.vvp" -s reset_x_tb \
     -l "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/compile.log" 2>&1 \
     || { cat "$out/compile.log"; fail "compile failed, see $out/compile.log"; }
 
-# Runs: both resets for one cycle, then each released well after the other
+# Runs, as delay and length of rst_core_n, then of hresetn: both from
+# power-up for one cycle, each released well after the other, then a
+# one-cycle rst_core_n with hresetn falling after it, released before it,
+# and held over it
 status=0
-for run in "1 1" "40 1" "1 12"; do
+for run in "0 1 0 1" "0 40 0 1" "0 1 0 12" "0 1 6 2" "20 1 0 2" "6 1 0 8"; do
     set -- $run
-    echo "== core_reset_cycles=$1 fabric_reset_cycles=$2" | tee -a "$log"
-    vvp -n "$out/reset_x.vvp" +core_reset_cycles=$1 +fabric_reset_cycles=$2 > "$out/run.log" 2>&1
+    args="core_reset_delay=$1 core_reset_cycles=$2 fabric_reset_delay=$3 fabric_reset_cycles=$4"
+    echo "== $args" | tee -a "$log"
+    vvp -n "$out/reset_x.vvp" +core_reset_delay=$1 +core_reset_cycles=$2 \
+        +fabric_reset_delay=$3 +fabric_reset_cycles=$4 > "$out/run.log" 2>&1
     grep -E '^(PASS|FAIL|RESULT)' "$out/run.log" | tee -a "$log"
+    grep -q "^RESULT .* $args\$" "$out/run.log" || status=1
     grep -q '^RESULT PASS' "$out/run.log" && ! grep -q '^FAIL' "$out/run.log" || status=1
     if grep -qiE 'error|warning' "$out/run.log"; then
         grep -iE 'error|warning' "$out/run.log" | head -5 | tee -a "$log"

@@ -90,24 +90,37 @@ module reset_x_tb;
   // Resets
   // --------------------------------------------------------------------------
 
-  // Both resets are low from power-up. Each is released on an edge of its
-  // own clock after the number of cycles given, so the order of release
-  // follows from the two counts.
+  // Each reset is low from power-up when its delay is 0. Otherwise it is
+  // high at power-up and falls after the delay, counted in cycles of its own
+  // clock. It is then held for the number of cycles given and released on an
+  // edge of its own clock, so the order of the two resets follows from the
+  // four counts.
+  int core_reset_delay    = 0;
   int core_reset_cycles   = 1;
+  int fabric_reset_delay  = 0;
   int fabric_reset_cycles = 1;
 
   initial begin
+    void'($value$plusargs("core_reset_delay=%d", core_reset_delay));
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
-    void'($value$plusargs("fabric_reset_cycles=%d", fabric_reset_cycles));
-  end
-
-  initial begin
+    if (core_reset_delay > 0) begin
+      rst_core_n = 1'b1;
+      repeat (core_reset_delay) @(posedge clk_core);
+      rst_core_n <= 1'b0;
+    end
     #0.001;
     repeat (core_reset_cycles) @(posedge clk_core);
     rst_core_n <= 1'b1;
   end
 
   initial begin
+    void'($value$plusargs("fabric_reset_delay=%d", fabric_reset_delay));
+    void'($value$plusargs("fabric_reset_cycles=%d", fabric_reset_cycles));
+    if (fabric_reset_delay > 0) begin
+      hresetn = 1'b1;
+      repeat (fabric_reset_delay) @(posedge hclk);
+      hresetn <= 1'b0;
+    end
     #0.001;
     repeat (fabric_reset_cycles) @(posedge hclk);
     hresetn <= 1'b1;
@@ -300,8 +313,9 @@ module reset_x_tb;
         $display("PASS %s: %0d samples known", group_name[group], samples[group]);
       end
     end
-    $display("RESULT %s core_reset_cycles=%0d fabric_reset_cycles=%0d",
-             failures == 0 ? "PASS" : "FAIL", core_reset_cycles, fabric_reset_cycles);
+    $display("RESULT %s core_reset_delay=%0d core_reset_cycles=%0d fabric_reset_delay=%0d fabric_reset_cycles=%0d",
+             failures == 0 ? "PASS" : "FAIL", core_reset_delay, core_reset_cycles, fabric_reset_delay,
+             fabric_reset_cycles);
     $finish;
   end
 
