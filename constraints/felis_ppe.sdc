@@ -8,6 +8,14 @@
 
 source /opt/signoff/sdc.tcl
 
+# Hold margins at input ports, in ps, as lower minimum input delays. Only the
+# flow's own file sets them.
+foreach group {reset fabric_reset scan_in ahb} {
+    if {![info exists hold_margin_$group]} {
+        set hold_margin_$group 0
+    }
+}
+
 if {$mode eq "func"} {
     set core_period   909
     set fabric_period 2500
@@ -62,7 +70,8 @@ set fabric_share [expr {0.4 * $fabric_period}]
 set probe_ports   [get_ports probe_*]
 set result_ports  [get_ports {pred_* win_*}]
 set trigger_ports [get_ports trig_*]
-set core_control  [get_ports {rst_core_n scan_en scan_mode}]
+set core_reset    [get_ports rst_core_n]
+set core_control  [get_ports {scan_en scan_mode}]
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
@@ -79,10 +88,12 @@ set_input_delay  {*}$core -min 0 $probe_ports
 set_output_delay {*}$core -min 0 $result_ports
 set_output_delay {*}$core -min 0 $trigger_ports
 
+set_input_delay  {*}$core -max $core_share $core_reset
+set_input_delay  {*}$core -min [expr {-$hold_margin_reset}] $core_reset
 set_input_delay  {*}$core -max $core_share $core_control
 set_input_delay  {*}$core -min 0           $core_control
 set_input_delay  {*}$core -max $core_share $core_scan_in
-set_input_delay  {*}$core -min 0           $core_scan_in
+set_input_delay  {*}$core -min [expr {-$hold_margin_scan_in}] $core_scan_in
 set_output_delay {*}$core -max $core_share $core_scan_out
 set_output_delay {*}$core -min 0           $core_scan_out
 
@@ -90,21 +101,24 @@ set_output_delay {*}$core -min 0           $core_scan_out
 # Ports of hclk
 # ----------------------------------------------------------------------------
 
-set ahb_inputs   [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_select   [get_ports ahb_hsel]
+set ahb_inputs   [get_ports {ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set ahb_outputs  [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
 if {$mode eq "func"} {
-    set_input_delay  {*}$fabric -max 1250 $ahb_inputs
+    set_input_delay  {*}$fabric -max 1250 [concat $ahb_select $ahb_inputs]
     set_output_delay {*}$fabric -max 1250 $ahb_outputs
 } else {
-    set_input_delay  {*}$fabric -max $fabric_share $ahb_inputs
+    set_input_delay  {*}$fabric -max $fabric_share [concat $ahb_select $ahb_inputs]
     set_output_delay {*}$fabric -max $fabric_share $ahb_outputs
 }
-set_input_delay  {*}$fabric -min 0 $ahb_inputs
+set_input_delay  {*}$fabric -min 0 $ahb_select
+set_input_delay  {*}$fabric -min [expr {-$hold_margin_ahb}] $ahb_inputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 set_input_delay  {*}$fabric -max $fabric_share [get_ports {hresetn scan_in[7]}]
-set_input_delay  {*}$fabric -min 0             [get_ports {hresetn scan_in[7]}]
+set_input_delay  {*}$fabric -min [expr {-$hold_margin_fabric_reset}] [get_ports hresetn]
+set_input_delay  {*}$fabric -min [expr {-$hold_margin_scan_in}] [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric -max $fabric_share [get_ports scan_out[7]]
 set_output_delay {*}$fabric -min 0             [get_ports scan_out[7]]
 

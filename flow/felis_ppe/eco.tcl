@@ -28,6 +28,7 @@ set_propagated_clock [all_clocks]
 # read: they are read once the extracted parasitics are in.
 proc read_constraints {} {
     set ::clock_tree_built 1
+    set port_hold_margins 0
     source $::env(PROJECT_DIR)/constraints/felis_ppe_flow.sdc
     set_propagated_clock [all_clocks]
     # The flow's constraints leave scan_en and scan_mode free, so that
