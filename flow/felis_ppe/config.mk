@@ -77,7 +77,11 @@ export PLACE_DENSITY              = 0.62
 # step of 1.05, with the main overflow still at 0.92
 export MAX_PLACE_STEP_COEF        = 1.02
 export GPL_TIMING_DRIVEN          = 1
-export GPL_ROUTABILITY_DRIVEN     = 1
+# The routability loop never met its target (weighted congestion 1.04 in
+# nine rounds of run r12, for 1.1% inflation in the end), and its reverts to
+# the early snapshot ended in GPL-0307 once the reset change had gone in.
+# Global route judges congestion instead.
+export GPL_ROUTABILITY_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL      = $(FLOW_BLOCK_DIR)/place_scan.tcl
 export POST_RESIZE_TCL            = $(FLOW_BLOCK_DIR)/place_repair.tcl
 
