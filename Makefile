@@ -233,12 +233,14 @@ ci:
 
 include flow/views.mk
 include checks/sim.mk
+include checks/handoff.mk
 
 FINAL_DB       := $(RESULTS)/6_final.odb
 SIGNOFF_OUT    := $(BUILD_DIR)/signoff/$(DESIGN)
 SIGNOFF_STEPS  := final views signoff-run final-floorplan final-vt check-clock \
                   check-clock-faults check-faults check-scan-shift check-scan-shift-fault \
-                  check-reset-x check-reset-x-fault
+                  check-reset-x check-reset-x-fault check-handoff-timing check-handoff-timing-fault \
+                  check-timing-models check-timing-models-fault
 FINAL_FAULTS   := $(BUILD_DIR)/checks/final
 
 .PHONY: signoff signoff-run final-floorplan final-vt

@@ -8,15 +8,7 @@
 
 source [file join [file dirname [info script]] clock_targets.tcl]
 
-set failures {}
-proc verdict {name ok detail} {
-    upvar #0 failures failures
-    puts [format "%s %s: %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-    if {!$ok} {
-        lappend failures $name
-    }
-}
-
+source [file join [file dirname [info script]] verdict.tcl]
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
 if {![info exists ::env(CLOCK_ODB)] || ![file exists $::env(CLOCK_ODB)]} {
     verdict clock_tree 0 "not measured, no database in CLOCK_ODB"

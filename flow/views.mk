@@ -13,11 +13,21 @@ VIEWS_ODB         ?= $(RESULTS)/6_final.odb
 VIEWS_GDS         ?= $(RESULTS)/6_final.gds
 VIEWS_PARASITICS  ?= extract
 VIEWS_SCRIPTS     := flow/views
-VIEWS_CONSTRAINTS := constraints/felis_ppe_func.sdc constraints/felis_ppe_shift.sdc constraints/felis_ppe.sdc
 
-# Flow corner of each file suffix
+# The constraints of another checkout can be named for the views of an
+# earlier run
+VIEWS_SDC_DIR     ?= constraints
+VIEWS_CONSTRAINTS := $(addprefix $(VIEWS_SDC_DIR)/,felis_ppe_func.sdc felis_ppe_shift.sdc felis_ppe.sdc)
+
+# Flow corner and sign-off corner of each file suffix
 VIEWS_CORNER_ss   := slow
 VIEWS_CORNER_ff   := fast
+VIEWS_LABEL_ss    := SS
+VIEWS_LABEL_ff    := FF
+
+# Hand-off SDC of each mode at each corner
+VIEWS_MODES       := func shift
+VIEWS_SDC_FILES   := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode)_ss.sdc $(VIEWS_DIR)/$(DESIGN)_$(mode)_ff.sdc)
 
 VIEWS_SOURCE      := $(VIEWS_DIR)/source.txt
 VIEWS_FILES       := $(VIEWS_DIR)/$(DESIGN).gds \
@@ -27,7 +37,7 @@ VIEWS_FILES       := $(VIEWS_DIR)/$(DESIGN).gds \
                      $(VIEWS_DIR)/$(DESIGN).v \
                      $(VIEWS_DIR)/$(DESIGN)_ss.spef \
                      $(VIEWS_DIR)/$(DESIGN)_ff.spef \
-                     $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEWS_CONSTRAINTS)))
+                     $(VIEWS_SDC_FILES)
 
 # One openroad session for each view, through the flow's settings. The
 # output is written beside its target and moved there only when the session
@@ -48,7 +58,7 @@ views_session = \
 .PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-force
 
 # Sessions run one at a time, so that no more than four threads are taken
-.NOTPARALLEL: views views-lib views-spef
+.NOTPARALLEL: views views-lib views-spef views-sdc
 
 views: views-gds views-lef views-lib views-netlist views-spef views-sdc
 	@ls -l $(VIEWS_FILES)
@@ -58,7 +68,7 @@ views-lef:     $(VIEWS_DIR)/$(DESIGN).lef
 views-lib:     $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib
 views-netlist: $(VIEWS_DIR)/$(DESIGN).v
 views-spef:    $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef
-views-sdc:     $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEWS_CONSTRAINTS)))
+views-sdc:     $(VIEWS_SDC_FILES)
 
 # ----------------------------------------------------------------------------
 # Source of the views
@@ -106,7 +116,17 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_ODB) $(VIEWS
         $(VIEWS_SCRIPTS)/felis_ppe_views.sdc constraints/felis_ppe.sdc $(VIEWS_SOURCE)
 	$(call views_session,timing_model,lib_$*,$(views_timing))
 
-# The mode files source the shared one from their own folder
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# The project's constraints count port budgets from the clock tree through
+# a helper of the sign-off installation, which the chip has not got. Each
+# hand-off file is read back from the timer with every budget resolved to a
+# number on this database and corner, and sources nothing.
+views_handoff = VIEWS_CORNER=$(VIEWS_CORNER_$*) VIEWS_LABEL=$(VIEWS_LABEL_$*) VIEWS_SPEF=$(abspath $<) \
+                VIEWS_MODE=$(1) VIEWS_MODE_SDC=$(abspath $(VIEWS_SDC_DIR)/$(DESIGN)_$(1).sdc) VIEWS_RULE=views-sdc
+
+$(VIEWS_DIR)/$(DESIGN)_func_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_ODB) $(VIEWS_SCRIPTS)/handoff_sdc.tcl \
+        $(VIEWS_SCRIPTS)/libraries.tcl $(VIEWS_CONSTRAINTS) $(VIEWS_SOURCE)
+	$(call views_session,handoff_sdc,sdc_func_$*,$(call views_handoff,func))
+
+$(VIEWS_DIR)/$(DESIGN)_shift_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_ODB) $(VIEWS_SCRIPTS)/handoff_sdc.tcl \
+        $(VIEWS_SCRIPTS)/libraries.tcl $(VIEWS_CONSTRAINTS) $(VIEWS_SOURCE)
+	$(call views_session,handoff_sdc,sdc_shift_$*,$(call views_handoff,shift))
