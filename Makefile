@@ -234,10 +234,11 @@ ci:
 include flow/views.mk
 include checks/sim.mk
 include checks/handoff.mk
+include checks/abstract.mk
 
 FINAL_DB       := $(RESULTS)/6_final.odb
 SIGNOFF_OUT    := $(BUILD_DIR)/signoff/$(DESIGN)
-SIGNOFF_STEPS  := final views signoff-run final-floorplan final-vt check-clock \
+SIGNOFF_STEPS  := final views check-abstract check-abstract-fault signoff-run final-floorplan final-vt check-clock \
                   check-clock-faults check-faults check-scan-shift check-scan-shift-fault \
                   check-reset-x check-reset-x-fault check-handoff-timing check-handoff-timing-fault \
                   check-timing-models check-timing-models-fault

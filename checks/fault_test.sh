@@ -25,15 +25,30 @@ FLOORPLAN_ODB=$odb VT_ODB=$odb CLOCK_ODB=$odb $run "checks/$script.tcl" > "$log"
 status=$?
 rm -f "$odb"
 
-# The check must exit non-zero with the target's FAIL line, and the line must
-# differ from the clean run's, so a target that already fails still has to
-# see the fault
+# The target must pass on the clean database, and the check must exit
+# non-zero with the target's FAIL line on the fault. With FAULT_CLEAN_MAY_FAIL
+# set to 1 a target that already fails is taken, if its line changes.
 line=$(grep "^FAIL $name:" "$log")
 clean=$(grep "^[A-Z]* $name:" "$CHECKS_DIR/clean_$script.log")
+case $clean in
+    PASS*) ;;
+    *)
+        if [ "${FAULT_CLEAN_MAY_FAIL:-0}" != 1 ]; then
+            echo "FAIL fault $fault: $name does not pass on the clean database ('$clean')"
+            exit 1
+        fi ;;
+esac
 if [ "$status" -eq 0 ] || [ -z "$line" ] || [ "$line" = "$clean" ]; then
     echo "FAIL fault $fault: $script exited $status, no new 'FAIL $name' line, see $log"
     exit 1
 fi
+
+# A target that stopped with an error on the fault has not measured it
+case $line in
+    "FAIL $name: not measured"*)
+        echo "FAIL fault $fault: $name not measured, see $log"
+        exit 1 ;;
+esac
 echo "PASS fault $fault: $line"
 case $clean in
     FAIL*) echo "    without the fault: $clean" ;;

@@ -37,6 +37,41 @@ set keepout_x    [expr {[$die xMin] + round($target(keepout_x_fraction) * [$die 
 set keepout_y    [expr {[$die yMin] + round($target(keepout_y_fraction) * [$die dy])}]
 set keepout_size [expr {round($target(keepout_size_um) * $units)}]
 
+# Corridor blockage, found over the middle of the keep-out's north edge
+proc corridor_obstruction {} {
+    global block target keepout_x keepout_y keepout_size
+    set x [expr {$keepout_x + $keepout_size / 2}]
+    set y [expr {$keepout_y + $keepout_size + 1}]
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $target(corridor_layer)
+                && [$box xMin] < $x && [$box xMax] > $x && [$box yMin] < $y && [$box yMax] > $y} {
+            return $obstruction
+        }
+    }
+    error "no corridor blockage on $target(corridor_layer)"
+}
+
+# A straight signal wire on scan_en, with an optional via at its end
+proc fault_wire {layer x0 y0 x1 y1 {via ""}} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create [[$block findBTerm scan_en] getNet]]
+    $encoder newPath [$tech findLayer $layer] ROUTED
+    $encoder addPoint $x0 $y0
+    $encoder addPoint $x1 $y1
+    if {$via ne ""} {
+        $encoder addTechVia [$tech findVia $via]
+    }
+    $encoder end
+}
+
+set corridor_middle [expr {$keepout_x + $keepout_size / 2}]
+set corridor_south  [expr {$keepout_y + $keepout_size}]
+set corridor_north  [$die yMax]
+set corridor_half   [expr {($corridor_south + $corridor_north) / 2}]
+
 switch $::env(FAULT) {
     macro_r0 {
         set inst ""
@@ -83,6 +118,92 @@ switch $::env(FAULT) {
                 odb::dbObstruction_destroy $obstruction
             }
         }
+    }
+
+    corridor_missing {
+        odb::dbObstruction_destroy [corridor_obstruction]
+    }
+
+    corridor_narrow {
+        # One track fewer on each side
+        set box [[corridor_obstruction] getBBox]
+        set layer [$box getTechLayer]
+        set pitch [$layer getPitch]
+        set corners [list [expr {[$box xMin] + $pitch}] [$box yMin] [expr {[$box xMax] - $pitch}] [$box yMax]]
+        odb::dbObstruction_destroy [corridor_obstruction]
+        odb::dbObstruction_create $block $layer {*}$corners
+    }
+
+    corridor_cell {
+        set inst [first_inst BUFx2_ASAP7_75t_*]
+        $inst setLocation $corridor_middle $corridor_half
+    }
+
+    corridor_row {
+        # A full-width row over the corridor, as if it had not been cut
+        set model [lindex [$block getRows] 0]
+        set site  [$model getSite]
+        set core  [$block getCoreArea]
+        set pitch [$site getHeight]
+        set y [expr {[$core yMin] + (($corridor_half - [$core yMin]) / $pitch) * $pitch}]
+        odb::dbRow_create $block fault_corridor_row $site [$core xMin] $y [$model getOrient] HORIZONTAL \
+            [expr {[$core dx] / [$site getWidth]}] [$site getWidth]
+    }
+
+    corridor_wire {
+        fault_wire $target(corridor_layer) $corridor_middle [expr {$corridor_half - 2 * $units}] \
+            $corridor_middle [expr {$corridor_half + 2 * $units}]
+    }
+
+    corridor_edge_wire {
+        # On the first track west of the corridor, closer to it than the
+        # minimum spacing
+        set box [[corridor_obstruction] getBBox]
+        set x [expr {[$box xMin] - [[$box getTechLayer] getPitch] / 2}]
+        fault_wire $target(corridor_layer) $x [expr {$corridor_half - 2 * $units}] $x [expr {$corridor_half + 2 * $units}]
+    }
+
+    corridor_via {
+        # An M4 wire may cross the corridor, but its via down to M3 may not
+        # land there
+        set y [expr {$corridor_half + 24}]
+        fault_wire M4 [expr {$corridor_middle - 5 * $units}] $y $corridor_middle $y VIA34
+    }
+
+    corridor_m2_open {
+        # The corridor stays blocked on M3 but is open to the block's M2
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"
+                    && [$box xMin] < $corridor_middle && [$box xMax] > $corridor_middle
+                    && [$box yMin] < $corridor_half && [$box yMax] > $corridor_half} {
+                odb::dbObstruction_destroy $obstruction
+            }
+        }
+    }
+
+    corridor_pin {
+        # A north pin moved onto M3 over the corridor
+        set bterm [$block findBTerm ahb_hready]
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer M3] [expr {$corridor_middle - 9}] [expr {[$die yMax] - 240}] \
+            [expr {$corridor_middle + 9}] [$die yMax]
+        $bpin setPlacementStatus PLACED
+    }
+
+    corridor_rail {
+        set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+        odb::dbSBox_create $swire [$tech findLayer M2] [expr {$corridor_middle - 5 * $units}] [expr {$corridor_half - 9}] \
+            [expr {$corridor_middle + 5 * $units}] [expr {$corridor_half + 9}] FOLLOWPIN
+    }
+
+    corridor_strap {
+        set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+        odb::dbSBox_create $swire [$tech findLayer M4] [expr {$corridor_middle - 5 * $units}] [expr {$corridor_half - 48}] \
+            [expr {$corridor_middle + 5 * $units}] [expr {$corridor_half + 48}] STRIPE
     }
 
     signal_m8 {

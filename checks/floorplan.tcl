@@ -246,6 +246,246 @@ check keepout_supply "no supply wire or via in the keep-out on [join $target(kee
 }
 
 # ----------------------------------------------------------------------------
+# Monitor corridor
+# ----------------------------------------------------------------------------
+
+# Planned corridor: centred on the keep-out, from its north edge to the die's,
+# with its edges half a pitch off the track grid of its layer
+proc corridor_plan {} {
+    global block tech units target keepout_x0 keepout_y0 keepout_size die_y1
+    set layer [$tech findLayer $target(corridor_layer)]
+    if {$layer eq "NULL" || [$layer getDirection] ne "VERTICAL"} {
+        error "no vertical layer $target(corridor_layer)"
+    }
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        error "no track grid on $target(corridor_layer)"
+    }
+    set tracks [$grid getGridX]
+    set pitch  [$layer getPitch]
+    set width  [expr {round($target(corridor_width_um) * $units)}]
+    set west   [expr {$keepout_x0 + ($keepout_size - $width) / 2.0}]
+    set index  [expr {round(($west + $pitch / 2.0 - [lindex $tracks 0]) / $pitch)}]
+    if {$index < 0 || $index >= [llength $tracks]} {
+        error "corridor off the $target(corridor_layer) track grid"
+    }
+    set x0 [expr {[lindex $tracks $index] - $pitch / 2}]
+    return [list $x0 [expr {$keepout_y0 + $keepout_size}] [expr {$x0 + $width}] $die_y1]
+}
+
+# Wires and vias of some nets that touch one of the layers inside a box, as
+# {kind layer net} items
+proc shapes_in {nets layers box} {
+    set found {}
+    foreach net $nets {
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia]} {
+                    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+                    set touched [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                    set kind "special via [$via getName]"
+                } else {
+                    set touched [list [[$shape getTechLayer] getName]]
+                    set kind "special wire"
+                }
+                foreach layer $touched {
+                    if {$layer in $layers && [overlaps [corners $shape] $box]} {
+                        lappend found [list $kind $layer [$net getName]]
+                        break
+                    }
+                }
+            }
+        }
+
+        # Routed wires, segment by segment, each grown by half its width
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set layer ""
+        set point {}
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+                set layer [$decoder getLayer]
+                set point {}
+            } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                set next [lrange [$decoder getPoint] 0 1]
+                if {[llength $point] && ([$layer getName] in $layers)} {
+                    set half [expr {[$layer getWidth] / 2}]
+                    lassign $point x0 y0
+                    lassign $next x1 y1
+                    set segment [list [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+                        [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+                    if {[overlaps $segment $box]} {
+                        lappend found [list wire [$layer getName] [$net getName]]
+                    }
+                }
+                set point $next
+            } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+                set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+                set outline [$via getBBox]
+                lassign $point x y
+                set cut [list [expr {$x + [$outline xMin]}] [expr {$y + [$outline yMin]}] \
+                    [expr {$x + [$outline xMax]}] [expr {$y + [$outline yMax]}]]
+                foreach touched [list [$via getBottomLayer] [$via getTopLayer]] {
+                    if {[$touched getName] in $layers && [overlaps $cut $box]} {
+                        lappend found [list "via [$via getName]" [$touched getName] [$net getName]]
+                        break
+                    }
+                }
+                set layer [$decoder getLayer]
+            } elseif {$opcode == $odb::dbWireDecoder_RECT && ([$layer getName] in $layers)} {
+                # The patch's offsets can't be read from Tcl, so it counts as
+                # its anchor point grown by one pitch of its layer
+                set reach [$layer getPitch]
+                lassign $point x y
+                set patch [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+                if {[overlaps $patch $box]} {
+                    lappend found [list patch [$layer getName] [$net getName]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Counts by kind and layer, with a few net names
+proc shape_summary {found} {
+    set counts [dict create]
+    foreach item $found {
+        lassign $item kind layer net
+        dict lappend counts "$kind on $layer" $net
+    }
+    set parts {}
+    dict for {key nets} $counts {
+        lappend parts "[llength $nets] $key ([some [lsort -unique $nets]])"
+    }
+    return [join $parts "; "]
+}
+
+check corridor "routing blockage on $target(corridor_layer) from the keep-out to the north edge,\
+        $target(corridor_tracks) tracks ($target(corridor_width_um) um) inside it, centred on the keep-out" {
+    set plan  [corridor_plan]
+    set layer [$tech findLayer $target(corridor_layer)]
+    lassign $plan px0 py0 px1 py1
+    set probe [list [expr {$px0 + $grid}] [expr {$py0 + $grid}] [expr {$px1 - $grid}] [expr {$py1 - $grid}]]
+    set found {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $target(corridor_layer)
+                && [overlaps [corners $box] $probe]} {
+            lappend found [corners $box]
+        }
+    }
+    if {[llength $found] != 1} {
+        list 0 "[llength $found] routing blockages on $target(corridor_layer) over the corridor"
+    } else {
+        lassign [lindex $found 0] x0 y0 x1 y1
+        set pitch  [$layer getPitch]
+        set tracks [$block findTrackGrid $layer]
+        set inside 0
+        foreach x [$tracks getGridX] {
+            if {$x > $x0 && $x < $x1} {
+                incr inside
+            }
+        }
+        set origin [lindex [$tracks getGridX] 0]
+        set offset [expr {$keepout_x0 + $keepout_size / 2.0 - ($x0 + $x1) / 2.0}]
+        set ok [expr {$inside == $target(corridor_tracks) && $x1 - $x0 == $inside * $pitch
+            && ($x0 - $origin) % $pitch == $pitch / 2
+            && abs($offset) <= $pitch && $x0 >= $keepout_x0 && $x1 <= $keepout_x0 + $keepout_size
+            && $y0 <= $py0 + $grid && $y1 >= $die_y1}]
+
+        # The other open layers carry a blockage of the same box
+        set missing {}
+        foreach name $target(corridor_open_layers) {
+            if {$name eq $target(corridor_layer)} {
+                continue
+            }
+            set same 0
+            foreach obstruction [$block getObstructions] {
+                set box [$obstruction getBBox]
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $name
+                        && [corners $box] eq [list $x0 $y0 $x1 $y1]} {
+                    set same 1
+                }
+            }
+            if {!$same} {
+                lappend missing $name
+                set ok 0
+            }
+        }
+        set others [expr {[llength $missing] ? "no blockage of that box on [join $missing {, }]"
+            : "the same blockage on [join $target(corridor_open_layers) {, }]"}]
+        list $ok "[um $x0] [um $y0] [um $x1] [um $y1], $inside tracks in [um [expr {$x1 - $x0}]] um,\
+            edges [um [expr {($x0 - $origin) % $pitch}]] um off the track grid, [um $offset] um off centre,\
+            $others"
+    }
+}
+
+check corridor_cells "no instance or row in the corridor" {
+    set plan  [corridor_plan]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced] && [overlaps [corners [$inst getBBox]] $plan]} {
+            lappend names [$inst getName]
+        }
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        if {[overlaps [corners [$row getBBox]] $plan]} {
+            lappend rows [$row getName]
+        }
+    }
+    list [expr {[llength $names] == 0 && [llength $rows] == 0}] \
+        "[llength $names] instances[expr {[llength $names] ? " ([some $names])" : ""}],\
+        [llength $rows] rows[expr {[llength $rows] ? " ([some $rows])" : ""}]"
+}
+
+# The abstract leaves the corridor open on its layers together with one
+# minimum spacing on either side, so that a wire on each outer track is legal
+# against it. The block must keep that band clear as well, of pins too.
+check corridor_wires "no wire, via or pin of the block on [join $target(corridor_open_layers) {, }] in the\
+        corridor or within its minimum spacing of it" {
+    lassign [corridor_plan] x0 y0 x1 y1
+    set spacing 0
+    foreach name $target(corridor_open_layers) {
+        set spacing [expr {max($spacing, [[$tech findLayer $name] getSpacing])}]
+    }
+    set band [list [expr {$x0 - $spacing}] $y0 [expr {$x1 + $spacing}] $y1]
+    set found [shapes_in [$block getNets] $target(corridor_open_layers) $band]
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [$layer getName] in $target(corridor_open_layers)
+                        && [overlaps [corners $box] $band]} {
+                    lappend found [list pin [$layer getName] [$bterm getName]]
+                }
+            }
+        }
+    }
+    list [expr {[llength $found] == 0}] \
+        "[llength $found] shapes[expr {[llength $found] ? ": [shape_summary $found]" : ""}]"
+}
+
+check corridor_supply "no supply wire or via on [join $target(corridor_clear_layers) {, }] in the corridor" {
+    set nets {}
+    foreach name $target(supply_nets) {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "no net $name"
+        }
+        lappend nets $net
+    }
+    set found [shapes_in $nets $target(corridor_clear_layers) [corridor_plan]]
+    list [expr {[llength $found] == 0}] \
+        "[llength $found] shapes[expr {[llength $found] ? ": [shape_summary $found]" : ""}]"
+}
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

@@ -28,6 +28,14 @@ set target(keepout_tolerance_um)      1.0
 set target(keepout_blocked_layers)    {M1 M2 M3 M4}
 set target(keepout_open_layers)       {M5 M6 M7}
 
+# FELIS-PPE Specification, section 10.2 (access corridor of the monitor, from
+# the keep-out's north edge to the die's north edge)
+set target(corridor_layer)            M3
+set target(corridor_open_layers)      {M2 M3}
+set target(corridor_tracks)           120
+set target(corridor_width_um)         4.32
+set target(corridor_clear_layers)     {M1 M2 M3 M4}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

@@ -5,7 +5,9 @@ FELIS-PPE Design Review
 The table lists the failing cases found in two reviews of the architecture,
 each with its severity, the fix or the reason for none, and the test or run
 that covers it. Rows DR-01 to DR-14 come from the review of the plan, and rows
-R2-1 to R2-5 from the review of the fixed design. Testbench runs are named by
+R2-1 to R2-5 from the review of the fixed design. Rows R3-1 and R3-2 come from
+the four-state reset simulation and the testbench's power-up runs after RTL
+freeze, and rows C-1 onward from the review of the monitor corridor. Testbench runs are named by
 their plusarg, and the physical checks are those of the flow and of sign-off.
 
 .. list-table::
@@ -147,3 +149,106 @@ their plusarg, and the physical checks are those of the flow and of sign-off.
      - minor
      - One wait state on every transfer.
      - ``+test=table_commit``
+   * - R3-1
+     - After a power-up ``rst_core_n`` shorter than 3 clk_core cycles the
+       enable synchronizer, which has no reset, still held power-up values,
+       so the compute state was unknown for 2 cycles and the engine could
+       start once without an enable write.
+     - serious
+     - The fabric holds the enable at 0 while it sees the compute reset, and
+       the compute side admits no start until the reset-seen level has
+       fallen.
+     - four-state reset simulation (one-cycle ``rst_core_n``, ``hresetn``
+       before, with and after it), ``+test=power_up``
+   * - R3-2
+     - With the fix of R3-1 alone, a stale acknowledge of the reset-seen
+       handshake at power-up let the level fall at once, and a stale 1 in the
+       enable synchronizer then started the engine and a sample was accepted
+       (10 of 40 random starts, and the all-ones start).
+     - serious
+     - A start needs an enable seen at 0 since the compute reset began,
+       counted once the synchronizer holds no older level.
+     - ``+test=power_up +power_up=after``, ``+test=reset_fabric
+       +power_up=with``, ``+test=reset_core +power_up=before``, from random
+       and all-ones starts
+   * - C-1
+     - With M2 and M4 blocked over the corridor, OpenROAD's global router at
+       the top took the corridor's M3 as blocked too and found no capacity
+       there (overflow 2,739 for 40 monitor nets in a test).
+     - serious
+     - M2 is kept open over the corridor as well, with a routing blockage in
+       the block and a window in the abstract. The test then routed 110 nets
+       without overflow.
+     - floorplan check ``corridor`` (blockage on M2 and M3, fault
+       ``corridor_m2_open``), ``corridor_wires``
+   * - C-2
+     - The 120 tracks line up with the chip's M3 grid only for a suitable
+       origin of the block, and the router fitted about 110 nets.
+     - minor
+     - The integration notes give the tracks from the block's origin, the
+       placement grid and the routed figure.
+     - integration notes, section 3
+   * - C-3
+     - Four AHB pins stood on the north edge over the corridor, and in run r12
+       the router reached ``ahb_hready`` through V2 and V3 inside it.
+     - minor
+     - The north pins are spread with a gap over the corridor, 1 um clear of
+       each edge.
+     - ``corridor_wires`` (pin shapes, fault ``corridor_pin``)
+   * - C-4
+     - The notes gave no width rule or current for the monitor's supply wires.
+     - minor
+     - The notes give the M3 widths and the resistance, and leave the sizing
+       to the chip, which knows the monitor's current.
+     - integration notes, section 3
+   * - C-5
+     - The corridor faults were planted in the global-placement database,
+       where ``corridor_cells`` already failed on clean input, and the fault
+       test passed because the count changed.
+     - minor
+     - Floorplan faults are planted in the placed database, and each target
+       must pass on the clean database.
+     - ``make check-faults``
+   * - C-6
+     - No check reads the written abstract's windows, and the abstract script
+       finds the keep-out by size.
+     - minor
+     - checks/abstract.tcl reads the written LEF against the database:
+       windows on M1 to M4 and on the corridor's M2 and M3, nothing open
+       elsewhere on M1 to M9, M4 to M9 closed over the corridor. The abstract
+       script finds the keep-out by its planned position.
+     - ``make check-abstract``, 8 planted faults (``check-abstract-fault``)
+   * - C-7
+     - ``corridor_wires`` looked at net wires only, so a pin over the
+       corridor passed.
+     - minor
+     - Pin shapes are checked too.
+     - fault ``corridor_pin``
+   * - C-8
+     - The hand-off parasitics and models do not hold the coupling of the
+       chip's corridor wires to the block's wires.
+     - note
+     - Stated in the integration notes.
+     - none
+   * - C-9
+     - No routed database or drop analysis with the corridor existed.
+     - note
+     - The closing run routes it, and sign-off's routing, DRC and drop checks
+       and the floorplan check run on it.
+     - closing run (runs/index.rst)
+   * - C-10
+     - The proposed notes left M7 out of the layers that cross the keep-out.
+     - note
+     - The notes name M5 to M9.
+     - integration notes, section 3
+   * - C-11
+     - The kit has no overlap layer, so the abstract cannot show a notched
+       outline, and a top's placement check may flag the monitor.
+     - note
+     - The notes say how the monitor is placed.
+     - integration notes, section 3
+   * - C-12
+     - The kit has no antenna rules and its DRC deck no density rules.
+     - note
+     - None needed.
+     - none

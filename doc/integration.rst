@@ -67,10 +67,65 @@ FELIS-PPE Specification, section 11.
 The keep-out of FELIS-PPE Specification, section 10.2 (20 x 20 um, in the
 northeast quadrant) is reserved for the cluster's process and thermal monitor.
 The block has no cells inside it and no wires or supply rails on M1 to M4. The
-block's own signal wires on M5 to M7, and its straps and mesh on M5, M6, M8 and
-M9, may cross it, and the LEF abstract shows them as obstructions. The block
-reserves no route out of the keep-out, so the monitor's connections must use
-tracks that the abstract leaves free.
+block's own signal wires on M5 to M7, and its straps and mesh on M5 to M9, may
+cross it, and the LEF abstract shows them as obstructions. The abstract has a
+plain rectangular outline, because the kit defines no overlap layer, so the
+monitor is placed as an instance inside the block's outline, on the block's
+site grid, where a top-level placement check must allow the overlap.
+
+The monitor's signals and supply leave through a corridor on M2 and M3, 4.32
+um wide with 120 M3 tracks, that runs from the keep-out's north edge to the
+block's north edge. The chip connects every monitor signal at the north edge
+on a corridor track, and it brings VDD and VSS of the monitor down corridor
+tracks from the chip's own grid at the north edge. The monitor has no
+connection to the block's grid. The block keeps M2 open over the corridor as
+well as M3, because OpenROAD's global router takes a layer of a block as
+blocked where the layers on both sides of it are blocked. With M2 and M4
+blocked it found no capacity on the corridor's M3 in a test at the top, and
+with M2 open it routed 110 nets through the corridor without overflow. The
+block's M4 wires cross the corridor, so the chip's wires there stay on M2 and
+M3, and no V3 of the chip can land there. The table gives the corridor.
+
+=================================  =========================================
+Item                               Value
+=================================  =========================================
+Layers open to the chip            M2 and M3, M4 to M9 blocked
+Corridor, x                        180.675 to 184.995 um (4.320 um)
+Corridor, y                        115.251 to 153.630 um (38.379 um)
+M3 tracks                          120, at x = 180.693 + 0.036 n um from the
+                                   block's origin (n = 0 to 119)
+Routable nets, global route        about 110, signals and supply together
+M3 wire width                      0.018 to 0.378 um, on the track grid
+Supply tracks                      sized by the chip from the monitor's
+                                   current
+=================================  =========================================
+
+The 120 tracks line up with the chip's M3 grid only when the block's origin
+lies on a multiple of 0.036 um of that grid, and the block's M5 and M7 pins
+need a multiple of 0.576 um. A minimum-width M3 wire has about 1.4 kOhm over
+the corridor's 38.4 um (36 Ohm per um, the flow's estimate for M3), so the
+chip sizes the number and width of the supply wires from the monitor's
+current and its own drop budget. The block knows neither. The hand-off
+parasitics and timing models do not include the coupling between the chip's
+wires in the corridor and the block's M3 next to it or its M4 above, so the
+chip must add it where the monitor's signals are sensitive to it.
+
+The AHB pins on the north edge stand at least 1 um clear of the corridor, so
+that their access inside the block never crosses it. The monitor's windows in
+the LEF abstract are given below, in um from the block's lower-left corner.
+
+=================================  =========================================
+Layers                             Open in the abstract
+=================================  =========================================
+LVTN, LVTP, SLVTN, SLVTP           172.800 95.040 to 192.834 115.290
+M1, M2, M3, M4                     172.834 95.251 to 192.834 115.251
+M2 and M3 (corridor)               180.657 115.251 to 185.013 153.630
+=================================  =========================================
+
+Each corridor window is one minimum spacing (0.018 um) wider than the
+corridor on either side, and the block keeps that band clear of its wires,
+vias and pins, so that a wire on each of the 120 tracks is legal against the
+abstract.
 
 4. Power
 ========

@@ -399,6 +399,8 @@ Accumulator, output registers   east column over the full height, free of memori
 AHB slave and registers         east of the memory row, under the keep-out
 Keep-out                        20 x 20 um, lower-left corner at 75% of the die width and
                                 62% of its height
+Monitor corridor                4.32 um wide on M2 and M3, from the keep-out's north
+                                edge to the north edge of the die, centred on the keep-out
 ==============================  ===========================================================
 
 Every signal pin of ``fakeram_256x128`` lies on one 84 um side edge, with the
@@ -412,8 +414,48 @@ address chains of both.
 
 The keep-out holds the cluster's process and thermal monitor. It gets a hard
 placement blockage and routing blockages on M1 to M4, and rails and straps on
-M1 to M4 stop at its edges. M5 to M7 may cross it. The floorplan script finds
-every object by query.
+M1 to M4 stop at its edges. M5 to M7 may cross it.
+
+The monitor's signals and supply leave the keep-out through a corridor on M3
+that runs north from the keep-out's north edge to the north edge of the die,
+where the chip connects them. The corridor goes north because the east column
+holds the accumulator and output registers over the full height of the die,
+and a corridor to the east edge would split it. M3 is the lowest vertical
+layer above the cells' M1, so the monitor reaches the corridor from its own
+M1 to M4 without a via into a layer that the block routes on. M2 is kept open
+over the corridor as well, because OpenROAD's global router takes a layer of
+a block as blocked where the layers on both sides of it are blocked, and then
+finds no capacity on the corridor's M3. The AHB pins on the north edge are
+spread with a gap over the corridor, so that each stands at least 1 um clear
+of it.
+
+The corridor is 120 M3 tracks wide (4.32 um at the 36 nm pitch) and centred on
+the keep-out. Its edges lie half a pitch outside its outermost tracks, so that
+it holds 120 whole tracks. Its geometry is given below.
+
+=================================  ===========================================
+Item                               Value
+=================================  ===========================================
+Layers kept free of the block      M2 and M3
+Corridor, x                        180.675 to 184.995 um (4.320 um)
+Corridor, y                        115.251 to 153.630 um (38.379 um)
+Tracks                             120 on M3, at x = 180.693 + 0.036 n um
+                                   (n = 0 to 119)
+Rows cut, x                        180.630 to 185.058 um, from 115.290 um to the
+                                   top row
+=================================  ===========================================
+
+Inside the corridor the block has no cells or taps, and its rows are cut as at
+the keep-out, so that the M1 and M2 rails end at the cut. A hard placement
+blockage covers the cut, and routing blockages on M2 and M3 cover the
+corridor, so that no M2 or M3 wire of the block runs there and no V1, V2 or V3
+lands there. Because the router keeps the minimum spacing from those
+blockages, the block's own M2 and M3 wires also stay at least 0.018 um clear
+of the corridor's edges, and the rows are cut one such spacing wider, so that
+the M2 rails end outside that band. No supply strap or via of the block lies on M1 to M4 in the
+corridor. Horizontal M4 signal wires of the block may cross it, and the M5
+straps and the M6 to M9 grid cross it as they cross the rest of the die. The
+cut costs 161 um2 of rows (4.428 by 36.45 um), or 0.5% of the core.
 
 10.3 Power grid
 ---------------

@@ -29,9 +29,15 @@ pins_spread [concat [pins_named pred_valid] [pins_named pred_value*]] east \
 pins_spread [concat [pins_named win_energy*] [pins_named win_valid]] east \
     $core_south [expr {$middle - 1.0}] {M6 M4}
 
-# AHB and its clock over the east part of the north edge
+# AHB and its clock over the east part of the north edge, clear of the
+# monitor's corridor, whose wires would otherwise have to jog around the
+# pins' access
 set fabric [concat [pins_named hclk] [pins_named ahb_*]]
-pins_spread $fabric north [expr {0.60 * $die_width}] [expr {$core_east - 2.0}] {M5 M7}
+set corridor_middle [expr {($::plan_keepout_x * $die_width) + $::plan_keepout_size / 2}]
+set corridor_pitch  [expr {double([[[ord::get_db_tech] findLayer $::plan_corridor_layer] getPitch]) / $units}]
+set corridor_half   [expr {$::plan_corridor_tracks * $corridor_pitch / 2 + $::plan_corridor_pin_clearance}]
+pins_spread $fabric north [expr {0.60 * $die_width}] [expr {$core_east - 2.0}] {M5 M7} \
+    [list [expr {$corridor_middle - $corridor_half}] [expr {$corridor_middle + $corridor_half}]]
 
 # clk_core over the channel between M1 and M2, where crossbar meets MAC array
 set slots [plan_macro_slots]

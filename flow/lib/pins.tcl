@@ -5,7 +5,7 @@
 # Place ports evenly over a stretch of one die edge, in the order given,
 # alternating between layers. from and to are in um along the edge (x on
 # north and south, y on west and east).
-proc pins_spread {ports edge from to layers} {
+proc pins_spread {ports edge from to layers {gap {}}} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set die   [$block getDieArea]
@@ -14,11 +14,20 @@ proc pins_spread {ports edge from to layers} {
     set x_max [expr {double([$die xMax]) / $units}]
     set y_max [expr {double([$die yMax]) / $units}]
 
+    # An optional gap {low high} along the edge is left free of pins
+    set skip 0.0
+    if {[llength $gap] == 2} {
+        lassign $gap gap_low gap_high
+        set skip [expr {$gap_high - $gap_low}]
+    }
     set count [llength $ports]
-    set step  [expr {($to - $from) / double($count)}]
+    set step  [expr {($to - $from - $skip) / double($count)}]
     set index 0
     foreach port $ports {
         set along [expr {$from + ($index + 0.5) * $step}]
+        if {$skip > 0 && $along >= $gap_low} {
+            set along [expr {$along + $skip}]
+        }
         set layer [lindex $layers [expr {$index % [llength $layers]}]]
         set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $units}]
         switch $edge {
