@@ -25,6 +25,10 @@ r4     make signoff, clean checkout   +2.5              0           -2.9      0 
 r5     make signoff, clean checkout   -7.4              -7.4        +2.6      0            0         52,405     48.7
 r9     GDS, ECO and sign-off          +7.1              0           -1.4      0            0         52,553     48.7
 r12    make signoff, fresh clone      +4.0              0           +3.7      0            0         52,523     48.7
+r13    global placement, failed       not run           not run     not run   not run      not run   not run    not run
+r14    global route (5_1_grt)         +1.6 (flow)       0           +15.0     0            not run   not run    not run
+r15    detailed placement (3_place)   not run           not run     not run   0 (pl.)      not run   48,883     47.5
+r16    detailed placement (3_place)   not run           not run     not run   0 (pl.)      not run   48,858     47.5
 =====  =============================  ================  ==========  ========  ===========  ========  =========  =========
 
 2. Run r1: first full-size placement
@@ -546,7 +550,7 @@ led the port registers: at global route they lay from 27.1 ps before to
 after it in r9 at the same stage.
 
 13. Run r12: make signoff, every sign-off group passed
-=====================================================
+======================================================
 
 Run r12 is ``make signoff`` in a fresh clone made at commit f105487. Two
 commits reached the clone by ``git pull`` while it ran, and neither touched
@@ -603,3 +607,118 @@ Commit ce9d17a, made after r12, shares two helpers in flow/lib/clock.tcl and
 one in the ECO script. The tree stage rerun from r12's placed database gave
 a 4_1_cts.odb with the same sha1 (b60a9a8f...) as r12's, and the ECO on r12's
 routed database wrote the same report, so r12's figures stand for it.
+
+14. Runs r13 and r14: the reset change to global route
+======================================================
+
+Run r13 is ``make grt`` of the reset change (commit 8174cb4 without its last
+term, the arm of the start) with the monitor corridor on M3 only, in a build
+of its own. It stopped in global placement::
+
+    [WARNING GPL-0323] Divergence detected between consecutive iterations
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+The routability loop had run its nine rounds, each reverting to the snapshot
+of iteration 5, as it did in r12, where the weighted congestion stayed at
+1.04 against its target in every round and 1.1% of inflation was kept in the
+end. In r13 the last run from that snapshot diverged after 5,800 iterations.
+The loop gave r12 almost nothing and costs about six minutes, so it is off
+(commit 4ed5de2), and global route judges congestion.
+
+Run r14 restarts r13 with the loop off. Global placement took 3.4 minutes
+and converged at an overflow of 0.10, with a wirelength 4% below r12's.
+Global route had no overflow (M2 26.7%, M3 23.6%). The tree took 25 minutes
+against r12's 5, because 40 port-register leaves were more than 10 ps late
+at the estimate, against 3 in r12, and ``bridge_late_leaves`` tries three
+feeds for each; it bridged 30 of them.
+
+Item 4 of the closure work asks whether the crossbar select paths keep their
+margin. They were judged at global route, on the placement estimate at SS
+with the flow's constraints, the same way on both databases:
+
+===============================================  ==========  ==========
+Worst setup slack, placement estimate, SS         Run r12     Run r14
+===============================================  ==========  ==========
+``u_gather.features`` (crossbar select)          +29.9 ps    +37.4 ps
+``u_pair.products``                              +28.4 ps    +25.2 ps
+``u_window``                                     +73.9 ps    +21.3 ps
+Whole design                                     +28.4 ps    +21.3 ps
+Flow's own figure after repair (both corners)    +0.4 ps     +1.6 ps
+===============================================  ==========  ==========
+
+The select paths kept their margin, so the RTL stays as it is on that
+count. Their cause is unchanged: each feature's select LSB has 513 loads and
+bit 1 130 in the netlist, and the flow's fanout limit of 40 splits them into
+chains of BUFx2 with slews up to 230 ps, which take about half the period.
+The window paths lost most: ``u_window.open`` drives 66 loads through two
+BUFx2 of the same kind. Sign-off reads on extraction, which cost r12's
+select paths about 26 ps, so the margin is thin and the closing run
+decides.
+
+15. Hold at input ports before routing
+======================================
+
+Run r12's only hold miss, ``rst_core_n`` to ``u_ctrl.reset_request`` at
+-3.84 ps (FF), was mended by the ECO swapping four clock buffers above the
+capturing register to SLVT. That moves the register's setup and port skew,
+and the next tree undoes it. The cause is the gap between the placement
+estimate, which the flow repairs to a 15 ps margin, and extraction.
+scripts/hold_extraction.tcl times every input-port path for hold at FF on a
+routed database, once at the placement estimate and once with the
+extraction, with sign-off's constraints. The routed databases of r5, r9 and
+r12 are the ones still at hand; those of r2 to r4 and r6 to r8 are not. The
+worst difference (extracted less estimated) of each group follows, in ps.
+
+============  ======  ========  ========  ========  ========================
+Port group    Paths   r5        r9        r12       Worst extracted, r12
+============  ======  ========  ========  ========  ========================
+rst_core_n    2       -16.6     -14.5     -15.2     -1.8
+hresetn       103     -21.3     -15.5     -17.6     +34.9
+scan_in       8       -19.7     -19.2     -18.0     +16.7
+probe_count   512     -15.9     +18.9     +22.3     +38.4
+probe_set     8       -9.0      +27.2     +27.9     +64.5
+ahb_hsel      6       +2.7      +9.3      +7.3      +31.2
+ahb_haddr     4       -42.6     -44.3     -45.5     +52.1
+ahb_hwdata    208     -35.1     -33.2     -33.9     +36.0
+ahb_hwrite    1       -25.2     -32.3     -38.7     +59.7
+ahb_hsize     1       -23.6     -20.8     -23.3     +59.5
+============  ======  ========  ========  ========  ========================
+
+The probe ports read higher extracted since r9, when the P0 registers got
+their own clock branch; r5 predates it. The flow's own constraints now lower
+each group's minimum input delay so that repair adds data-path delay on
+these paths before routing: by the group's worst drop plus 5 ps, less the 15
+ps of the repair margin, plus another 5 ps because the global-route
+estimate, which the last repair reads, gave ``rst_core_n`` to
+``u_ctrl.stage_valid[0]`` 3.4 ps more than the placement estimate in r14.
+The margins are 12 ps for ``rst_core_n``, 17 ps for ``hresetn``, 15 ps for
+the scan inputs and 41 ps for the AHB inputs other than ``ahb_hsel``; the
+probe ports and ``ahb_hsel`` get none (commit 703f964). Sign-off's modes do
+not see them, and the ECO sets them to 0. In r14, which had the first
+margins of 7, 12, 10 and 36 ps, the flow's repair left every input-port
+path at 15 ps or more in its own view, and the worst at the placement
+estimate was ``rst_core_n`` to ``u_ctrl.stage_valid[0]`` at +18.7 ps. The
+ECO's clock swap stays as a last resort, and the closing run's record says
+which mechanism mended each input-port hold path.
+
+16. Runs r15 and r16: the corridor on M2 and M3 to placement
+============================================================
+
+Runs r15 and r16 build the reset change with its last term and the corridor
+of commit 7569a1e through detailed placement (``make place``), with the
+placement-stage global route for congestion, which had no overflow (M2
+25.9%, M3 23.3%). In r15 the rows were cut at the corridor snapped to the
+site grid, and the floorplan check failed::
+
+    FAIL corridor_wires: 272 shapes: 136 special wire on M2 (VDD, VSS); 136 special via via1_2_43416_18_1_1206_36_36 on M2 (VDD, VSS)
+
+The rails east of the corridor began at 185.004 um, inside the band of one
+minimum spacing that the abstract opens beside the corridor (to 185.013 um).
+The rows are now cut one spacing wider and snapped outward, to 185.058 um.
+In r16 every floorplan target passed, all 24 floorplan faults and the SLVT
+fault failed their targets, ci-checks and ``signoff run --early`` passed on
+its databases, and the abstract written from its placed database passed
+``check-abstract``, whose eight faults failed their checks. The north AHB
+pins stand from 179.152 um to 186.444 um around the corridor (180.675 to
+184.995 um).
+
