@@ -74,11 +74,11 @@ check-handoff-timing-fault:
 # ----------------------------------------------------------------------------
 
 # The flat block is timed first, from the constraints that the model was
-# written from, and the model then in a session of its own
+# written from, and the late and early models then in a session of their own
 timing_models_flat = MODEL_SIDE=flat MODEL_CORNER=$(1) MODEL_DIR=$(3) MODEL_LIBS="$(2)" \
     MODEL_NETLIST=$(HANDOFF_VIEWS)/$(DESIGN).v MODEL_SPEF=$(HANDOFF_VIEWS)/$(DESIGN)_$(4).spef \
     MODEL_SDC=flow/views/felis_ppe_views.sdc $(HANDOFF_RUN) checks/timing_models.tcl
-timing_models_model = MODEL_SIDE=model MODEL_CORNER=$(1) MODEL_DIR=$(2) MODEL_LIBERTY=$(3) \
+timing_models_model = MODEL_SIDE=model MODEL_CORNER=$(1) MODEL_DIR=$(2) MODEL_LIBERTY=$(3) MODEL_LIBERTY_MIN=$(4) \
     $(HANDOFF_RUN) checks/timing_models.tcl
 
 check-timing-models:
@@ -90,7 +90,7 @@ check-timing-models:
 	    log=$(HANDOFF_DIR)/models/$$corner; \
 	    $(call timing_models_flat,$$label,$$libs,$(HANDOFF_DIR)/models,$$corner) > $$log.flat.log 2>&1 \
 	        || { grep -E '^(FAIL|RESULT)' $$log.flat.log; failed=1; continue; }; \
-	    $(call timing_models_model,$$label,$(HANDOFF_DIR)/models,$(HANDOFF_VIEWS)/$(DESIGN)_$$corner.lib) \
+	    $(call timing_models_model,$$label,$(HANDOFF_DIR)/models,$(HANDOFF_VIEWS)/$(DESIGN)_$$corner.lib,$(HANDOFF_VIEWS)/$(DESIGN)_$${corner}_min.lib) \
 	        > $$log.model.log 2>&1 || failed=1; \
 	    grep -E '^(tolerance|PASS|FAIL|NOTE|RESULT|       )' $$log.model.log; \
 	    grep -q '^RESULT PASS' $$log.model.log || failed=1; \
@@ -98,27 +98,50 @@ check-timing-models:
 	done; \
 	exit $$failed
 
-# One clock-to-output arc of a copy of the SS model is made 5 ps later
-MODELS_FAULT := $(HANDOFF_DIR)/fault_trigger_arc
+# Two bad inputs at SS, each of which must fail its own rows and pass the
+# other model's: the late model with the trigger's clock-to-output table
+# 5 ps later, and the late model read for min delays in place of the early
+# one, as the chip read it before there were early models. That copy gets a
+# library name of its own, because the check refuses two libraries of one
+# name.
+MODELS_FAULT := $(HANDOFF_DIR)/fault_models
 
 check-timing-models-fault:
 	@mkdir -p $(MODELS_FAULT)
-	@planted=$(MODELS_FAULT)/$(DESIGN)_ss.lib; \
+	@late=$(HANDOFF_VIEWS)/$(DESIGN)_ss.lib; early=$(HANDOFF_VIEWS)/$(DESIGN)_ss_min.lib; \
+	arc=$(MODELS_FAULT)/$(DESIGN)_ss.lib; swap=$(MODELS_FAULT)/$(DESIGN)_ss_min.lib; \
 	awk '/pin\("trig_over_budget"\)/ { pin = 1 } pin && /cell_rise\(/ { rise = 1 } \
 	    pin && rise && /values\(/ { \
 	        match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), value, ","); \
 	        list = ""; for (i = 1; i <= count; i++) list = list (i > 1 ? "," : "") sprintf("%.5f", value[i] + 5); \
 	        sub(/"[^"]*"/, "\"" list "\""); pin = 0; rise = 0; altered++ } \
-	    { print } END { exit altered != 1 }' $(HANDOFF_VIEWS)/$(DESIGN)_ss.lib > $$planted \
+	    { print } END { exit altered != 1 }' $$late > $$arc \
 	    || { echo "FAIL fault trigger_arc: not planted, no clock-to-output table of trig_over_budget"; exit 1; }; \
+	sed '1s/^library (\([a-z_]*\))/library (\1_min)/' $$late > $$swap; \
+	head -n 1 $$swap | grep -q '^library ($(DESIGN)_ss_min)' \
+	    || { echo "FAIL fault late_as_early: not planted, no library line in $$late"; exit 1; }; \
 	$(call timing_models_flat,SS,$(call CORNER_LIBS,SLOW),$(MODELS_FAULT),ss) > $(MODELS_FAULT)/flat.log 2>&1 \
-	    || { echo "FAIL fault trigger_arc: the flat block was not timed, see $(MODELS_FAULT)/flat.log"; exit 1; }; \
-	$(call timing_models_model,SS,$(MODELS_FAULT),$$planted) > $(MODELS_FAULT)/check.log 2>&1; \
+	    || { echo "FAIL fault models: the flat block was not timed, see $(MODELS_FAULT)/flat.log"; exit 1; }; \
+	failed=0; \
+	$(call timing_models_model,SS,$(MODELS_FAULT),$$arc,$$early) > $(MODELS_FAULT)/trigger_arc.log 2>&1; \
 	status=$$?; \
-	grep -E '^(FAIL|RESULT|       )' $(MODELS_FAULT)/check.log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL trigger_clock_to_output_SS:' $(MODELS_FAULT)/check.log; then \
-	    echo "PASS fault trigger_arc: check-timing-models fails on the trigger's clock-to-output at SS"; \
+	grep -E '^(FAIL|RESULT|       )' $(MODELS_FAULT)/trigger_arc.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL trigger_clock_to_output_SS:' $(MODELS_FAULT)/trigger_arc.log \
+	        && grep -q '^PASS trigger_clock_to_output_early_no_load_SS:' $(MODELS_FAULT)/trigger_arc.log; then \
+	    echo "PASS fault trigger_arc: check-timing-models fails on the trigger's late clock-to-output at SS"; \
 	else \
-	    echo "FAIL fault trigger_arc: exited $$status without a trigger clock-to-output failure"; \
-	    exit 1; \
-	fi
+	    echo "FAIL fault trigger_arc: exited $$status, the late trigger row did not fail or the early one did not pass"; \
+	    failed=1; \
+	fi; \
+	$(call timing_models_model,SS,$(MODELS_FAULT),$$late,$$swap) > $(MODELS_FAULT)/late_as_early.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|RESULT|       )' $(MODELS_FAULT)/late_as_early.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL trigger_clock_to_output_early_no_load_SS:' $(MODELS_FAULT)/late_as_early.log \
+	        && grep -q '^FAIL trigger_clock_to_output_early_SS:' $(MODELS_FAULT)/late_as_early.log \
+	        && grep -q '^PASS trigger_clock_to_output_SS:' $(MODELS_FAULT)/late_as_early.log; then \
+	    echo "PASS fault late_as_early: check-timing-models fails on the early clock-to-output at SS"; \
+	else \
+	    echo "FAIL fault late_as_early: exited $$status, the early trigger rows did not fail or the late one did not pass"; \
+	    failed=1; \
+	fi; \
+	exit $$failed

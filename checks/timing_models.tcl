@@ -6,10 +6,12 @@
 # MODEL_DIR, the folder of both sides' figures. The flat side reads
 # MODEL_LIBS (that corner's Liberty files with the memory's), MODEL_NETLIST,
 # MODEL_SPEF and MODEL_SDC, the constraints the model was written from. The
-# model side reads MODEL_LIBERTY and compares its figures with the flat ones.
+# model side reads the late model MODEL_LIBERTY for max delays and the early
+# model MODEL_LIBERTY_MIN for min delays, and compares its figures with the
+# flat ones.
 
 set tolerance 1.0
-set tolerance_reason "both sides are timed by the same engine from the same netlist, parasitics, loads and derates, and the model's values are set from the block at the specified loads, so a larger difference means a model of another database, corner or constraint set, or an altered arc"
+set tolerance_reason "both sides are timed by the same engine from the same netlist, parasitics, loads and derates, and the model's values are set from the block at the loads of the two-sided rows, so a larger difference means a model of another database, corner or constraint set, or an altered arc"
 
 source [file join [file dirname [info script]] verdict.tcl]
 
@@ -87,8 +89,8 @@ if {$side eq "flat"} {
 # ----------------------------------------------------------------------------
 
 } elseif {$side eq "model"} {
-    require {MODEL_LIBERTY}
-    foreach file [list $::env(MODEL_LIBERTY) $flat_file] {
+    require {MODEL_LIBERTY MODEL_LIBERTY_MIN}
+    foreach file [list $::env(MODEL_LIBERTY) $::env(MODEL_LIBERTY_MIN) $flat_file] {
         if {![file readable $file]} {
             verdict timing_models_$corner 0 "not run, $file is missing"
             finish
@@ -100,19 +102,28 @@ if {$side eq "flat"} {
     while {[gets $channel line] >= 0} {
         set fields [split $line \t]
         if {[lindex $fields 0] eq "figure"} {
-            dict set flat [lindex $fields 2] [lrange $fields 3 4]
+            dict set flat "[lindex $fields 1] [lindex $fields 2]" [lrange $fields 3 4]
         } else {
             lappend environment $fields
         }
     }
     close $channel
 
-    read_liberty $::env(MODEL_LIBERTY)
-    set cell [get_lib_cells -quiet */felis_ppe]
-    if {[llength $cell] != 1} {
-        verdict timing_models_$corner 0 "no cell felis_ppe in $::env(MODEL_LIBERTY)"
+    # Late and early models, as the top reads them
+    read_liberty -max $::env(MODEL_LIBERTY)
+    read_liberty -min $::env(MODEL_LIBERTY_MIN)
+    set cells [get_lib_cells -quiet */felis_ppe]
+    set libraries [lsort -unique [lmap cell $cells {get_name [get_property $cell library]}]]
+    if {[llength $cells] != 2 || [llength $libraries] != 2} {
+        verdict timing_models_$corner 0 "not one cell felis_ppe in each of two libraries: [join [lmap cell $cells {get_full_name $cell}] {, }]"
         finish
     }
+    set pin_lists [lmap cell $cells {lsort [lmap pin [get_lib_pins -of_objects $cell] {get_name $pin}]}]
+    if {[lindex $pin_lists 0] ne [lindex $pin_lists 1]} {
+        verdict timing_models_$corner 0 "the late and early models have different pins"
+        finish
+    }
+    set cell [lindex $cells 0]
 
     # One instance of the model, with every pin on a port of the same name
     set widths {}
@@ -199,20 +210,37 @@ proc finite {value} {
 # An input's setup is its worst setup slack taken from the period, and its
 # hold the negative of its worst hold slack. An output's clock-to-output is
 # the period less its setup slack, and its early one its hold slack.
+# Outputs are timed at the loads of the constraints and then with no load,
+# the two ends of the range that the top may put on them. The flat side's
+# wire models take the new loads only when the parasitics are read again.
 set figures {}
-foreach {group clock direction patterns} $groups {
-    set period [get_property [get_clocks $clock] period]
-    foreach port [get_ports $patterns] {
-        set name [get_full_name $port]
-        set late  [get_property $port slack_max]
-        set early [get_property $port slack_min]
-        set loaded [expr {$direction eq "output" || [llength [get_fanout -from $port -flat -pin_levels 1]] > 1}]
-        if {!$loaded || ![finite $late] || ![finite $early]} {
-            lappend figures [list $group $name none none]
-        } elseif {$direction eq "input"} {
-            lappend figures [list $group $name [expr {$period - $late}] [expr {-$early}]]
-        } else {
-            lappend figures [list $group $name [expr {$period - $late}] $early]
+foreach load {full none} {
+    if {$load eq "none"} {
+        set_load 0 [all_outputs]
+        if {$side eq "flat"} {
+            read_spef $::env(MODEL_SPEF)
+        }
+    }
+    foreach {group clock direction patterns} $groups {
+        if {$load eq "none"} {
+            if {$direction eq "input"} {
+                continue
+            }
+            append group _no_load
+        }
+        set period [get_property [get_clocks $clock] period]
+        foreach port [get_ports $patterns] {
+            set name [get_full_name $port]
+            set late  [get_property $port slack_max]
+            set early [get_property $port slack_min]
+            set loaded [expr {$direction eq "output" || [llength [get_fanout -from $port -flat -pin_levels 1]] > 1}]
+            if {!$loaded || ![finite $late] || ![finite $early]} {
+                lappend figures [list $group $name none none]
+            } elseif {$direction eq "input"} {
+                lappend figures [list $group $name [expr {$period - $late}] [expr {-$early}]]
+            } else {
+                lappend figures [list $group $name [expr {$period - $late}] $early]
+            }
         }
     }
 }
@@ -262,40 +290,53 @@ if {$side eq "flat"} {
 puts "corner $corner"
 puts "tolerance $tolerance ps: $tolerance_reason"
 
-# Rows: group, figure (0 or 1), worst (high or low), judged (1 or 0), label
+# Rows: group, figure (0 or 1), worst (high or low), bound, label. A bound
+# of "both" holds the model to the block both ways. The late model matches
+# the block at the loads of the constraints and the early model with no
+# load. At the other end of the load range each may differ on its safe side
+# only, so "not earlier" and "not later" hold it on the other side.
 set row_list {
-    probe               0  high  1    "probe input setup"
-    probe               1  high  1    "probe input hold"
-    ahb_in              0  high  1    "AHB input setup"
-    ahb_in              1  high  1    "AHB input hold"
-    core_reset          0  high  1    "rst_core_n setup"
-    core_reset          1  high  1    "rst_core_n hold"
-    ahb_reset           0  high  1    "hresetn setup"
-    ahb_reset           1  high  1    "hresetn hold"
-    prediction          0  high  1    "prediction clock-to-output"
-    energy              0  high  1    "energy clock-to-output"
-    trigger             0  high  1    "trigger clock-to-output"
-    ahb_out             0  high  1    "AHB clock-to-output"
-    insertion_clk_core  0  high  1    "clk_core insertion, latest"
-    insertion_clk_core  1  low   1    "clk_core insertion, earliest"
-    insertion_hclk      0  high  1    "hclk insertion, latest"
-    insertion_hclk      1  low   1    "hclk insertion, earliest"
-    prediction          1  low   0    "prediction clock-to-output, early"
-    energy              1  low   0    "energy clock-to-output, early"
-    trigger             1  low   0    "trigger clock-to-output, early"
-    ahb_out             1  low   0    "AHB clock-to-output, early"
+    probe                0  high  both           "probe input setup"
+    probe                1  high  both           "probe input hold"
+    ahb_in               0  high  both           "AHB input setup"
+    ahb_in               1  high  both           "AHB input hold"
+    core_reset           0  high  both           "rst_core_n setup"
+    core_reset           1  high  both           "rst_core_n hold"
+    ahb_reset            0  high  both           "hresetn setup"
+    ahb_reset            1  high  both           "hresetn hold"
+    prediction           0  high  both           "prediction clock-to-output"
+    energy               0  high  both           "energy clock-to-output"
+    trigger              0  high  both           "trigger clock-to-output"
+    ahb_out              0  high  both           "AHB clock-to-output"
+    prediction_no_load   1  low   both           "prediction clock-to-output, early, no load"
+    energy_no_load       1  low   both           "energy clock-to-output, early, no load"
+    trigger_no_load      1  low   both           "trigger clock-to-output, early, no load"
+    ahb_out_no_load      1  low   both           "AHB clock-to-output, early, no load"
+    prediction_no_load   0  high  "not earlier"  "prediction clock-to-output, no load"
+    energy_no_load       0  high  "not earlier"  "energy clock-to-output, no load"
+    trigger_no_load      0  high  "not earlier"  "trigger clock-to-output, no load"
+    ahb_out_no_load      0  high  "not earlier"  "AHB clock-to-output, no load"
+    prediction           1  low   "not later"    "prediction clock-to-output, early"
+    energy               1  low   "not later"    "energy clock-to-output, early"
+    trigger              1  low   "not later"    "trigger clock-to-output, early"
+    ahb_out              1  low   "not later"    "AHB clock-to-output, early"
+    insertion_clk_core   0  high  both           "clk_core insertion, latest"
+    insertion_clk_core   1  low   both           "clk_core insertion, earliest"
+    insertion_hclk       0  high  both           "hclk insertion, latest"
+    insertion_hclk       1  low   both           "hclk insertion, earliest"
 }
 
-set rule_format "%-36s  %-5s  %9s  %9s  %9s  %s"
-set row_format  "%-36s  %5d  %9.1f  %9.1f  %+9.1f  %s"
+set rule_format "%-42s  %-5s  %9s  %9s  %9s  %s"
+set row_format  "%-42s  %5d  %9.1f  %9.1f  %+9.1f  %s"
 set rows {}
-foreach {group index worst judged label} $row_list {
+foreach {group index worst bound label} $row_list {
     set name [string map {" " _ , "" - _} [string tolower $label]]_$corner
     set count 0
     set worst_flat ""
     set worst_model ""
-    set largest 0.0
-    set largest_name ""
+    set worst_difference 0.0
+    set worst_margin 0.0
+    set worst_name ""
     set bad {}
     foreach entry $figures {
         lassign $entry entry_group port
@@ -304,11 +345,11 @@ foreach {group index worst judged label} $row_list {
         }
         incr count
         set model_value [lindex $entry [expr {$index + 2}]]
-        if {![dict exists $flat $port]} {
+        if {![dict exists $flat "$group $port"]} {
             lappend bad "$port missing on the flat side"
             continue
         }
-        set flat_value [lindex [dict get $flat $port] $index]
+        set flat_value [lindex [dict get $flat "$group $port"] $index]
         if {$model_value eq "none" || $flat_value eq "none"} {
             if {$model_value ne $flat_value} {
                 lappend bad "$port timed on one side only"
@@ -320,12 +361,19 @@ foreach {group index worst judged label} $row_list {
                 set $variable $value
             }
         }
+        # The worst difference is the one nearest to the bound
         set difference [expr {$model_value - $flat_value}]
-        if {$largest_name eq "" || abs($difference) > abs($largest)} {
-            set largest $difference
-            set largest_name $port
+        switch -- $bound {
+            both          { set margin [expr {abs($difference)}] }
+            "not later"   { set margin $difference }
+            "not earlier" { set margin [expr {-$difference}] }
         }
-        if {abs($difference) > $tolerance} {
+        if {$worst_name eq "" || $margin > $worst_margin} {
+            set worst_difference $difference
+            set worst_margin $margin
+            set worst_name $port
+        }
+        if {$margin > $tolerance} {
             lappend bad [format "%s %.3f against %.3f" $port $model_value $flat_value]
         }
     }
@@ -333,27 +381,22 @@ foreach {group index worst judged label} $row_list {
         verdict $name 0 "no timed port in $count"
         continue
     }
-    set detail [format "%d, flat %.3f, model %.3f, largest difference %+.3f ps at %s" \
-        $count $worst_flat $worst_model $largest $largest_name]
-    if {$judged} {
-        verdict $name [expr {[llength $bad] == 0}] $detail
-        foreach entry [lrange $bad 0 4] {
-            puts "       $entry"
-        }
-    } else {
-        puts "NOTE $name: not judged, $detail"
+    set detail [format "%d, flat %.3f, model %.3f, worst difference %+.3f ps at %s" \
+        $count $worst_flat $worst_model $worst_difference $worst_name]
+    verdict $name [expr {[llength $bad] == 0}] $detail
+    foreach entry [lrange $bad 0 4] {
+        puts "       $entry"
     }
-    lappend rows [format $row_format $label $count $worst_flat $worst_model $largest [expr {$judged ? "yes" : "no"}]]
+    lappend rows [format $row_format $label $count $worst_flat $worst_model $worst_difference $bound]
 }
-puts "NOTE the model holds one clock-to-output delay for each arc, the late one, so the early rows show how much sooner an output can change than the model says"
 
 # Table for a run record
-set rule [format $rule_format [string repeat = 36] ===== [string repeat = 9] [string repeat = 9] [string repeat = 9] ======]
+set rule [format $rule_format [string repeat = 42] ===== [string repeat = 9] [string repeat = 9] [string repeat = 9] [string repeat = 11]]
 puts ""
 puts "Corner $corner, tolerance $tolerance ps"
 puts ""
 puts $rule
-puts [format $rule_format Figure Ports "Flat ps" "Model ps" "Diff ps" Judged]
+puts [format $rule_format Figure Ports "Flat ps" "Model ps" "Diff ps" Bound]
 puts $rule
 foreach row $rows {
     puts $row

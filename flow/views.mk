@@ -29,11 +29,15 @@ VIEWS_LABEL_ff    := FF
 VIEWS_MODES       := func shift
 VIEWS_SDC_FILES   := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode)_ss.sdc $(VIEWS_DIR)/$(DESIGN)_$(mode)_ff.sdc)
 
+# Early timing models, which the top reads for min delays only
+VIEWS_MIN_LIBS    := $(VIEWS_DIR)/$(DESIGN)_ss_min.lib $(VIEWS_DIR)/$(DESIGN)_ff_min.lib
+
 VIEWS_SOURCE      := $(VIEWS_DIR)/source.txt
 VIEWS_FILES       := $(VIEWS_DIR)/$(DESIGN).gds \
                      $(VIEWS_DIR)/$(DESIGN).lef \
                      $(VIEWS_DIR)/$(DESIGN)_ss.lib \
                      $(VIEWS_DIR)/$(DESIGN)_ff.lib \
+                     $(VIEWS_MIN_LIBS) \
                      $(VIEWS_DIR)/$(DESIGN).v \
                      $(VIEWS_DIR)/$(DESIGN)_ss.spef \
                      $(VIEWS_DIR)/$(DESIGN)_ff.spef \
@@ -65,7 +69,7 @@ views: views-gds views-lef views-lib views-netlist views-spef views-sdc
 
 views-gds:     $(VIEWS_DIR)/$(DESIGN).gds
 views-lef:     $(VIEWS_DIR)/$(DESIGN).lef
-views-lib:     $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib
+views-lib:     $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib $(VIEWS_MIN_LIBS)
 views-netlist: $(VIEWS_DIR)/$(DESIGN).v
 views-spef:    $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef
 views-sdc:     $(VIEWS_SDC_FILES)
@@ -109,12 +113,18 @@ $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_ODB) $(VIEWS_SCRIPTS)/parasitics.tcl $(VI
 # ----------------------------------------------------------------------------
 
 # Each model reads the SPEF of its own corner
-views_timing = VIEWS_CORNER=$(VIEWS_CORNER_$*) VIEWS_LIBRARY=$(DESIGN)_$* \
-               VIEWS_SPEF=$(abspath $<) VIEWS_SDC=$(abspath $(VIEWS_SCRIPTS)/felis_ppe_views.sdc)
+views_timing = VIEWS_CORNER=$(VIEWS_CORNER_$*) VIEWS_SPEF=$(abspath $<) \
+               VIEWS_SDC=$(abspath $(VIEWS_SCRIPTS)/felis_ppe_views.sdc)
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_ODB) $(VIEWS_SCRIPTS)/timing_model.tcl \
         $(VIEWS_SCRIPTS)/felis_ppe_views.sdc constraints/felis_ppe.sdc $(VIEWS_SOURCE)
-	$(call views_session,timing_model,lib_$*,$(views_timing))
+	$(call views_session,timing_model,lib_$*,$(views_timing) VIEWS_LIBRARY=$(DESIGN)_$* VIEWS_DELAY=max)
+
+# The early model differs from the late one in its clock-to-output tables
+# only. The static pattern keeps the rule above from taking these names.
+$(VIEWS_MIN_LIBS): $(VIEWS_DIR)/$(DESIGN)_%_min.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_ODB) \
+        $(VIEWS_SCRIPTS)/timing_model.tcl $(VIEWS_SCRIPTS)/felis_ppe_views.sdc constraints/felis_ppe.sdc $(VIEWS_SOURCE)
+	$(call views_session,timing_model,lib_$*_min,$(views_timing) VIEWS_LIBRARY=$(DESIGN)_$*_min VIEWS_DELAY=min)
 
 # The project's constraints count port budgets from the clock tree through
 # a helper of the sign-off installation, which the chip has not got. Each
