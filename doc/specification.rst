@@ -103,6 +103,11 @@ FEATURES  Channel selects  Pair selects  Coefficients  Bias  ENTRY_BITS  MACROS
 At 24 features the last 16 bits of the seventh memory word (entry bits 880 to
 895) are written and never read. The crossbar has FEATURES selectors, the pair
 unit PAIRS multipliers, and the memory row of the floorplan MACROS memories.
+Each selector is built as four one-bit slices, one for each count bit, and
+each slice takes the two low bits of its channel select from a copy of its
+own, loaded with the select register. Those two bits drive nearly every gate
+of a 128-way selector (513 and 130 loads with one copy), and at 24 features
+the copies add 144 flip-flops.
 
 4. Pipeline
 ===========

@@ -77,6 +77,7 @@ module felis_ppe
   logic [SET_W-1:0]          p0_set;
   logic [PROBE_W-1:0]        p2_count;
   logic [CHAN_SEL_BITS-1:0]  chan_sel;
+  logic [CHAN_LOW_BITS-1:0]  chan_sel_low;
   logic [PAIR_SEL_BITS-1:0]  pair_sel;
   logic [COEF_BITS-1:0]      coef;
   logic [PAIR_COEF_BITS-1:0] pair_coef;
@@ -209,6 +210,7 @@ module felis_ppe
     .table_index (table_index),
     .table_data  (table_data),
     .chan_sel    (chan_sel),
+    .chan_sel_low (chan_sel_low),
     .pair_sel    (pair_sel),
     .coef        (coef),
     .pair_coef   (pair_coef),
@@ -221,6 +223,7 @@ module felis_ppe
     .p2_valid  (stage_valid[2]),
     .p2_count  (p2_count),
     .chan_sel  (chan_sel),
+    .chan_sel_low (chan_sel_low),
     .features  (features)
   );
 

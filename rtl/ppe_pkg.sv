@@ -31,6 +31,7 @@ package ppe_pkg;
   // Buses between units
   localparam int FEATURE_BITS   = FEATURES * COUNT_W;
   localparam int CHAN_SEL_BITS  = FEATURES * CHAN_SEL_W;
+  localparam int CHAN_LOW_BITS  = FEATURES * COUNT_W * 2;
   localparam int PAIR_SEL_BITS  = 2 * PAIRS * PAIR_SEL_W;
   localparam int PRODUCT_BITS   = PAIRS * PRODUCT_W;
   localparam int COEF_BITS      = FEATURES * COEF_W;

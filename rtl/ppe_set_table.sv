@@ -17,6 +17,7 @@ module ppe_set_table
   input  logic [SET_W-1:0]          table_index,
   input  logic [WORD_W-1:0]         table_data,
   output logic [CHAN_SEL_BITS-1:0]  chan_sel,
+  output logic [CHAN_LOW_BITS-1:0]  chan_sel_low,
   output logic [PAIR_SEL_BITS-1:0]  pair_sel,
   output logic [COEF_BITS-1:0]      coef,
   output logic [PAIR_COEF_BITS-1:0] pair_coef,
@@ -107,6 +108,19 @@ module ppe_set_table
   end
 
   assign chan_sel = select_read[CHAN_BASE+CHAN_SEL_BITS-1:CHAN_BASE];
+
+  // The two low bits of a channel select drive nearly every gate of its
+  // 128-way selector (513 and 130 loads). Each count bit of a feature gets
+  // its own copy of them, loaded with the select register and kept apart in
+  // synthesis, which would otherwise merge the copies back into one.
+  for (genvar i = 0; i < FEATURES; i++) begin : g_select_low
+    for (genvar b = 0; b < COUNT_W; b++) begin : g_bit
+      (* keep *)
+      always_ff @(posedge select_clk) begin
+        chan_sel_low[2*(COUNT_W*i+b) +: 2] <= read_bus[CHAN_BASE+CHAN_SEL_W*i +: 2];
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Pair group and delayed pair selects, registered in X1
