@@ -76,7 +76,12 @@ export PLACE_DENSITY              = 0.62
 # The placer diverged in the east column region (GPL-0307) at the default
 # step of 1.05, with the main overflow still at 0.92
 export MAX_PLACE_STEP_COEF        = 1.02
-export GPL_TIMING_DRIVEN          = 1
+# Timing-driven placement diverged (GPL-0307) in five of eleven placements
+# of the closure changes: runs r13 and r18, and three retries of r18's
+# netlist at step limits of 1.01 and 1.00 and with revert disabled. Without
+# the mode that netlist converged. Repair after placement and after the tree
+# takes the timing instead.
+export GPL_TIMING_DRIVEN          = 0
 # The routability loop never met its target (weighted congestion 1.04 in
 # nine rounds of run r12, for 1.1% inflation in the end), and its reverts to
 # the early snapshot ended in GPL-0307 once the reset change had gone in.
