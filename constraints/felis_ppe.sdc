@@ -10,7 +10,7 @@ source /opt/signoff/sdc.tcl
 
 # Hold margins at input ports, in ps, as lower minimum input delays. Only the
 # flow's own file sets them.
-foreach group {reset fabric_reset scan_in ahb} {
+foreach group {probe reset fabric_reset scan_in ahb} {
     if {![info exists hold_margin_$group]} {
         set hold_margin_$group 0
     }
@@ -84,7 +84,7 @@ if {$mode eq "func"} {
     set_output_delay {*}$core -max $core_share $result_ports
     set_output_delay {*}$core -max $core_share $trigger_ports
 }
-set_input_delay  {*}$core -min 0 $probe_ports
+set_input_delay  {*}$core -min [expr {-$hold_margin_probe}] $probe_ports
 set_output_delay {*}$core -min 0 $result_ports
 set_output_delay {*}$core -min 0 $trigger_ports
 

@@ -18,10 +18,12 @@ set scan_state free
 # such a path up to 3.4 ps more than the placement estimate (run r14). Each
 # group's minimum input delay is therefore lowered by its own worst drop plus
 # 10 ps, less those 15 ps, so that repair adds data-path delay before
-# routing. The probe ports read higher extracted on their own clock branch,
-# and ahb_hsel too, so they get none. The ECO sets port_hold_margins to 0
-# and judges by sign-off's delays.
+# routing. The probe ports read higher extracted on their own clock branch
+# in r9 and r12, but up to 24.0 ps lower in r17, so they get 19 ps too.
+# ahb_hsel read higher in every run and gets none. The ECO sets
+# port_hold_margins to 0 and judges by sign-off's delays.
 if {![info exists port_hold_margins] || $port_hold_margins} {
+    set hold_margin_probe        19
     set hold_margin_reset        12
     set hold_margin_fabric_reset 17
     set hold_margin_scan_in      15

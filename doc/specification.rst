@@ -489,9 +489,11 @@ shows whether they meet the limit.
 LVT is the main flavour, so flops and clock buffers are LVT. SLVT is used on
 critical paths only and stays at 28% of cells or less. The memories' clock
 pins are taken off the macro tree and hung on the register tree. Each memory
-has a clock buffer of its own beside the nearest leaf buffer of the ungated
-tree, fed from the tree level that brings the memory nearest the registers'
-mean arrival. Wide pipeline registers are gated through ``ppe_clock_gate``
+has a clock buffer of its own at its clock pin, fed from the input of the
+nearest leaf buffer of the ungated tree or a tree level above it, whichever
+brings the memory nearest the registers' mean arrival. The memory's 25 fF pin
+then sits on a short wire, and the long wire from the tree carries only the
+buffer's input. Wide pipeline registers are gated through ``ppe_clock_gate``
 (section 4). The accumulate loop's registers share one leaf group (section 7),
 and port registers are kept near the mean clock arrival. The tree is built with
 the parasitics of the layers that its wires use.

@@ -102,11 +102,10 @@ proc mean_register_arrival {clock} {
     return [expr {$count ? $total / $count : 0.0}]
 }
 
-# Hangs each memory on the register tree. A buffer of its own stands beside
-# the nearest free leaf buffer and drives the wire to the memory's clock pin.
-# The wire and the memory's 25 fF pin add delay, so the buffer is fed from
-# the leaf buffer's input net or a trunk net above it, whichever brings the
-# memory closest to the registers' mean arrival.
+# Hangs each memory on the register tree. A buffer of its own stands at the
+# memory's clock pin and is fed from the input net of the nearest free leaf
+# buffer or a trunk net above it, whichever brings the memory closest to the
+# registers' mean arrival.
 proc hang_memories {block entries master_name clock} {
     set master [find_master $master_name]
     set units [$block getDbUnitsPerMicron]
@@ -143,10 +142,13 @@ proc hang_memories {block entries master_name clock} {
         }
         dict set used [$best getId] 1
 
-        # Beside the leaf buffer, on the same row
-        lassign [$best getLocation] leaf_x leaf_y
+        # At the memory's clock pin. The pin's 25 fF then hangs on a short
+        # wire, and the long wire from the tree carries only the buffer's
+        # input: beside a leaf 100 um away, the wire and the pin put memories
+        # 3 and 4 46 ps after the mean at FF (run r17). Detailed placement
+        # moves the buffer onto the nearest free site beside the macro.
         set buffer [odb::dbInst_create $block $master clkbuf_memory_$index]
-        $buffer setLocation [expr {$leaf_x + [[$best getMaster] getWidth]}] $leaf_y
+        $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block clknet_memory_$index]
         $net setSigType CLOCK
