@@ -29,6 +29,8 @@ r13    global placement, failed       not run           not run     not run   no
 r14    global route (5_1_grt)         +1.6 (flow)       0           +15.0     0            not run   not run    not run
 r15    detailed placement (3_place)   not run           not run     not run   0 (pl.)      not run   48,883     47.5
 r16    detailed placement (3_place)   not run           not run     not run   0 (pl.)      not run   48,858     47.5
+r17    make signoff, fresh clone      +12.7             0           +6.2      0            0         52,567     48.8
+r18    global placement, failed       not run           not run     not run   not run      not run   not run    not run
 =====  =============================  ================  ==========  ========  ===========  ========  =========  =========
 
 2. Run r1: first full-size placement
@@ -721,4 +723,129 @@ its databases, and the abstract written from its placed database passed
 ``check-abstract``, whose eight faults failed their checks. The north AHB
 pins stand from 179.152 um to 186.444 um around the corridor (180.675 to
 184.995 um).
+
+17. Run r17: make signoff of the closure changes
+================================================
+
+Run r17 is ``make signoff`` in a fresh clone of commit a9f8ac3, with no
+commit pulled in while it ran: the reset change, the port hold margins, the
+corridor on M2 and M3, the placer without its routability loop, and the
+hand-off checks. It took 74 minutes to the routed database on 8 threads (51
+in detailed routing, 22.9 GB at the peak), and 97 minutes to the end of the
+sign-off run. The sign-off run's lines are in signoff_r17.txt::
+
+    PASS  slack        36 of 36 items passed, 131 s
+    PASS  clocks       16 of 16 items passed, 488 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS felis_ppe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every group passed in both modes, the outline goal included (35,403 um2).
+One own check failed, the clock check at FF::
+
+    FAIL memory_clocks: 7 memories, 2 more than 45 ps off the register mean u_set_table.g_macro[3].u_sram.u_ram at 247.845657, u_set_table.g_macro[4].u_sram.u_ram at 248.175339
+
+Memories 3 and 4 stand in the middle of the memory row, and the tree hook
+found no free leaf buffer nearer than 100 and 111 um to their clock pins, so
+each memory's own buffer drives a long wire from beside that leaf. At SS
+they lay within the window. At FF the mean was 202.4 ps, and they came 45.4
+and 45.8 ps after it.
+
+The ECO found setup at -6.64 ps on the crossbar select paths
+(``u_set_table.select_read[14]`` to ``u_gather.features[11]``), the
+loss that run r14's record warned of, and swapped two of their BUFx2 fanout
+buffers to SLVT, which gave +12.67 ps. It found hold at +1.59 ps on
+``probe_count[1]`` to ``u_probe_in.p0_count[1]``, and swapped four leaf
+buffers and two branch buffers of the probe registers' clock to SLVT, which
+gave +5.49 ps. The input-port hold paths of the reset, fabric, scan and AHB
+groups, which carry the new margins, needed nothing: at global route the
+worst of them stood above 30 ps at the placement estimate. The probe ports
+carry no margin, and this was the case that the margin rule did not cover.
+scripts/hold_extraction.tcl on r17's database before the ECO gives the
+probe ports a drop of up to 24.0 ps, where r9 and r12 read them at least
+18.9 and 22.3 ps higher extracted. The probe branch therefore does not keep
+the probe paths above their estimate in every tree, and by the same rule
+they need a margin of 19 ps.
+
+The mutant run inside r17's sign-off run caught 29 of 30 mutants over all
+modules and 19 of 20 in control logic, and left two survivors, both
+equivalent. The same two survived the mutant runs of the select-copy RTL.
+
+- Survivor 22, ``u_window.energy[44]`` stuck at 0 (rtl/ppe_window.sv, line
+  75): the largest energy of a window is 65,536 samples of 100,299,787 at
+  most, 6.57e12, below 2^43, so bits 43 to 47 are 0 in every reachable
+  state. The proof from zeros cannot show it without the window count as an
+  invariant.
+- Survivor 97, ``u_fabric_reset_sync.first_stage`` stuck at 1, so that
+  ``fabric_reset_core`` never asserts (rtl/ppe_reset_sync.sv, line 26):
+  ``hresetn`` already clears ``trig_clear_req`` and the commit request in
+  hclk, and these reach ``trig_clear_ack`` and the compute side's
+  acknowledge through two-flop synchronizers in the same clk_core cycle as
+  the reset level would. The one other difference, ``armed`` held at 0, ends
+  before a new request can cross. A lock-step Verilator run of the RTL
+  against this mutant over 8 million clk_core cycles (about 19,000
+  ``hresetn`` pulses and 48,000 commits and trigger clears) showed no
+  difference at any port, while the opposite fault showed one within 400
+  ns.
+
+Of the first mutant run's three survivors, the energy bit is survivor 22
+above and the reset synchronizer's first stage is survivor 97. The third,
+``core_reset`` taken out of the accept term (rtl/ppe_ctrl.sv), was not drawn
+again, so it was planted by hand in a copy of the RTL, and the whole bench
+passed on it (16 of 16 runs). It is equivalent: the term matters only in
+the cycle in which ``core_reset`` is 1, and the valid pipeline is cleared at
+the edge that ends that cycle, with the reset first, so a sample admitted
+then never reaches ``stage_valid`` and no output changes.
+
+=============================================  ==========  ==========
+Figure                                         Run r12     Run r17
+=============================================  ==========  ==========
+Setup slack, func, SS                          +4.0 ps     +12.7 ps
+Setup slack, shift, SS                         +340.6 ps   +354.1 ps
+Hold slack, FF                                 +3.7 ps     +6.2 ps
+Port skew, clk_core, SS                        28.5 ps     32.4 ps
+Clock skew (sign-off)                          83.2 ps     90.8 ps
+Clock slew, TT                                 42.8 ps     43.7 ps
+Placed cells                                   52,523      52,567
+Utilization                                    48.7%       48.8%
+Power (workload, TT)                           57.9 mW     58.2 mW
+Static drop                                    0.48%       0.42%
+Accumulate loop slack, SS                      +236.3 ps   +213.4 ps
+Memory clocks off the mean, FF (own, 45 ps)    within      45.8 ps
+Input-port hold mended by the ECO              1 path      probe ports
+=============================================  ==========  ==========
+
+18. Run r18: global placement diverged
+======================================
+
+Run r18 is ``make signoff`` in a fresh clone of commit 20553eb, which adds
+the copies of the low select bits to r17's design. A build of the same
+change to global route (the build that commit's message names) had put the
+select paths at +64.2 ps on the placement estimate, against +16.3 ps in
+r17. r18 stopped in global placement at iteration 500::
+
+    [WARNING GPL-0323] Divergence detected between consecutive iterations
+    Divergence occured in 1 regions.
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+The netlist differed from that build only in how the selector is written
+(one-bit channel vectors, which Icarus needs). Five retries of r18's
+placement on 4 threads followed:
+
+=========================================  ============  ==============
+Setting                                    Iterations    Result
+=========================================  ============  ==============
+MAX_PLACE_STEP_COEF 1.01                   1,000         GPL-0307
+MAX_PLACE_STEP_COEF 1.00                   1,000         GPL-0307
+-disable_revert_if_diverge                 500           GPL-0307
+GPL_KEEP_OVERFLOW 0                        1,060         converged
+GPL_TIMING_DRIVEN 0                        1,063         converged
+=========================================  ============  ==============
+
+The step limits gave the same iterations to the digit, so the step was not
+the cause. The timing-driven mode had now diverged in five of eleven
+placements since the reset change, always with one region's overflow low
+from the start, and the retry without it converged, so the flow places
+without it (commit 021e12f). Repair after placement and after the tree
+still takes the timing.
 
