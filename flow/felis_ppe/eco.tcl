@@ -170,6 +170,55 @@ lassign [port_spread $ports $mean] late early
 note [format "port registers: latest %.1f ps after the mean (%s), earliest %.1f ps before" \
     [lindex $late 1] [[lindex $late 0] getName] [expr {-[lindex $early 1]}]]
 
+# ----------------------------------------------------------------------------
+# Slew over a pin's limit
+# ----------------------------------------------------------------------------
+
+# The flow repairs slew on estimates with a margin, and extraction can still
+# put a long net over its load pin's limit (run r20: 325 ps at a D pin whose
+# limit is 320 ps). The driver of each such pin is swapped to the SLVT cell
+# of the same footprint, and the swap is kept where the violation goes and
+# setup and hold stay at their targets or where they were.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -no_line_splits
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] != [sta::max_slew_violation_count]} {
+        error "slew report read [llength $pins] pins for [sta::max_slew_violation_count] violations"
+    }
+    return $pins
+}
+foreach pin_name [slew_violators] {
+    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver eq "" || [faster_cell $driver] eq ""} {
+        note "slew: $pin_name, no SLVT cell of the same footprint for its driver"
+        continue
+    }
+    set old [$driver getMaster]
+    set count_before [sta::max_slew_violation_count]
+    set setup_before [sta::worst_slack -max -corner slow]
+    set hold_before  [sta::worst_slack -min -corner fast]
+    $driver swapMaster [faster_cell $driver]
+    set setup_now [sta::worst_slack -max -corner slow]
+    set hold_now  [sta::worst_slack -min -corner fast]
+    if {[sta::max_slew_violation_count] >= $count_before
+            || $setup_now < min($setup_target, $setup_before) || $hold_now < min($hold_target, $hold_before)} {
+        $driver swapMaster $old
+        note "slew: $pin_name, [$driver getName] kept at [$old getName]"
+    } else {
+        note [format "slew: %s, swapped %s: %s to %s, setup %.2f ps, hold %.2f ps" $pin_name \
+            [$driver getName] [$old getName] [[$driver getMaster] getName] $setup_now $hold_now]
+    }
+}
+note "slew violations left: [sta::max_slew_violation_count]"
+
 if {$hold >= $hold_target && $setup >= $setup_target} {
     note "no timing repair: hold and setup meet the targets ($hold_target ps, $setup_target ps)"
     slack_line after
