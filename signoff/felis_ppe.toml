@@ -96,3 +96,17 @@ reason = "held from the accepted commit; the memory write follows the synchroniz
 scheme = "qualified"
 from   = ["u_table_load.refused"]
 reason = "held with the acknowledge; the fabric reads it after the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The LEF abstract and the timing models are kept under views/, and each
+# whole run checks that the build gives them again
+[[rebuilt]]
+committed = "views/felis_ppe.lef"
+built     = "build/felis_ppe/views/felis_ppe.lef"
+
+[[rebuilt]]
+committed = "views/felis_ppe_*.lib"
+built     = "build/felis_ppe/views/felis_ppe_*.lib"
