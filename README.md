@@ -6,61 +6,80 @@ clamped 32-bit power prediction, accumulates it over a programmable window and
 raises an over-budget trigger 9 cycles after the sample, at 1.1 GHz, with
 seven 256x128 SRAMs for the model-set table.
 
-![routed layout](runs/route_r12.png)
+![routed layout](runs/route_r20.png)
 
-Run r12, `make signoff` from a fresh clone (commits f105487 to a73c500, see
-runs/index.rst, section 13), passed every sign-off group in both modes at
-SS, TT and FF. Its sign-off run left only the run record open. A second
-whole run on the same databases, `signoff run signoff/felis_ppe.toml
---record`, printed SIGNOFF PASS and wrote runs/signoff.csv, a file that the
-command generates and later runs compare against. The memory figures rest on
-the typical-only fakeram model and are estimates.
+Run r20, `make signoff` from a fresh clone of commit 01d85f4 with no
+commit pulled in (runs/index.rst, section 20), met timing in both modes at
+SS, TT and FF, with setup at +19.2 ps and hold at +10.2 ps and nothing for
+the ECO to mend. It is not signed off: its sign-off run failed electrical
+on one pin 5.1 ps over its slew limit, and the run record, because the
+closure changes moved four figures beyond 2% of r12's. The floorplan check
+on its final database read a utilization of 50.81% against 48% +- 2
+points. The run before it, r17 at commit a9f8ac3, printed SIGNOFF PASS
+but failed the memory clock check at FF by 0.8 ps, which r20 closed.
+Release 1.0 has not been made.
 
-| Target | Specification | Run r5 (commit 7a34c15) | Run r12 (commit a73c500) |
-|---|---|---|---|
-| clk_core setup slack, SS, extracted, func | >= 0 at 909 ps | -7.4 ps | +4.0 ps |
-| Hold slack, FF, extracted | >= 0 | +2.6 ps | +3.7 ps |
-| Port registers from the mean arrival | <= 45.45 ps | 46.5 ps | 28.5 ps |
-| Clock slew at register pins, TT | <= 60 ps | 44.2 ps | 42.8 ps |
-| Accumulate loop, single cycle | >= 0, no exception | +225.9 ps | +236.3 ps |
-| Throughput | 1 sample per cycle | 1.0 | 1.0 |
-| Probe to trigger latency | <= 15, constant | 9, constant | 9, constant |
-| Starting utilization | 48% | 48.7% routed | 48.7% routed |
-| SLVT share | <= 28% | 7.8% | 7.8% |
-| Cells | about 50,000 | 50,545 synthesized | 50,545 synthesized |
-| Static drop per rail | <= 3% | 0.51% | 0.48% |
-| Power (workload, TT) | none set | 57.8 mW | 57.9 mW |
-| DRC and LVS | clean | clean | clean |
-| Line and branch coverage | 90% | 100%, 100% | 100%, 100% |
+| Target | Specification | Run r12 (commit a73c500) | Run r17 (commit a9f8ac3) | Run r20 (commit 01d85f4) |
+|---|---|---|---|---|
+| clk_core setup slack, SS, extracted, func | >= 0 at 909 ps | +4.0 ps | +12.7 ps | +19.2 ps |
+| Hold slack, FF, extracted | >= 0 | +3.7 ps | +6.2 ps | +10.2 ps |
+| Port registers from the mean arrival | <= 45.45 ps | 28.5 ps | 32.4 ps | 30.8 ps |
+| Clock slew at register pins, TT | <= 60 ps | 42.8 ps | 43.7 ps | 46.5 ps |
+| Memory clock pins from the register mean | <= 45 ps at SS and FF | within | over at FF | within |
+| Accumulate loop, single cycle | >= 0, no exception | +236.3 ps | +213.4 ps | +244.5 ps |
+| Throughput | 1 sample per cycle | 1.0 | 1.0 | 1.0 |
+| Probe to trigger latency | <= 15, constant | 9, constant | 9, constant | 9, constant |
+| Outline | <= 35,404 um2 (locked goal) | 35,403 um2 | 35,403 um2 | 35,403 um2 |
+| Starting utilization | 48% | 48.7% routed | 48.8% routed | 50.8% routed |
+| SLVT share | <= 28% | 7.8% | 16.1% | 15.6% |
+| Cells | about 50,000 | 50,545 synthesized | 50,511 synthesized | 50,622 synthesized |
+| Static drop per rail | <= 3% | 0.48% | 0.42% | 0.39% |
+| Power (workload, TT) | none set | 57.9 mW | 58.2 mW | 59.1 mW |
+| DRC and LVS | clean | clean | clean | clean |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 
-Figures come from the run records in runs/index.rst. Throughput, latency and
-coverage come from the bench at the same commits. Four changes to the flow
-closed the misses of r5: after the tree, the P0 port registers get a clock
-branch of their own along the probe strip, leaves of other late port
-registers get a bridge buffer, and registers far out on trunk nets get a
-leaf buffer; an ECO stage on the routed database then swaps clock buffers
-and cells of failing paths to SLVT cells of the same footprint, which needs
-no new routing. Commit ce9d17a, after r12, only restructures the clock
-hook and ECO scripts: the tree stage rerun on r12's placed database gave a
-byte-identical database, and the ECO on r12's routed database an identical
-report. Closed: every sign-off group and the run record. Open: the
-four-state reset simulation's power-up case, an own check that still fails
-(signoff/pending).
+Figures come from the run records in runs/index.rst, and throughput, latency
+and coverage from the bench of the same run. The memory figures rest on the
+typical-only fakeram model and are estimates. Since r12 the closure work
+changed the design in these ways, each judged on a run: a compute reset
+holds the enable at 0 and the engine starts only on a fresh enable write, so
+that a single-cycle power-up reset leaves no compute state unknown; each
+count bit of a crossbar selector has its own copy of the low select bits;
+the flow's constraints give input-port paths a hold margin from measured
+extraction drops; each memory's clock buffer stands at the memory; the
+placer runs without its routability loop and timing-driven mode, which
+diverged; the monitor keep-out has a corridor to the north edge on M2 and
+M3, in the layout and in the abstract; and the hand-off views gained
+resolved SDC files and early timing models, each with its own check.
+
+Closed since r12: the four-state reset simulation with a one-cycle
+power-up reset in every order with `hresetn`; hold on input-port paths by
+data-path delay before routing; the crossbar select paths' margin at its
+cause; the memory clocks within their window; the monitor corridor in the
+layout and the abstract, with its review and checks; resolved hand-off SDC
+and checked timing models. The run record is renewed from r20's databases
+by a run of its own with `--record`. Open, with figures in signoff/pending:
+the slew pin, mended by a new ECO pass (commit 8a4d574) on r20's database
+but not yet in a whole run, and the final utilization. No whole run of the
+current head has been made.
 
 ## RTL freeze
 
-The RTL is frozen at commit ca06412. From there on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. The
-outline follows from 48% starting utilization of the synthesized netlist
-with scan flops (6,213 um2 of cells, 194 um2 of taps, 9,831 um2 of
-memories) at 3:2: a die of 230.445 x 153.630 um (35,403 um2) around a core
-of 226.422 x 149.850 um (33,929 um2). The floorplan is built on it.
+The RTL was frozen at commit ca06412. From there on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit:
+8174cb4 (the power-up reset, from the failing four-state reset simulation)
+and 20553eb (the crossbar select copies, from the select paths' lost
+margin). The outline follows from 48% starting utilization of the
+synthesized netlist with scan flops (6,213 um2 of cells, 194 um2 of taps,
+9,831 um2 of memories) at 3:2: a die of 230.445 x 153.630 um (35,403 um2)
+around a core of 226.422 x 149.850 um (33,929 um2). The floorplan is built
+on it, and the outline is a locked goal.
 
 ## Tools
 
 The build needs the installed ASAP7 kit, OpenROAD-flow-scripts, Yosys,
-OpenROAD, Icarus Verilog, Verilator and the `signoff` command, which is the
-project's sign-off. Only SIGNOFF PASS is signed off.
+OpenROAD, OpenSTA, Icarus Verilog, Verilator and the `signoff` command,
+which is the project's sign-off. Only SIGNOFF PASS is signed off.
 
 ## Test command
 
@@ -76,20 +95,27 @@ with their bad-input tests, and `signoff run --early` on the placed database.
     make signoff
 
 From a clean checkout it builds every stage to GDS, with the ECO stage
-(`make eco`, flow/felis_ppe/eco.tcl) between detailed routing and fill, writes the hand-off views
-(GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC), runs the whole
-`signoff run signoff/felis_ppe.toml` in both modes, and then the project's own
-checks. Run r12 took about 100 minutes to GDS on 8 threads, 50 of them in
-detailed routing, with 23 GB at its peak. The own checks cover
-what the command does not measure:
+(`make eco`, flow/felis_ppe/eco.tcl) between detailed routing and fill,
+writes the hand-off views (`make views`: GDS, LEF, late and early Liberty
+at SS and FF, netlist, SPEF, and SDC of each mode at SS and FF), runs the
+whole `signoff run signoff/felis_ppe.toml` in both modes, and then the
+project's own checks. Run r20 took about 63 minutes to the routed database on 8 threads, 39
+of them in detailed routing, with 23.5 GB at its peak, and 81 minutes to
+the end of the sign-off run. The LEF abstract and the four timing
+models are kept under views/, and every whole sign-off run checks that the
+build gives them again. The own checks cover what the command does not
+measure:
 
 | Check | Target | Bad input it was seen to fail on |
 |---|---|---|
-| checks/floorplan.tcl | outline, keep-out, pin sides, memory orientation, scan chains, routing layers | 13 planted faults (make check-faults) |
+| checks/floorplan.tcl | outline, keep-out, corridor, pin sides, memory orientation, scan chains, routing layers | 24 planted faults (make check-faults) |
 | checks/vt_share.tcl | SLVT share | every cell in SLVT |
 | checks/clock_tree.tcl | insertion, skew, memory clocks, loop leaf, loop slack at SS and FF | register off the loop leaf, loop captured early, memory on the port |
+| checks/abstract.tcl | the LEF abstract's keep-out and corridor windows against the database | 8 planted faults (make check-abstract-fault) |
 | checks/sim (scan shift) | every bit through all 8 chains of the final netlist | two chains swapped, one chain cut |
-| checks/sim (four-state reset) | no output unknown after reset, energy, pred_value and win_energy known | energy reset removed |
+| checks/sim (four-state reset) | no compute state or output unknown after a one-cycle power-up reset, in every order with hresetn | energy reset removed, start guards removed |
+| checks/handoff_timing.tcl | hand-off netlist, SPEF and SDC give sign-off's slacks within 1 ps | a budget dropped from the SDC |
+| checks/timing_models.tcl | late and early models against the flat block within 1 ps | one arc moved 5 ps, the late model used as the early one |
 
 Flat timing across a hierarchy does not apply, because the block is one flat
 level. Open items, with their figures, are in signoff/pending.
