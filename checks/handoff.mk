@@ -117,8 +117,8 @@ check-timing-models-fault:
 	        sub(/"[^"]*"/, "\"" list "\""); pin = 0; rise = 0; altered++ } \
 	    { print } END { exit altered != 1 }' $$late > $$arc \
 	    || { echo "FAIL fault trigger_arc: not planted, no clock-to-output table of trig_over_budget"; exit 1; }; \
-	sed '1s/^library (\([a-z_]*\))/library (\1_min)/' $$late > $$swap; \
-	head -n 1 $$swap | grep -q '^library ($(DESIGN)_ss_min)' \
+	sed '0,/^library (/s/^library (\([a-z_]*\))/library (\1_min)/' $$late > $$swap; \
+	grep -q '^library ($(DESIGN)_ss_min)' $$swap \
 	    || { echo "FAIL fault late_as_early: not planted, no library line in $$late"; exit 1; }; \
 	$(call timing_models_flat,SS,$(call CORNER_LIBS,SLOW),$(MODELS_FAULT),ss) > $(MODELS_FAULT)/flat.log 2>&1 \
 	    || { echo "FAIL fault models: the flat block was not timed, see $(MODELS_FAULT)/flat.log"; exit 1; }; \
