@@ -7,24 +7,51 @@ FELIS-PPE Integration Notes
 
 FELIS-PPE is placed as one flat hard macro, ``felis_ppe``, once in each of the
 eight emulation clusters. The views below are handed to the chip integration.
-The Makefile builds each of them from a clean checkout with the installed
-tools, and none of them is kept in the repository.
+``make views`` builds each of them from the routed database into
+``build/felis_ppe/views``, and the LEF abstract and the four timing models are
+also kept in the repository under ``views/``, where every whole sign-off run
+checks that the build gives them again.
 
-=======================  ============================================================
-View                     Content
-=======================  ============================================================
-GDS                      layout of the routed block
-LEF abstract             outline, pins on their sides and layers, obstructions, with
-                         the keep-out open on M1 to M4
-Liberty, SS and FF       timing models of the block at the slow and fast corners
-Netlist                  sign-off Verilog netlist, with the scan chains stitched
-Constraints              SDC of the ``func`` and ``shift`` modes
-SPEF                     parasitics extracted from the final layout
-=======================  ============================================================
+===================  ======================  =================================  ==========================================
+View                 Target                  File                               Content
+===================  ======================  =================================  ==========================================
+GDS                  ``make views-gds``      felis_ppe.gds                      layout of the routed block
+LEF abstract         ``make views-lef``      felis_ppe.lef                      outline, pins, obstructions, with the
+                                                                                monitor's windows open (section 3)
+Liberty, SS, late    ``make views-lib``      felis_ppe_ss.lib                   timing model at SS for setup
+Liberty, SS, early   ``make views-lib``      felis_ppe_ss_min.lib               timing model at SS for hold
+Liberty, FF, late    ``make views-lib``      felis_ppe_ff.lib                   timing model at FF for setup
+Liberty, FF, early   ``make views-lib``      felis_ppe_ff_min.lib               timing model at FF for hold
+Netlist              ``make views-netlist``  felis_ppe.v                        sign-off Verilog netlist, scan stitched
+SPEF, SS and FF      ``make views-spef``     felis_ppe_ss.spef,                 parasitics extracted from the final layout
+                                             felis_ppe_ff.spef
+SDC, func            ``make views-sdc``      felis_ppe_func_ss.sdc,             functional mode, budgets resolved at SS
+                                             felis_ppe_func_ff.sdc              and at FF
+SDC, shift           ``make views-sdc``      felis_ppe_shift_ss.sdc,            scan shift mode, budgets resolved at SS
+                                             felis_ppe_shift_ff.sdc             and at FF
+===================  ======================  =================================  ==========================================
 
-The memory has only a typical view, and its timing is derated as FELIS-PPE
-Specification, section 11 states. Figures of paths through a memory in the SS
-and FF models are therefore estimates.
+Each corner has two timing models. The late model carries the latest
+clock-to-output delay of every output and the early model the earliest,
+because a Liberty arc holds one delay. The two have the same pins, checks and
+clock insertion, and differ only in their clock-to-output tables. In OpenSTA
+the late model is read with ``read_liberty -max`` and the early one with
+``read_liberty -min``, each with its ``-corner`` in a session of both corners.
+Read without these flags, the later file replaces the earlier for setup and
+hold alike, and the late model read for hold makes hold at the trace unit and
+the stop logic optimistic by up to 20.3 ps. The late tables match the
+block at the loads of FELIS-PPE Specification, section 11, and the early
+tables with no load on the pin, so that each model errs only on its safe side
+between the two.
+
+The project's constraints count the port budgets from the block's clock tree
+with a helper of the sign-off installation. The hand-off SDC files source
+nothing: every budget is resolved to a number on the routed database, and
+each file says which database it was resolved on. A resolved budget holds at
+one corner only, so each mode has one file for SS and one for FF. The netlist,
+the SPEF and those files in a plain timing session give the worst setup and
+hold of sign-off within 1 ps in each mode and corner (FELIS-PPE Run Records,
+section 20).
 
 2. Clocks and resets
 ====================
@@ -34,7 +61,18 @@ and uncertainties of FELIS-PPE Specification, section 2. The block is timed
 with a ``BUFx8_ASAP7_75t_L`` driving each clock pin and a ``BUFx2_ASAP7_75t_L``
 driving every other input. Both clock pins are on the north edge, and the
 insertion delay of the block's trees is in its timing models. In the ``shift``
-mode both clocks run at 10 ns.
+mode both clocks run at 10 ns. The insertion delays of run r20 are given
+below, in ps from the clock pin without derates, for the top's balancing. The
+mean is the arrival that the port budgets count from (section 3).
+
+=========  ======  ===============  ===============  ==========
+Clock      Corner  Earliest, rise   Latest, rise     Mean
+=========  ======  ===============  ===============  ==========
+clk_core   SS      279.0            350.7            320.9
+clk_core   FF      176.3            220.6            200.2
+hclk       SS      144.2            174.9            164.7
+hclk       FF      91.0             117.0            103.4
+=========  ======  ===============  ===============  ==========
 
 Each reset is asserted and released synchronously to its own clock, on an edge
 of that clock, as AHB releases HRESETn. ``rst_core_n`` belongs to clk_core and
@@ -45,6 +83,23 @@ single-cycle ``hresetn`` lasts longer than the two clk_core cycles that its
 synchronizer needs. The first sample accepted after ``rst_core_n`` is given in
 FELIS-PPE Interface, section 7.1. An AHB transfer in the first cycle after
 ``hresetn`` is served.
+
+The reset sequence of the block is given below, for power-up and for any
+later reset.
+
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     Assert ``rst_core_n`` and ``hresetn``, each for one cycle of its own
+      clock or longer, in any order, with both clocks running.
+2     Release both, each on an edge of its own clock.
+3     Read STATUS until core_in_reset is 0. A CTRL write that sets the enable
+      before that has no effect.
+4     Write WIN_LEN, BUDGET_LO and BUDGET_HI, and the table if it has not been
+      written since power-up (FELIS-PPE Interface, section 6).
+5     Write CTRL with the enable set. The engine starts within 4 clk_core
+      cycles and admits no sample before that.
+====  ==========================================================================
 
 Power-up needs no special sequence. A single-cycle ``rst_core_n`` leaves every
 compute register known, in any order with ``hresetn``, and the engine stays
@@ -62,7 +117,43 @@ The prediction and window outputs are on the east edge, facing the trace unit,
 with ``trig_over_budget`` at the middle of that edge. The AHB pins, hclk and
 clk_core are on the north edge, and the resets and scan pins on the south edge.
 The port budgets that the chip must meet outside the block are those of
-FELIS-PPE Specification, section 11.
+FELIS-PPE Specification, section 11. Each counts from the mean clock arrival
+at the block's registers, which sign-off takes at the register nearest that
+mean. The hand-off SDC writes each budget as a delay from the clock edge at
+the block's clock pin: at an input the budget plus that register's late
+arrival (-max) or early arrival (-min), at an output the budget less them.
+The budgets of the ``func`` mode and
+the delays they resolve to in run r20 are given below, in ps. An input
+delay is the latest (-max) or earliest (-min) arrival at the pin after the
+clock edge at the clock pin, and an output delay the time that the chip's
+path from the pin takes beyond that edge. In ``shift`` every budget is 4,000
+ps (-max) and 0 (-min), against the same registers.
+
+=======================  ========  ===  ======  ======  ========  ========  ========  ========
+Ports                    Clock     Dir  Budget  Budget  SS -max   SS -min   FF -max   FF -min
+                                        -max    -min
+=======================  ========  ===  ======  ======  ========  ========  ========  ========
+``probe_*``              clk_core  in   410     0       754.0     297.8     623.9     186.5
+``pred_*``, ``win_*``    clk_core  out  365     0       21.0      -297.8    151.1     -186.5
+``trig_over_budget``     clk_core  out  455     0       111.0     -297.8    241.1     -186.5
+``rst_core_n``           clk_core  in   363.6   0       707.6     297.8     577.5     186.5
+``scan_in[0..6]``        clk_core  in   363.6   0       707.6     297.8     577.5     186.5
+``scan_out[0..6]``       clk_core  out  363.6   0       19.6      -297.8    149.7     -186.5
+AHB inputs               hclk      in   1250    0       1426.8    152.6     1360.8    96.2
+AHB outputs              hclk      out  1250    0       1073.2    -152.6    1139.2    -96.2
+``hresetn``              hclk      in   1000    0       1176.8    152.6     1110.8    96.2
+=======================  ========  ===  ======  ======  ========  ========  ========  ========
+
+The reference registers of run r20 are given below.
+
+========  ======  =====================================================
+Clock     Corner  Reference register
+========  ======  =====================================================
+clk_core  SS      ``u_set_table.g_pair_group.pair_read[331]$_DFF_P_/CLK``
+clk_core  FF      ``u_pair.products[28]$_DFF_P_/CLK``
+hclk      SS      ``u_ahb_regs.commit_index[3]$_DFFE_PP_/CLK``
+hclk      FF      ``u_ahb_regs.commit_index[5]$_DFFE_PP_/CLK``
+========  ======  =====================================================
 
 The keep-out of FELIS-PPE Specification, section 10.2 (20 x 20 um, in the
 northeast quadrant) is reserved for the cluster's process and thermal monitor.
@@ -132,10 +223,30 @@ abstract.
 
 VDD and VSS are the M9 straps of the block's mesh, which are its supply pins,
 and the chip grid joins them there. Signals of the block use M1 to M7 only, and
-M8 and M9 carry its supply. The block's own static drop, from its M9 pins, is
-held to the whole 3% per rail of FELIS-PPE Specification, section 10.3, with
-3.5 mW added for each memory. The chip's drop down to those pins adds to it,
-and is the chip's to budget.
+M8 and M9 carry its supply. The power of run r20 on the testbench's
+sustained workload at TT is given below. Each memory counts
+what its Liberty model gives plus the specification's 3.5 mW, so the total is
+an upper bound.
+
+==========================================  ==========
+Item                                        Power
+==========================================  ==========
+Memories, seven, each with 3.5 mW added     46.2 mW
+Logic, registers and clock trees            12.9 mW
+Total                                       59.1 mW
+==========================================  ==========
+
+The block's own static drop, from its M9 pins, is held to 3% per rail by
+FELIS-PPE Specification, section 10.3. Run r20 gives the figures below,
+and the rest of the 3% is the share that the block leaves to the chip's drop
+down to those pins.
+
+===========================  ==========
+Item                         Value
+===========================  ==========
+Worst drop of the block      2.7 mV, 0.39%
+Left to the chip             2.61% of the supply
+===========================  ==========
 
 5. Scan
 =======
@@ -145,9 +256,22 @@ Chains 0 to 6 are clocked by clk_core and chain 7 by hclk. In test mode
 ``scan_mode`` is 1 throughout, and ``scan_en`` is 1 to shift and 0 to capture,
 with both clocks at 10 ns in shift. ``scan_mode`` holds both internal resets
 inactive and opens every clock gate. ``hresetn`` still acts directly on the
-hclk registers, so the tester keeps it at 1 unless a pattern drives it. The
-length of each chain follows from the stitched netlist. In functional operation
-``scan_mode`` and ``scan_en`` are held at 0.
+hclk registers, so the tester keeps it at 1 unless a pattern drives it. In
+functional operation ``scan_mode`` and ``scan_en`` are held at 0. The chains
+of run r20 are given below.
+
+=====  ==============  ===============  ========  ======
+Chain  Input           Output           Clock     Length
+=====  ==============  ===============  ========  ======
+0      ``scan_in[0]``  ``scan_out[0]``  clk_core  516
+1      ``scan_in[1]``  ``scan_out[1]``  clk_core  517
+2      ``scan_in[2]``  ``scan_out[2]``  clk_core  517
+3      ``scan_in[3]``  ``scan_out[3]``  clk_core  517
+4      ``scan_in[4]``  ``scan_out[4]``  clk_core  517
+5      ``scan_in[5]``  ``scan_out[5]``  clk_core  517
+6      ``scan_in[6]``  ``scan_out[6]``  clk_core  517
+7      ``scan_in[7]``  ``scan_out[7]``  hclk      474
+=====  ==============  ===============  ========  ======
 
 The scan flop of the kit has only an inverted output, so the chains invert. A
 bit is complemented by every flop that it passes, and a bit that passes through
@@ -166,7 +290,18 @@ must see no more than 8 fF, so a repeater is placed close to the pin. The stop
 logic counts on the constant latency from probe to trigger of FELIS-PPE
 Interface, section 3.1, which PARAMS also reads.
 
-7. Build
+7. Estimates
+============
+
+The memory has only a typical view, which the SS and FF analyses derate by
+10% either way (FELIS-PPE Specification, section 11). The figures below rest
+on it and are estimates: the timing of every path into or out of a memory in
+the SS and FF models and in the hand-off SDC's sessions, the memories' share
+of the power in section 4 and the drop that follows from it, and the clock
+insertion of the memories' clock pins, which the earliest insertion of
+clk_core in section 2 can be.
+
+8. Build
 ========
 
 The Makefile at the top of the repository drives every step with the installed
