@@ -187,7 +187,7 @@ proc hang_memories {block entries master_name clock} {
             error "no clock arrival at $name"
         }
         [$buffer findITerm A] connect $chosen
-        puts [format "memory %s on %s from %s, %.1f um from its pin, arrival %.1f ps against mean %.1f" \
+        puts [format "memory %s on %s from %s, its leaf %.1f um from the pin, arrival %.1f ps against mean %.1f" \
             $name [$buffer getName] [$chosen getName] [expr {$best_distance / double($units)}] \
             $chosen_arrival $mean]
         incr index
