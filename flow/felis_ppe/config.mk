@@ -78,10 +78,17 @@ export PLACE_DENSITY              = 0.62
 export MAX_PLACE_STEP_COEF        = 1.02
 # Timing-driven placement diverged (GPL-0307) in five of eleven placements
 # of the closure changes: runs r13 and r18, and three retries of r18's
-# netlist at step limits of 1.01 and 1.00 and with revert disabled. Without
-# the mode that netlist converged. Repair after placement and after the tree
-# takes the timing instead.
-export GPL_TIMING_DRIVEN          = 0
+# netlist at step limits of 1.01 and 1.00 and with revert disabled. Runs
+# r19 and r20 placed without it, and repair after placement then put 5,961
+# buffers on the select, probe and crossbar nets (r17, timing-driven: 3,048),
+# which took the final utilization to 50.81%. Timing-driven placement places
+# its early repair's buffers with their nets. On the head's netlist it
+# diverged again at the default net weight limit, with fewer nets
+# reweighted, a larger step or a higher density, and converged with the
+# limit at 1.5: 3,484 buffers and 49.17% at global route (FELIS-PPE Run
+# Records, run r21).
+export GPL_TIMING_DRIVEN          = 1
+export GLOBAL_PLACEMENT_ARGS      = -timing_driven_net_weight_max 1.5
 # The routability loop never met its target (weighted congestion 1.04 in
 # nine rounds of run r12, for 1.1% inflation in the end), and its reverts to
 # the early snapshot ended in GPL-0307 once the reset change had gone in.
