@@ -79,7 +79,7 @@ export MAX_PLACE_STEP_COEF        = 1.02
 # Timing-driven placement diverged (GPL-0307) in five of eleven placements
 # of the closure changes: runs r13 and r18, and three retries of r18's
 # netlist at step limits of 1.01 and 1.00 and with revert disabled. Runs
-# r19 and r20 placed without it, and repair after placement then put 5,961
+# r19 and r20 placed without it, and repair after placement then put 6,028
 # buffers on the select, probe and crossbar nets (r17, timing-driven: 3,048),
 # which took the final utilization to 50.81%. Timing-driven placement places
 # its early repair's buffers with their nets. On the head's netlist it

@@ -195,7 +195,8 @@ proc hang_memories {block entries master_name clock} {
 }
 
 # Moves every pin in pins onto the leaf net that already drives most of
-# them, and sizes that leaf's buffer to master
+# them, or onto a leaf buffer of their own where that net is a trunk, and
+# sizes that leaf's buffer to master
 proc join_one_leaf {block pins master_name} {
     set counts [dict create]
     foreach pin $pins {
@@ -210,6 +211,35 @@ proc join_one_leaf {block pins master_name} {
         }
     }
     set leaf [$block findNet $leaf_name]
+    # A net that also drives clock buffers is a trunk: the registers get a
+    # leaf buffer of their own on it, at their centroid, so that no later
+    # step splits them (run r21 left the loop on such a net, and the trunk
+    # sink buffers then took 5 registers off it).
+    set trunk 0
+    foreach term [$leaf getITerms] {
+        if {![$term isOutputSignal] && [regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
+            set trunk 1
+        }
+    }
+    if {$trunk} {
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [[$pin getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set buffer [odb::dbInst_create $block [find_master $master_name] clkbuf_loop_leaf]
+        $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+        $buffer setPlacementStatus PLACED
+        set own [odb::dbNet_create $block clknet_loop_leaf]
+        $own setSigType CLOCK
+        [$buffer findITerm A] connect $leaf
+        [$buffer findITerm Y] connect $own
+        puts "net $leaf_name also drives clock buffers: leaf buffer [$buffer getName] added on it"
+        set leaf $own
+        set leaf_name [$own getName]
+    }
     foreach pin $pins {
         if {[[$pin getNet] getName] ne $leaf_name} {
             $pin disconnect
