@@ -61,17 +61,17 @@ and uncertainties of FELIS-PPE Specification, section 2. The block is timed
 with a ``BUFx8_ASAP7_75t_L`` driving each clock pin and a ``BUFx2_ASAP7_75t_L``
 driving every other input. Both clock pins are on the north edge, and the
 insertion delay of the block's trees is in its timing models. In the ``shift``
-mode both clocks run at 10 ns. The insertion delays of run r20 are given
+mode both clocks run at 10 ns. The insertion delays of run r22 are given
 below, in ps from the clock pin without derates, for the top's balancing. The
 mean is the arrival that the port budgets count from (section 3).
 
 =========  ======  ===============  ===============  ==========
 Clock      Corner  Earliest, rise   Latest, rise     Mean
 =========  ======  ===============  ===============  ==========
-clk_core   SS      279.0            350.7            320.9
-clk_core   FF      176.3            220.6            200.2
-hclk       SS      144.2            174.9            164.7
-hclk       FF      91.0             117.0            103.4
+clk_core   SS      292.6            361.1            333.9
+clk_core   FF      180.7            237.1            207.1
+hclk       SS      129.7            164.3            143.5
+hclk       FF      85.0             111.4            91.5
 =========  ======  ===============  ===============  ==========
 
 Each reset is asserted and released synchronously to its own clock, on an edge
@@ -123,7 +123,7 @@ mean. The hand-off SDC writes each budget as a delay from the clock edge at
 the block's clock pin: at an input the budget plus that register's late
 arrival (-max) or early arrival (-min), at an output the budget less them.
 The budgets of the ``func`` mode and
-the delays they resolve to in run r20 are given below, in ps. An input
+the delays they resolve to in run r22 are given below, in ps. An input
 delay is the latest (-max) or earliest (-min) arrival at the pin after the
 clock edge at the clock pin, and an output delay the time that the chip's
 path from the pin takes beyond that edge. In ``shift`` every budget is 4,000
@@ -133,26 +133,26 @@ ps (-max) and 0 (-min), against the same registers.
 Ports                    Clock     Dir  Budget  Budget  SS -max   SS -min   FF -max   FF -min
                                         -max    -min
 =======================  ========  ===  ======  ======  ========  ========  ========  ========
-``probe_*``              clk_core  in   410     0       754.0     297.8     623.9     186.5
-``pred_*``, ``win_*``    clk_core  out  365     0       21.0      -297.8    151.1     -186.5
-``trig_over_budget``     clk_core  out  455     0       111.0     -297.8    241.1     -186.5
-``rst_core_n``           clk_core  in   363.6   0       707.6     297.8     577.5     186.5
-``scan_in[0..6]``        clk_core  in   363.6   0       707.6     297.8     577.5     186.5
-``scan_out[0..6]``       clk_core  out  363.6   0       19.6      -297.8    149.7     -186.5
-AHB inputs               hclk      in   1250    0       1426.8    152.6     1360.8    96.2
-AHB outputs              hclk      out  1250    0       1073.2    -152.6    1139.2    -96.2
-``hresetn``              hclk      in   1000    0       1176.8    152.6     1110.8    96.2
+``probe_*``              clk_core  in   410     0       768.0     309.9     630.6     193.5
+``pred_*``, ``win_*``    clk_core  out  365     0       7.0       -309.9    144.4     -193.5
+``trig_over_budget``     clk_core  out  455     0       97.0      -309.9    234.4     -193.5
+``rst_core_n``           clk_core  in   363.6   0       721.6     309.9     584.2     193.5
+``scan_in[0..6]``        clk_core  in   363.6   0       721.6     309.9     584.2     193.5
+``scan_out[0..6]``       clk_core  out  363.6   0       5.6       -309.9    143.0     -193.5
+AHB inputs               hclk      in   1250    0       1404.7    133.1     1348.2    84.8
+AHB outputs              hclk      out  1250    0       1095.3    -133.1    1151.8    -84.8
+``hresetn``              hclk      in   1000    0       1154.7    133.1     1098.2    84.8
 =======================  ========  ===  ======  ======  ========  ========  ========  ========
 
-The reference registers of run r20 are given below.
+The reference registers of run r22 are given below.
 
 ========  ======  =====================================================
 Clock     Corner  Reference register
 ========  ======  =====================================================
-clk_core  SS      ``u_set_table.g_pair_group.pair_read[331]$_DFF_P_/CLK``
-clk_core  FF      ``u_pair.products[28]$_DFF_P_/CLK``
-hclk      SS      ``u_ahb_regs.commit_index[3]$_DFFE_PP_/CLK``
-hclk      FF      ``u_ahb_regs.commit_index[5]$_DFFE_PP_/CLK``
+clk_core  SS      ``u_pair.products[45]$_DFF_P_/CLK``
+clk_core  FF      ``u_gather.features[63]$_DFF_P_/CLK``
+hclk      SS      ``u_ahb_regs.commit_data[25]$_DFFE_PP_/CLK``
+hclk      FF      ``u_ahb_regs.table_data[6]$_SDFFE_PN0P_/CLK``
 ========  ======  =====================================================
 
 The keep-out of FELIS-PPE Specification, section 10.2 (20 x 20 um, in the
@@ -223,7 +223,7 @@ abstract.
 
 VDD and VSS are the M9 straps of the block's mesh, which are its supply pins,
 and the chip grid joins them there. Signals of the block use M1 to M7 only, and
-M8 and M9 carry its supply. The power of run r20 on the testbench's
+M8 and M9 carry its supply. The power of run r22 on the testbench's
 sustained workload at TT is given below. Each memory counts
 what its Liberty model gives plus the specification's 3.5 mW, so the total is
 an upper bound.
@@ -232,20 +232,20 @@ an upper bound.
 Item                                        Power
 ==========================================  ==========
 Memories, seven, each with 3.5 mW added     46.2 mW
-Logic, registers and clock trees            12.9 mW
-Total                                       59.1 mW
+Logic, registers and clock trees            12.6 mW
+Total                                       58.8 mW
 ==========================================  ==========
 
 The block's own static drop, from its M9 pins, is held to 3% per rail by
-FELIS-PPE Specification, section 10.3. Run r20 gives the figures below,
+FELIS-PPE Specification, section 10.3. Run r22 gives the figures below,
 and the rest of the 3% is the share that the block leaves to the chip's drop
 down to those pins.
 
 ===========================  ==========
 Item                         Value
 ===========================  ==========
-Worst drop of the block      2.7 mV, 0.39%
-Left to the chip             2.61% of the supply
+Worst drop of the block      3.1 mV, 0.44%
+Left to the chip             2.56% of the supply
 ===========================  ==========
 
 5. Scan
@@ -258,7 +258,7 @@ with both clocks at 10 ns in shift. ``scan_mode`` holds both internal resets
 inactive and opens every clock gate. ``hresetn`` still acts directly on the
 hclk registers, so the tester keeps it at 1 unless a pattern drives it. In
 functional operation ``scan_mode`` and ``scan_en`` are held at 0. The chains
-of run r20 are given below.
+of run r22 are given below.
 
 =====  ==============  ===============  ========  ======
 Chain  Input           Output           Clock     Length
