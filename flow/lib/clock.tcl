@@ -215,13 +215,7 @@ proc join_one_leaf {block pins master_name} {
     # leaf buffer of their own on it, at their centroid, so that no later
     # step splits them (run r21 left the loop on such a net, and the trunk
     # sink buffers then took 5 registers off it).
-    set trunk 0
-    foreach term [$leaf getITerms] {
-        if {![$term isOutputSignal] && [regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
-            set trunk 1
-        }
-    }
-    if {$trunk} {
+    if {[drives_clock_buffers $leaf]} {
         set sum_x 0
         set sum_y 0
         foreach pin $pins {
@@ -639,12 +633,17 @@ proc is_leaf_net {net} {
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
         return 0
     }
+    return [expr {![drives_clock_buffers $net]}]
+}
+
+# True when net drives a buffer or delay cell, as a trunk net does
+proc drives_clock_buffers {net} {
     foreach term [$net getITerms] {
         if {![$term isOutputSignal] && [regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
-            return 0
+            return 1
         }
     }
-    return 1
+    return 0
 }
 
 # Registers that the tree builder left on a trunk net, beside other clock
