@@ -61,7 +61,7 @@ and uncertainties of FELIS-PPE Specification, section 2. The block is timed
 with a ``BUFx8_ASAP7_75t_L`` driving each clock pin and a ``BUFx2_ASAP7_75t_L``
 driving every other input. Both clock pins are on the north edge, and the
 insertion delay of the block's trees is in its timing models. In the ``shift``
-mode both clocks run at 10 ns. The insertion delays of run r23 are given
+mode both clocks run at 10 ns. The insertion delays of the release run, r24, are given
 below, in ps from the clock pin without derates, for the top's balancing. The
 mean is the arrival that the port budgets count from (section 3).
 
@@ -123,7 +123,7 @@ mean. The hand-off SDC writes each budget as a delay from the clock edge at
 the block's clock pin: at an input the budget plus that register's late
 arrival (-max) or early arrival (-min), at an output the budget less them.
 The budgets of the ``func`` mode and
-the delays they resolve to in run r23 are given below, in ps. An input
+the delays they resolve to in the release run, r24, are given below, in ps. An input
 delay is the latest (-max) or earliest (-min) arrival at the pin after the
 clock edge at the clock pin, and an output delay the time that the chip's
 path from the pin takes beyond that edge. In ``shift`` every budget is 4,000
@@ -144,7 +144,7 @@ AHB outputs              hclk      out  1250    0       1095.3    -133.1    1151
 ``hresetn``              hclk      in   1000    0       1154.7    133.1     1098.2    84.8
 =======================  ========  ===  ======  ======  ========  ========  ========  ========
 
-The reference registers of run r23 are given below.
+The reference registers of the release run, r24, are given below.
 
 ========  ======  =====================================================
 Clock     Corner  Reference register
@@ -223,7 +223,7 @@ abstract.
 
 VDD and VSS are the M9 straps of the block's mesh, which are its supply pins,
 and the chip grid joins them there. Signals of the block use M1 to M7 only, and
-M8 and M9 carry its supply. The power of run r23 on the testbench's
+M8 and M9 carry its supply. The power of the release run, r24, on the testbench's
 sustained workload at TT is given below. Each memory counts
 what its Liberty model gives plus the specification's 3.5 mW, so the total is
 an upper bound.
@@ -237,7 +237,7 @@ Total                                       58.8 mW
 ==========================================  ==========
 
 The block's own static drop, from its M9 pins, is held to 3% per rail by
-FELIS-PPE Specification, section 10.3. Run r23 gives the figures below,
+FELIS-PPE Specification, section 10.3. The release run, r24, gives the figures below,
 and the rest of the 3% is the share that the block leaves to the chip's drop
 down to those pins.
 
@@ -258,7 +258,7 @@ with both clocks at 10 ns in shift. ``scan_mode`` holds both internal resets
 inactive and opens every clock gate. ``hresetn`` still acts directly on the
 hclk registers, so the tester keeps it at 1 unless a pattern drives it. In
 functional operation ``scan_mode`` and ``scan_en`` are held at 0. The chains
-of run r23 are given below.
+of the release run, r24, are given below.
 
 =====  ==============  ===============  ========  ======
 Chain  Input           Output           Clock     Length

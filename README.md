@@ -10,16 +10,17 @@ seven 256x128 SRAMs for the model-set table.
 
 ## Release 1.0
 
-This commit is release 1.0 of `felis_ppe`, tagged `v1.0` once its
-release run has passed. Its figures come from run r23, `make signoff` from
-a fresh clone of commit 9231ba3 with no commit pulled in (FELIS-PPE Run
-Records, section 24), which printed SIGNOFF PASS with the locked outline
-goal and passed every own check (18 of 18 steps). The release commit
-differs from 9231ba3 only in run records and documents, so its build gives the same databases. The release run, `make signoff`
-and then `signoff run signoff/felis_ppe.toml --release` from a fresh clone
-of this commit, is recorded in the run records once made.
+Release 1.0 of `felis_ppe` is commit 6fb659c, tagged `v1.0`. Its release
+run, r24 (FELIS-PPE Run Records, section 25), is `make signoff` from a
+fresh clone of that commit with no commit pulled in, which printed SIGNOFF
+PASS with the locked outline goal and passed every own check (18 of 18
+steps), and then `signoff run signoff/felis_ppe.toml --release` on its
+build, which printed SIGNOFF PASS with nothing open. Its final database is
+byte-identical to that of run r23, the closing run of commit 9231ba3
+(section 24), and the figures below are r24's. Commits after the release
+commit change only run records and documents.
 
-| Target | Specification | Run r23 (commit 9231ba3) |
+| Target | Specification | Release run r24 (commit 6fb659c) |
 |---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, 30 groups passed, 4 not applicable |
 | clk_core setup slack, SS, extracted, func | >= 0 at 909 ps | +14.3 ps |
@@ -45,7 +46,7 @@ of this commit, is recorded in the run records once made.
 Figures come from the run records, and throughput, latency and coverage
 from the bench of the same run. The memory figures rest on the
 typical-only fakeram model and are estimates. The figures of earlier runs,
-r1 to r22, are in the run records' table (section 1).
+r1 to r23, are in the run records' table (section 1).
 
 Closed: every target above; the four-state reset simulation with a
 one-cycle power-up reset in every order with `hresetn`; hold on
@@ -55,12 +56,12 @@ final utilization at its cause; the monitor corridor in the layout and the
 abstract, with its review and checks; the hand-off SDC resolved per mode
 and corner and the timing models checked against the flat block; the
 release views under views/, which every whole sign-off run rebuilds and
-compares. signoff/pending is empty.
+compares; the release run. signoff/pending is empty.
 
-Open: the release run itself, until it is recorded. A weakness stays:
+Open: nothing that sign-off or the own checks judge. A weakness stays:
 the channel between the probe strip and memory 0 is too narrow for the
 probe pipeline and its hold cells, which gave run r21's 22 pins over the
-slew and capacitance limits; r22 and r23 have none, without a fix aimed
+slew and capacitance limits; r22 to r24 have none, without a fix aimed
 at them, so a change ahead of the tree may bring them back. A trial with
 the memory row 6.48 um further east cut the largest legalization move from
 31.9 to 11.7 um and is not part of the release (it changes the floorplan,
