@@ -61,8 +61,9 @@ and uncertainties of FELIS-PPE Specification, section 2. The block is timed
 with a ``BUFx8_ASAP7_75t_L`` driving each clock pin and a ``BUFx2_ASAP7_75t_L``
 driving every other input. Both clock pins are on the north edge, and the
 insertion delay of the block's trees is in its timing models. In the ``shift``
-mode both clocks run at 10 ns. The insertion delays of the release run, r24, are given
-below, in ps from the clock pin without derates, for the top's balancing. The
+mode both clocks run at 10 ns. The insertion delays of the release run, r24,
+are given below, in ps from the clock pin without derates, for the top's
+balancing. The
 mean is the arrival that the port budgets count from (section 3).
 
 =========  ======  ===============  ===============  ==========
@@ -123,8 +124,8 @@ mean. The hand-off SDC writes each budget as a delay from the clock edge at
 the block's clock pin: at an input the budget plus that register's late
 arrival (-max) or early arrival (-min), at an output the budget less them.
 The budgets of the ``func`` mode and
-the delays they resolve to in the release run, r24, are given below, in ps. An input
-delay is the latest (-max) or earliest (-min) arrival at the pin after the
+the delays they resolve to in the release run, r24, are given below, in ps.
+An input delay is the latest (-max) or earliest (-min) arrival at the pin after the
 clock edge at the clock pin, and an output delay the time that the chip's
 path from the pin takes beyond that edge. In ``shift`` every budget is 4,000
 ps (-max) and 0 (-min), against the same registers.
@@ -223,8 +224,8 @@ abstract.
 
 VDD and VSS are the M9 straps of the block's mesh, which are its supply pins,
 and the chip grid joins them there. Signals of the block use M1 to M7 only, and
-M8 and M9 carry its supply. The power of the release run, r24, on the testbench's
-sustained workload at TT is given below. Each memory counts
+M8 and M9 carry its supply. The power of the release run, r24, on the
+testbench's sustained workload at TT is given below. Each memory counts
 what its Liberty model gives plus the specification's 3.5 mW, so the total is
 an upper bound.
 
@@ -237,8 +238,8 @@ Total                                       58.8 mW
 ==========================================  ==========
 
 The block's own static drop, from its M9 pins, is held to 3% per rail by
-FELIS-PPE Specification, section 10.3. The release run, r24, gives the figures below,
-and the rest of the 3% is the share that the block leaves to the chip's drop
+FELIS-PPE Specification, section 10.3. The release run, r24, gives the
+figures below, and the rest of the 3% is the share that the block leaves to the chip's drop
 down to those pins.
 
 ===========================  ==========
