@@ -90,6 +90,20 @@ switch $::env(FAULT) {
         $inst setPlacementStatus LOCKED
     }
 
+    probe_channel_narrow {
+        set strip [lindex [[$block findRegion $target(probe_strip_region)] getBoundaries] 0]
+        set west ""
+        foreach candidate [$block getInsts] {
+            if {[[$candidate getMaster] isBlock] && ($west eq "" || [[$candidate getBBox] xMin] < [[$west getBBox] xMin])} {
+                set west $candidate
+            }
+        }
+        set y [[$west getBBox] yMin]
+        $west setPlacementStatus PLACED
+        $west setLocation [expr {[$strip xMax] + round(($target(probe_channel_um) - 1.0) * $units)}] $y
+        $west setPlacementStatus LOCKED
+    }
+
     probe_north {
         place_pin -pin_name {probe_count[0]} -layer M5 \
             -location [list [expr {0.1 * [$die dx] / $units}] [expr {double([$die yMax]) / $units}]] \

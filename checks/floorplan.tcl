@@ -749,6 +749,29 @@ check macro_row "one row within $target(macro_row_gap_um) um of the core's south
         "rows [llength $bottoms], bottom [um [lindex $bottoms 0]] um, [um $gap] um above the core edge, M$west at the west end"
 }
 
+# Room for the probe pipeline and its hold buffers between the strip of P0
+# registers and the westmost memory
+check probe_channel "at least $target(probe_channel_um) um from the probe strip's east edge to the westmost memory" {
+    set region [$block findRegion $target(probe_strip_region)]
+    if {$region eq "NULL"} {
+        error "no region $target(probe_strip_region)"
+    }
+    set strip_east [[lindex [$region getBoundaries] 0] xMax]
+    set west ""
+    foreach inst $macros {
+        set x [[$inst getBBox] xMin]
+        if {$west eq "" || $x < $west} {
+            set west $x
+        }
+    }
+    if {$west eq ""} {
+        error "no memory"
+    }
+    set width [expr {$west - $strip_east}]
+    list [expr {$width >= round($target(probe_channel_um) * $units)}] \
+        "[um $width] um, strip to x = [um $strip_east] um, memory from x = [um $west] um"
+}
+
 # ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------

@@ -54,6 +54,16 @@ join_one_leaf $block $loop_pins BUFx16f_ASAP7_75t_L
 buffer_trunk_sinks $block 25 BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree existed, so
+# neighbours on a chain often hang on different leaves, and each such shift
+# path needed hold buffers. Each chain is ordered again by leaf.
+source $::env(FLOW_LIB_DIR)/scan.tcl
+scan_order_by_leaf {*sync*} $::env(RESULTS_DIR)/scan_chains.txt
+
+# ----------------------------------------------------------------------------
 # Port budgets and repair
 # ----------------------------------------------------------------------------
 
@@ -74,9 +84,66 @@ puts "clock arrival by register group (count, least, mean, most)"
 arrival_summary {u_probe_in.p0_* u_probe_in.p1_* u_set_table.* u_gather.* u_pair.* u_mac.* u_window.* u_ctrl.* u_ahb_regs.* u_table_load.*}
 repair_timing_helper
 
+# ----------------------------------------------------------------------------
+# Probe input paths in the probe strip
+# ----------------------------------------------------------------------------
+
+# Detailed placement keeps every cell that is not in a region's group out of
+# the region. The input buffers and hold buffers between the probe pins and
+# the P0 registers therefore went to the channel east of the strip, which
+# took it over full, while the strip stood half empty. They join the strip's
+# group before legalization.
+set strip_group [$block findGroup probe_strip]
+set joined 0
+foreach bterm [$block getBTerms] {
+    if {![string match probe_* [$bterm getName]]} {
+        continue
+    }
+    set path {}
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        set output [$inst findITerm Y]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || $output eq "NULL"} {
+            break
+        }
+        lappend path $inst
+        set net [$output getNet]
+    }
+
+    # Only a path that ends on a P0 register
+    if {$net eq "NULL" || [llength $loads] != 1 || ![string match {u_probe_in.p0_*} [$inst getName]]} {
+        continue
+    }
+    foreach inst $path {
+        if {[$inst getGroup] eq "NULL"} {
+            $strip_group addInst $inst
+            incr joined
+        }
+    }
+}
+puts "probe input buffers joined to the strip: $joined"
+
+# Probe channel before and after legalization
+set report [open $::env(REPORTS_DIR)/probe_channel.txt a]
+channel_hold_cells $report
+channel_bins $report "after the tree's hold repair, before its legalization" 4.2 15
+
 detailed_placement
 check_placement -verbose
 global_connect
+
+channel_moves $report $::placed_locations 5
+close $report
 
 report_clock_skew
 report_worst_slack -max

@@ -21,3 +21,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin disconnect
 }
 puts "memory clock pins taken off the tree: [llength $::memory_clock_pins]"
+
+# Probe channel after placement, and the placed locations, against which
+# the moves of the tree stage's legalization are counted
+source $::env(FLOW_LIB_DIR)/channel.tcl
+set report [open $::env(REPORTS_DIR)/probe_channel.txt w]
+channel_bins $report "after placement" 4.2 15
+close $report
+set ::placed_locations [channel_locations]

@@ -75,6 +75,8 @@ set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP
 read_parasitics
 read_constraints
 lassign [slack_line before] setup hold
+note "on entry: [sta::max_slew_violation_count] pins over the slew limit,\
+    [sta::max_capacitance_violation_count] over the capacitance limit"
 
 # ----------------------------------------------------------------------------
 # Port registers near the mean arrival

@@ -41,10 +41,16 @@ pins_spread $fabric north [expr {0.60 * $die_width}] [expr {$core_east - 2.0}] {
 
 # clk_core over the channel between M1 and M2, where crossbar meets MAC array
 set slots [plan_macro_slots]
-set clock_x [expr {[lindex $slots 2] - $::plan_channel / 2}]
-place_pin -pin_name clk_core -layer M7 -location [list $clock_x $core_north] \
+set macro_width [expr {double([[[ord::get_db] findMaster $::plan_macro_master] getWidth]) / $units}]
+if {$::plan_clock_pin_x <= [lindex $slots 1] + $macro_width || $::plan_clock_pin_x >= [lindex $slots 2]} {
+    utl::error FLW 915 "clk_core at x = $::plan_clock_pin_x um is not over the channel between M1 and M2."
+}
+place_pin -pin_name clk_core -layer M7 -location [list $::plan_clock_pin_x $core_north] \
     -pin_size {0.032 0.24} -force_to_die_boundary
 
 # Resets and scan on the south edge east of the macro row
+if {$::plan_test_pins_west < [plan_macro_row_end] + 2.0} {
+    utl::error FLW 916 "Test pins from x = $::plan_test_pins_west um reach the memory row's halo."
+}
 set test [concat [pins_named rst_core_n] [pins_named hresetn] [pins_named scan_*]]
-pins_spread $test south [expr {[plan_macro_row_end] + 4.0}] [expr {$core_east - 2.0}] {M5 M7}
+pins_spread $test south $::plan_test_pins_west [expr {$core_east - 2.0}] {M5 M7}

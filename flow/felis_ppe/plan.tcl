@@ -3,12 +3,21 @@
 # ----------------------------------------------------------------------------
 
 # Macro row, west to east, in um. M0 turns its pins west to the crossbar, the
-# others stand in pairs whose pin edges face a shared channel.
-set ::plan_west_strip   14.04
+# others stand in pairs whose pin edges face a shared channel. The west strip
+# in front of M0 holds the probe strip and the channel beside it, whose width
+# the specification derives from the probe pipeline's cells and hold buffers.
+set ::plan_west_strip   15.984
 set ::plan_channel      12.96
 set ::plan_back_gap      2.16
 set ::plan_orients      {MX R180 MX R180 MX R180 MX}
 set ::plan_macro_master fakeram_256x128
+
+# Clock pin on the north edge and the west end of the test pins on the south
+# edge, in um from the die's west edge. They keep the positions of the first
+# release, over the channel between M1 and M2 and east of the memory row, so
+# that the top level's abstract stays as it is when the row moves.
+set ::plan_clock_pin_x     58.118
+set ::plan_test_pins_west 182.438
 
 # Register regions, um from the core edge: the P0 input registers along the
 # west edge, the accumulator and output registers in the east column

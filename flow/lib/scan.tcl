@@ -213,6 +213,51 @@ proc scan_source_net {block port} {
     return $net
 }
 
+# Move flops whose name matches end_excludes away from the chain's end.
+# Items of order start with the instance.
+proc scan_clear_end {order end_excludes} {
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0} {
+        set name [[lindex $order $end 0] getName]
+        set excluded 0
+        foreach pattern $end_excludes {
+            if {[string match $pattern $name]} {
+                set excluded 1
+            }
+        }
+        if {!$excluded} {
+            break
+        }
+        incr end -1
+    }
+    if {$end < [llength $order] - 1} {
+        set tail [lrange $order [expr {$end + 1}] end]
+        set order [concat [lrange $order 0 [expr {$end - 1}]] $tail [list [lindex $order $end]]]
+    }
+    return $order
+}
+
+# Wire chain index in order from scan_in[index] to scan_out[index], and
+# write its lines to channel
+proc scan_connect_chain {block index clock order channel} {
+    set previous [scan_source_net $block "scan_in\[$index\]"]
+    puts $channel "chain $index $clock scan_in\[$index\] scan_out\[$index\] [llength $order]"
+    foreach flop $order {
+        set inst [lindex $flop 0]
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set qn [$inst findITerm QN]
+        set previous [$qn getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+            $qn connect $previous
+        }
+        puts $channel "  [string map {\\ {}} [$inst getName]]"
+    }
+    scan_connect_out $block "scan_out\[$index\]" $previous
+}
+
 # Stitch chains by location. chains is a list of {clock count}: each clock's
 # SDFH flops are split into count columns of equal size, west to east, and
 # the chains take scan_in[i] and scan_out[i] in that order. No chain ends on
@@ -253,45 +298,70 @@ proc scan_stitch {chains band_um end_excludes order_file} {
             set last  [expr {($total * ($column + 1)) / $count - 1}]
             set order [scan_order_column [lrange $flops $first $last] $band_um]
 
-            # Move a synchronizer stage away from the chain's end
-            set end [expr {[llength $order] - 1}]
-            while {$end > 0} {
-                set name [[lindex $order $end 0] getName]
-                set excluded 0
-                foreach pattern $end_excludes {
-                    if {[string match $pattern $name]} {
-                        set excluded 1
-                    }
-                }
-                if {!$excluded} {
-                    break
-                }
-                incr end -1
-            }
-            if {$end < [llength $order] - 1} {
-                set tail [lrange $order [expr {$end + 1}] end]
-                set order [concat [lrange $order 0 [expr {$end - 1}]] $tail [list [lindex $order $end]]]
-            }
-
-            set previous [scan_source_net $block "scan_in\[$index\]"]
-            puts $channel "chain $index $clock scan_in\[$index\] scan_out\[$index\] [llength $order]"
-            foreach flop $order {
-                set inst [lindex $flop 0]
-                set si [$inst findITerm SI]
-                $si disconnect
-                $si connect $previous
-                set qn [$inst findITerm QN]
-                set previous [$qn getNet]
-                if {$previous eq "NULL"} {
-                    set previous [odb::dbNet_create $block "[$inst getName]_scan"]
-                    $qn connect $previous
-                }
-                puts $channel "  [string map {\\ {}} [$inst getName]]"
-            }
-            scan_connect_out $block "scan_out\[$index\]" $previous
+            set order [scan_clear_end $order $end_excludes]
+            scan_connect_chain $block $index $clock $order $channel
             incr index
         }
     }
     close $channel
     utl::info FLW 905 "Scan stitch: $index chains written to $order_file."
+}
+
+# Order the chains again once the clock tree is built, so that consecutive
+# flops share a leaf net wherever the chain allows: the flops of each leaf
+# follow one another in their order of stitching, and the leaves come in the
+# order in which the chain first reached them. Every chain keeps its flops
+# and ports. The order file of the stitch is read and written again.
+proc scan_order_by_leaf {end_excludes order_file} {
+    set block [ord::get_db_block]
+    set by_name [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            dict set by_name [string map {\\ {}} [$inst getName]] $inst
+        }
+    }
+
+    set chains {}
+    set input [open $order_file]
+    foreach line [split [read $input] \n] {
+        if {[regexp {^chain ([0-9]+) (\S+) } $line -> index clock]} {
+            lappend chains [list $index $clock {}]
+        } elseif {[regexp {^  (\S+)$} $line -> name]} {
+            if {![dict exists $by_name $name]} {
+                utl::error FLW 906 "Scan flop $name of $order_file not found."
+            }
+            set chain [lindex $chains end]
+            lset chains end 2 [concat [lindex $chain 2] [list [dict get $by_name $name]]]
+        }
+    }
+    close $input
+
+    set channel [open $order_file w]
+    puts $channel "# chain index, clock, scan_in, scan_out, length, then flops in shift order from scan_in."
+    puts $channel "# Every stage inverts: SI takes the previous flop's QN. Names are unescaped."
+    puts $channel "# Ordered by clock leaf after the clock tree was built."
+    set changes 0
+    foreach chain $chains {
+        lassign $chain index clock flops
+        set rank [dict create]
+        set keyed {}
+        foreach inst $flops {
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            if {![dict exists $rank $leaf]} {
+                dict set rank $leaf [dict size $rank]
+            }
+            lappend keyed [list $inst [dict get $rank $leaf]]
+        }
+        set order [scan_clear_end [lsort -integer -index 1 $keyed] $end_excludes]
+        set previous ""
+        foreach item $order {
+            if {$previous ne "" && $previous != [lindex $item 1]} {
+                incr changes
+            }
+            set previous [lindex $item 1]
+        }
+        scan_connect_chain $block $index $clock $order $channel
+    }
+    close $channel
+    utl::info FLW 907 "Scan order by leaf: [llength $chains] chains, $changes changes of leaf along them."
 }
