@@ -77,7 +77,7 @@ set target(macro_row_gap_um)          2.0
 # FELIS-PPE Specification, section 10.2 (channel between the probe strip and
 # the westmost memory)
 set target(probe_strip_region)        probe_strip
-set target(probe_channel_um)          10.51
+set target(probe_channel_um)          10.43
 
 # ----------------------------------------------------------------------------
 # Layers

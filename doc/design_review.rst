@@ -7,8 +7,10 @@ each with its severity, the fix or the reason for none, and the test or run
 that covers it. Rows DR-01 to DR-14 come from the review of the plan, and rows
 R2-1 to R2-5 from the review of the fixed design. Rows R3-1 and R3-2 come from
 the four-state reset simulation and the testbench's power-up runs after RTL
-freeze, and rows C-1 onward from the review of the monitor corridor. Testbench runs are named by
-their plusarg, and the physical checks are those of the flow and of sign-off.
+freeze, rows C-1 onward from the review of the monitor corridor, and rows P-1
+to P-3 from the review of the wider probe channel of release 1.1. Testbench
+runs are named by their plusarg, and the physical checks are those of the
+flow and of sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +254,34 @@ their plusarg, and the physical checks are those of the flow and of sign-off.
      - note
      - None needed.
      - none
+   * - P-1
+     - The channel's derivation counted the 31 um2 of probe input buffers
+       that now lie in the strip and left out the leaf clock buffers of the
+       P1 and P2 registers (about 26 um2), took its hold buffers from a trial
+       with the row 1.62 um east, and named no source for its 62% density.
+       Its 8.51 um left 1.4 um2 of margin against the planned 8.53 um.
+     - serious
+     - The derivation drops the input buffers, adds release 1.0's clock
+       buffers in the channel and names ``PLACE_DENSITY``: 8.43 um, 0.10 um
+       under the plan. The channel is measured after the tree at the planned
+       position.
+     - floorplan check ``probe_channel`` (10.43 um, fault
+       ``probe_channel_narrow``), probe channel report of run r26
+   * - P-2
+     - Ordering a chain by leaf could end it on a synchronizer's first stage
+       (A on L1, S on L2, B on L1 becomes A, B, S), and a shift simulation
+       that reads the order of the stitch would expect the wrong bits.
+     - serious
+     - The order by leaf applies the stitch's end rule again and writes the
+       chain order file again, which the scan shift simulation reads. The
+       floorplan check's chain targets run on the final database.
+     - ``scan_chain_ends`` in ``make final-floorplan`` (fault
+       ``scan_end_sync``), scan shift simulation of ``make signoff``
+   * - P-3
+     - The count of release 1.0's hold buffers in the channel was given as
+       2,227 in the plan and 2,231 elsewhere.
+     - minor
+     - 2,231 was run r21's, counted at the cells' origins from x = 7.3 um.
+       The plan gives run r25's count, by the cells' centres between the
+       strip and the row cut.
+     - probe channel report (flow/lib/channel.tcl)

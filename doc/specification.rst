@@ -396,7 +396,9 @@ AHB pins and hclk (87)          north edge, east part
 ``clk_core``                    north edge, over the boundary between crossbar and MAC
                                 array, so that the root buffer stands in the logic
 Resets and scan pins (20)       south edge, east of the memory row
-Probe input registers           a strip along the whole west edge
+Probe input registers           a strip 5.4 um wide along the whole west edge, with the
+                                input and hold buffers between the probe pins and them
+Probe pipeline (P1, P2)         the channel between the probe strip and M0
 Crossbar                        over the select-group memories, next to the west strip
 Pair unit and MAC array         over the pair and coefficient memories
 Memories                        one row along the south edge, M0 at the west end
@@ -416,6 +418,52 @@ logic above the row. M0 faces the probe strip under the west end of the
 crossbar. The others form ``S`` and ``FS`` pairs (M1 and M2, M3 and M4, M5 and
 M6) whose pin edges face a shared channel holding the read registers and
 address chains of both.
+
+The memory row starts 15.984 um east of the core's west edge (x = 17.982 um
+on the die) and ends at x = 180.382 um. ``clk_core`` stands at x = 58.13 um,
+over the channel between M1 and M2 (x = 53.58 to 66.54 um), and the reset and
+scan pins start at x = 182.44 um. Both pin positions are those of release
+1.0, which the top level has placed against, and the flow checks that they
+still lie over that channel and clear of the memory row's 2 um halo.
+
+The probe strip holds the P0 registers, and with them the input buffers and
+hold buffers of the paths from the probe pins. Detailed placement keeps every
+cell that is not in a region's group out of the region, so these buffers join
+the strip's group once the clock tree's hold repair has made them. The channel
+east of the strip, up to the row cut in front of M0, holds the P1 and P2
+registers with their inverters, their leaf clock buffers and the hold buffers
+of their own paths, next to crossbar cells. The probe pipeline lies over 105
+um of the core height (y = 32 to 137 um). The channel's width is derived from
+the cell area measured there in release 1.0, at the 62% density that global
+placement aims at (``PLACE_DENSITY``), as given below.
+
+==========================================================  ============
+Item                                                        Value
+==========================================================  ============
+Cells in the channel after placement, release 1.0           455 um2
+Less the probe input buffers, which now lie in the strip    31 um2
+Clock buffers in the channel after the tree, release 1.0    26 um2
+Hold buffers left in the channel after the tree's repair    99 um2
+Channel width, (455 - 31 + 26 + 99) / (105 x 0.62)          8.43 um
+Channel of release 1.0, strip to row cut                    6.59 um
+Memory row moved east, 36 sites of 0.054 um                 1.944 um
+Channel now, strip to row cut (x = 7.40 to 15.93 um)        8.53 um
+Strip to M0, at least 8.43 um plus the 2 um halo            10.43 um
+==========================================================  ============
+
+The hold buffers were measured in a trial of the clock tree stage with the row
+1.62 um east, the input paths in the strip and the scan chains ordered by
+clock leaf (section 10.5). Release 1.0 put 227 um2 of hold buffers into its
+channel, 2,227 buffers of which 1,529 lay on the probe input paths. The row
+was first moved on an estimate that counted the input buffers and left out the
+clock buffers (8.51 um). The corrected figure leaves 0.10 um spare.
+
+Measured at this position after the clock tree, in run r26 (FELIS-PPE Run
+Records, section 28), the channel holds 628 um2 over the same height, or 70%.
+Of that, the P1 and P2 registers take 344 um2, clock buffers 29 um2 and hold
+buffers 64 um2. Placement used the extra width for 80 um2 more of other logic
+than release 1.0 had there after the tree, and the densest 4.2 x 15 um bin is
+at 86.6%.
 
 The keep-out holds the cluster's process and thermal monitor. It gets a hard
 placement blockage and routing blockages on M1 to M4, and rails and straps on
@@ -516,7 +564,13 @@ Memory clock pin from the register mean    45      45
 ---------
 
 Mux-D scan flops are swapped in after synthesis, and the chains are stitched by
-location after global placement. There are eight chains. Chains 0 to 6 are on
+location after global placement. Once the clock tree is built, each chain is
+ordered again by clock leaf. The flops of one leaf follow each other, and the
+leaves come in the order in which the chain first reached them, so that most
+shift paths run between flops of one leaf and need no hold buffer. A chain
+keeps its flops and ports, the rule on chain ends below is applied again, and
+the chain order that the scan shift simulation reads is written again. There
+are eight chains. Chains 0 to 6 are on
 clk_core and chain 7 is on hclk, so no chain crosses clocks. Reset
 synchronizers are not on a chain, and no chain ends on the first stage of a
 synchronizer. The memories are not scanned.

@@ -75,20 +75,25 @@ proc channel_cells {} {
 }
 
 # Cell area over bins that tile the probe strip (one column) and the channel
-# (columns of bin_width um), in rows of bin_height um from the core's south
-# edge. Each cell counts by its overlap with the bin. Cells that overlap one
-# another before legalization count in full, so a bin can read over 100%.
-# Writes one line per bin and the densest bin of each, with the share of
-# hold buffers.
+# (columns of about bin_width um), in rows of bin_height um from the core's
+# south edge. Each cell counts by its overlap with the bin. Cells that
+# overlap one another before legalization count in full, so a bin can read
+# over 100%. Writes one line per bin and the densest bin of each part, with
+# the share of hold buffers.
 proc channel_bins {channel label bin_width bin_height} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     lassign [channel_box] x0 y0 x1 y1 strip_x0
     set step_x [expr {round($bin_width * $units)}]
     set step_y [expr {round($bin_height * $units)}]
+    # A rest narrower than half a bin joins the last bin
     set columns [list [list strip $strip_x0 $x0]]
     for {set bx0 $x0} {$bx0 < $x1} {incr bx0 $step_x} {
-        lappend columns [list channel $bx0 [expr {min($bx0 + $step_x, $x1)}]]
+        set bx1 [expr {$x1 - ($bx0 + $step_x) < $step_x / 2 ? $x1 : $bx0 + $step_x}]
+        lappend columns [list channel $bx0 $bx1]
+        if {$bx1 == $x1} {
+            break
+        }
     }
     set rows {}
     for {set by0 $y0} {$by0 < $y1} {incr by0 $step_y} {
