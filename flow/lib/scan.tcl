@@ -169,14 +169,8 @@ proc scan_connect_out {block port net} {
     if {$load_term eq $bterm} {
         # A port without its buffer gets one beside its pin, so that no flop
         # drives the port wire
-        set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-        set name   [string map {[ _ ] {}} $port]
-        set buffer [odb::dbInst_create $block $master ${name}_buffer]
-        set pin    [lindex [$bterm getBPins] 0]
-        set box    [$pin getBBox]
-        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        $buffer setPlacementStatus PLACED
-        set port_net [odb::dbNet_create $block ${name}_port]
+        set buffer [scan_port_buffer $block $port]
+        set port_net [odb::dbNet_create $block "[string map {[ _ ] {}} $port]_port"]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $port_net
         $bterm connect $port_net
@@ -196,8 +190,10 @@ proc scan_connect_out {block port net} {
     }
 }
 
-# Net that feeds a chain's first SI: the scan_in port's net, or the output
-# of its port buffer.
+# Net that feeds a chain's first SI: the output of the scan_in port's
+# buffer. The scan_in ports have no load before stitching, so port buffering
+# left them without a buffer, and one is placed beside the pin here, as at
+# the scan_out ports. Sign-off wants a buffer between every port and logic.
 proc scan_source_net {block port} {
     set net [scan_port_net $block $port]
     foreach term [$net getITerms] {
@@ -210,7 +206,22 @@ proc scan_source_net {block port} {
             }
         }
     }
-    return $net
+    set buffer [scan_port_buffer $block $port]
+    [$buffer findITerm A] connect $net
+    set out [odb::dbNet_create $block "[$buffer getName]_out"]
+    [$buffer findITerm Y] connect $out
+    return $out
+}
+
+# A BUFx2 beside the pin of a port, not yet connected
+proc scan_port_buffer {block port} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set name   [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set box    [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
 }
 
 # Move flops whose name matches end_excludes away from the chain's end.
