@@ -61,18 +61,18 @@ and uncertainties of FELIS-PPE Specification, section 2. The block is timed
 with a ``BUFx8_ASAP7_75t_L`` driving each clock pin and a ``BUFx2_ASAP7_75t_L``
 driving every other input. Both clock pins are on the north edge, and the
 insertion delay of the block's trees is in its timing models. In the ``shift``
-mode both clocks run at 10 ns. The insertion delays of the release run, r24,
-are given below, in ps from the clock pin without derates, for the top's
+mode both clocks run at 10 ns. The insertion delays of run r27, which built
+the views under ``views/``, are given below, in ps from the clock pin without derates, for the top's
 balancing. The
 mean is the arrival that the port budgets count from (section 3).
 
 =========  ======  ===============  ===============  ==========
 Clock      Corner  Earliest, rise   Latest, rise     Mean
 =========  ======  ===============  ===============  ==========
-clk_core   SS      292.6            361.1            333.9
-clk_core   FF      180.7            237.1            207.1
-hclk       SS      129.7            164.3            143.5
-hclk       FF      85.0             111.4            91.5
+clk_core   SS      277.0            361.7            324.4
+clk_core   FF      178.2            226.1            201.1
+hclk       SS      123.0            163.6            143.6
+hclk       FF      80.6             112.6            91.9
 =========  ======  ===============  ===============  ==========
 
 Each reset is asserted and released synchronously to its own clock, on an edge
@@ -124,7 +124,7 @@ mean. The hand-off SDC writes each budget as a delay from the clock edge at
 the block's clock pin: at an input the budget plus that register's late
 arrival (-max) or early arrival (-min), at an output the budget less them.
 The budgets of the ``func`` mode and
-the delays they resolve to in the release run, r24, are given below, in ps.
+the delays they resolve to in run r27 are given below, in ps.
 An input delay is the latest (-max) or earliest (-min) arrival at the pin after the
 clock edge at the clock pin, and an output delay the time that the chip's
 path from the pin takes beyond that edge. In ``shift`` every budget is 4,000
@@ -134,27 +134,63 @@ ps (-max) and 0 (-min), against the same registers.
 Ports                    Clock     Dir  Budget  Budget  SS -max   SS -min   FF -max   FF -min
                                         -max    -min
 =======================  ========  ===  ======  ======  ========  ========  ========  ========
-``probe_*``              clk_core  in   410     0       768.0     309.9     630.6     193.5
-``pred_*``, ``win_*``    clk_core  out  365     0       7.0       -309.9    144.4     -193.5
-``trig_over_budget``     clk_core  out  455     0       97.0      -309.9    234.4     -193.5
-``rst_core_n``           clk_core  in   363.6   0       721.6     309.9     584.2     193.5
-``scan_in[0..6]``        clk_core  in   363.6   0       721.6     309.9     584.2     193.5
-``scan_out[0..6]``       clk_core  out  363.6   0       5.6       -309.9    143.0     -193.5
-AHB inputs               hclk      in   1250    0       1404.7    133.1     1348.2    84.8
-AHB outputs              hclk      out  1250    0       1095.3    -133.1    1151.8    -84.8
-``hresetn``              hclk      in   1000    0       1154.7    133.1     1098.2    84.8
+``probe_*``              clk_core  in   410     0       757.5     301.4     623.8     188.3
+``pred_*``, ``win_*``    clk_core  out  365     0       17.5      -301.4    151.2     -188.3
+``trig_over_budget``     clk_core  out  455     0       107.5     -301.4    241.2     -188.3
+``rst_core_n``           clk_core  in   363.6   0       711.1     301.4     577.4     188.3
+``scan_in[0..6]``        clk_core  in   363.6   0       711.1     301.4     577.4     188.3
+``scan_out[0..6]``       clk_core  out  363.6   0       16.1      -301.4    149.8     -188.3
+AHB inputs               hclk      in   1250    0       1405.0    132.3     1348.8    85.1
+AHB outputs              hclk      out  1250    0       1095.0    -132.3    1151.2    -85.1
+``hresetn``              hclk      in   1000    0       1155.0    132.3     1098.8    85.1
 =======================  ========  ===  ======  ======  ========  ========  ========  ========
 
-The reference registers of the release run, r24, are given below.
+The reference registers of run r27 are given below.
 
 ========  ======  =====================================================
 Clock     Corner  Reference register
 ========  ======  =====================================================
-clk_core  SS      ``u_pair.products[45]$_DFF_P_/CLK``
-clk_core  FF      ``u_gather.features[63]$_DFF_P_/CLK``
-hclk      SS      ``u_ahb_regs.commit_data[25]$_DFFE_PP_/CLK``
-hclk      FF      ``u_ahb_regs.table_data[6]$_SDFFE_PN0P_/CLK``
+clk_core  SS      ``u_pair.products[84]$_DFF_P_/CLK``
+clk_core  FF      ``u_mac.prediction[5]$_SDFF_PP0_/CLK``
+hclk      SS      ``u_ahb_regs.budget[20]$_SDFFE_PN1P_/CLK``
+hclk      FF      ``u_ahb_regs.budget[42]$_SDFFE_PN1P_/CLK``
 ========  ======  =====================================================
+
+The pins, their sides and positions and the abstract are those of release
+1.0 (commit 6fb659c). The floorplan inside changed, so the timing models
+changed. The table below compares the models of release 1.0 with those of
+run r27, in ps at the clock pin: the worst setup at SS and the worst hold at
+FF of each group of inputs, the latest clock-to-output at SS (late model, at
+the loads of FELIS-PPE Specification, section 11) and the earliest at FF
+(early model), and the clock insertion of section 2.
+
+=====================================  ===================  =============  =============
+Pins                                   Figure               Release 1.0    Run r27
+=====================================  ===================  =============  =============
+``probe_*``                            setup, SS            99.5           30.8
+``probe_*``                            hold, FF             142.4          131.9
+AHB inputs                             setup, SS            314.4          319.7
+AHB inputs                             hold, FF             45.8           49.6
+``rst_core_n``                         setup, SS            -66.6          -58.1
+``rst_core_n``                         hold, FF             151.6          133.2
+``hresetn``                            setup, SS            385.0          354.7
+``hresetn``                            hold, FF             23.6           21.0
+``pred_*``, ``win_*``                  output, latest SS    486.5          495.6
+``pred_*``, ``win_*``                  output, earliest FF  276.0          289.9
+``trig_over_budget``                   output, latest SS    482.6          478.1
+``trig_over_budget``                   output, earliest FF  271.5          266.7
+AHB outputs                            output, latest SS    304.3          284.9
+AHB outputs                            output, earliest FF  168.7          170.0
+clk_core insertion, SS                 earliest, latest     292.6, 361.1   277.0, 361.7
+clk_core insertion, FF                 earliest, latest     180.7, 237.1   178.2, 226.1
+hclk insertion, SS                     earliest, latest     129.7, 164.3   123.0, 163.6
+hclk insertion, FF                     earliest, latest     85.0, 111.4    80.6, 112.6
+=====================================  ===================  =============  =============
+
+The latest insertion of each clock moved by less than 12 ps, so the top's
+clock balancing need not change. The top must time its paths again with the
+new models: the prediction and window outputs leave up to 9 ps later at SS,
+and the probe inputs need 69 ps less setup and 10 ps less hold.
 
 The keep-out of FELIS-PPE Specification, section 10.2 (20 x 20 um, in the
 northeast quadrant) is reserved for the cluster's process and thermal monitor.
@@ -224,7 +260,7 @@ abstract.
 
 VDD and VSS are the M9 straps of the block's mesh, which are its supply pins,
 and the chip grid joins them there. Signals of the block use M1 to M7 only, and
-M8 and M9 carry its supply. The power of the release run, r24, on the
+M8 and M9 carry its supply. The power of run r27 on the
 testbench's sustained workload at TT is given below. Each memory counts
 what its Liberty model gives plus the specification's 3.5 mW, so the total is
 an upper bound.
@@ -233,20 +269,20 @@ an upper bound.
 Item                                        Power
 ==========================================  ==========
 Memories, seven, each with 3.5 mW added     46.2 mW
-Logic, registers and clock trees            12.6 mW
-Total                                       58.8 mW
+Logic, registers and clock trees            12.1 mW
+Total                                       58.3 mW
 ==========================================  ==========
 
 The block's own static drop, from its M9 pins, is held to 3% per rail by
-FELIS-PPE Specification, section 10.3. The release run, r24, gives the
+FELIS-PPE Specification, section 10.3. Run r27 gives the
 figures below, and the rest of the 3% is the share that the block leaves to the chip's drop
 down to those pins.
 
 ===========================  ==========
 Item                         Value
 ===========================  ==========
-Worst drop of the block      3.1 mV, 0.44%
-Left to the chip             2.56% of the supply
+Worst drop of the block      3.7 mV, 0.54%
+Left to the chip             2.46% of the supply
 ===========================  ==========
 
 5. Scan
@@ -259,7 +295,10 @@ with both clocks at 10 ns in shift. ``scan_mode`` holds both internal resets
 inactive and opens every clock gate. ``hresetn`` still acts directly on the
 hclk registers, so the tester keeps it at 1 unless a pattern drives it. In
 functional operation ``scan_mode`` and ``scan_en`` are held at 0. The chains
-of the release run, r24, are given below.
+of run r27 are given below. Each chain is ordered by clock leaf after the
+clock tree is built, so the order of its flops is that of the file
+``scan_chains.txt`` that the build writes beside its databases, and it
+changes with any new layout.
 
 =====  ==============  ===============  ========  ======
 Chain  Input           Output           Clock     Length

@@ -8,17 +8,61 @@ seven 256x128 SRAMs for the model-set table.
 
 ![routed layout](runs/route_r23.png)
 
+## Release 1.1, in progress
+
+Release 1.1 gives the probe pipeline and its hold cells room beside the
+probe strip, at their cause, and keeps the function, outline, pins,
+keep-out, corridor and every locked limit of release 1.0. Its changes are
+on main and are not signed off yet:
+
+- The memory row stands 1.944 um further east, so the channel between the
+  probe strip and memory 0 is 8.53 um wide, against 8.43 um derived from
+  the measured cells and hold buffers at the placement density (FELIS-PPE
+  Specification, section 10.2). The plan's review found three faults, which
+  are fixed (FELIS-PPE Design Review, rows P-1 to P-3), and the floorplan
+  check holds the channel's width. clk_core and the south pins keep their
+  positions, so the LEF abstract is byte-identical to release 1.0's.
+- The input and hold buffers of the probe inputs join the probe strip's
+  group, which placement had kept them out of, and the scan chains are
+  ordered again by clock leaf once the tree is built.
+- Every scan_in pin drives a buffer beside it.
+
+Run r27 (FELIS-PPE Run Records, sections 29 and 30), `make signoff` of
+commit bafae52, against release 1.0 as rebuilt by run r25:
+
+| Figure | Release 1.0 | Run r27 |
+|---|---|---|
+| Hold buffers, final database | 3,063 (310.7 um2) | 2,846 (276.7 um2) |
+| Hold buffers in the probe channel | 2,251 | 1,463 |
+| Densest channel bin after the tree's hold repair | 98.2% | 93.0% (97.2% unlegalized) |
+| Largest legalization move outside the clock tree | 31.9 um | 2.8 um |
+| Slew or capacitance pins before the ECO | 0 | 0 |
+| Setup, hold (sign-off) | +14.3 ps, +7.7 ps | +15.4 ps, +4.8 ps |
+| Port skew (limit 45.45 ps) | 28.4 ps | 36.1 ps |
+| Cells, utilization, power | 53,456, 49.16%, 58.8 mW | 53,234, 49.08%, 58.3 mW |
+
+Its sign-off run failed only on the views and the run record of release
+1.0, which the new layout changes. The timing models under views/ and
+runs/signoff.csv are now r27's, and the integration notes give r27's
+figures with a table of what changed at the pins. Still to do: the closing
+run, `make signoff` of one commit that gives SIGNOFF PASS with every own
+check passing, and then the release commit and its release run. Open: the
+P0 branch now arrives 15 ps before the register mean and the P1 registers
+after it, so the paths from P0 to P1 take about 1,100 hold buffers, and
+one P0 register hangs on a trunk net outside the probe branch.
+
 ## Release 1.0
 
-Release 1.0 of `felis_ppe` is commit 6fb659c, tagged `v1.0`. Its release
+Release 1.0 of `felis_ppe` is commit 6fb659c. Its release
 run, r24 (FELIS-PPE Run Records, section 25), is `make signoff` from a
 fresh clone of that commit with no commit pulled in, which printed SIGNOFF
 PASS with the locked outline goal and passed every own check (18 of 18
 steps), and then `signoff run signoff/felis_ppe.toml --release` on its
 build, which printed SIGNOFF PASS with nothing open. Its final database is
 byte-identical to that of run r23, the closing run of commit 9231ba3
-(section 24), and the figures below are r24's. Commits after the release
-commit change only run records and documents.
+(section 24), and the figures below are r24's. Run r25 rebuilt the same
+final database from that commit (section 26), which still builds with
+`make signoff` from its own checkout.
 
 | Target | Specification | Release run r24 (commit 6fb659c) |
 |---|---|---|
@@ -58,14 +102,11 @@ and corner and the timing models checked against the flat block; the
 release views under views/, which every whole sign-off run rebuilds and
 compares; the release run. signoff/pending is empty.
 
-Open: nothing that sign-off or the own checks judge. A weakness stays:
-the channel between the probe strip and memory 0 is too narrow for the
-probe pipeline and its hold cells, which gave run r21's 22 pins over the
-slew and capacitance limits; r22 to r24 have none, without a fix aimed
-at them, so a change ahead of the tree may bring them back. A trial with
-the memory row 6.48 um further east cut the largest legalization move from
-31.9 to 11.7 um and is not part of the release (it changes the floorplan,
-and has had neither the plan's review nor a whole run).
+Open in release 1.0: nothing that sign-off or the own checks judge. A
+weakness stays: the channel between the probe strip and memory 0 is too
+narrow for the probe pipeline and its hold cells, which gave run r21's 22
+pins over the slew and capacitance limits; r22 to r24 have none, without a
+fix aimed at them. Release 1.1 removes it at its cause (above).
 
 ## RTL freeze
 
@@ -113,7 +154,7 @@ measure:
 
 | Check | Target | Bad input it was seen to fail on |
 |---|---|---|
-| checks/floorplan.tcl | outline, keep-out, corridor, pin sides, memory orientation, scan chains, routing layers | 24 planted faults (make check-faults) |
+| checks/floorplan.tcl | outline, keep-out, corridor, pin sides, memory orientation, probe channel width, scan chains, routing layers | 25 planted faults (make check-faults) |
 | checks/vt_share.tcl | SLVT share | every cell in SLVT |
 | checks/clock_tree.tcl | insertion, skew, memory clocks, loop leaf, loop slack at SS and FF | register off the loop leaf, loop captured early, memory on the port |
 | checks/abstract.tcl | the LEF abstract's keep-out and corridor windows against the database | 8 planted faults (make check-abstract-fault) |
