@@ -74,8 +74,8 @@ set target(macro_read_end)            north
 # the memory halo of the core edge)
 set target(macro_row_gap_um)          2.0
 
-# FELIS-PPE Specification, section 10.2 (channel between the probe strip and
-# the westmost memory)
+# FELIS-PPE Specification, section 10.2 (from the probe strip to the westmost
+# memory: the derived 8.43 um of channel and the 2 um memory halo)
 set target(probe_strip_region)        probe_strip
 set target(probe_channel_um)          10.43
 
