@@ -42,7 +42,8 @@ commit bafae52, against release 1.0 as rebuilt by run r25:
 | Cells, utilization, power | 53,456, 49.16%, 58.8 mW | 53,234, 49.08%, 58.3 mW |
 
 Its sign-off run failed only on the views and the run record of release
-1.0, which the new layout changes. The timing models under views/ and
+1.0, which the new layout changes, and the other 17 steps of `make signoff`
+passed. The timing models under views/ and
 runs/signoff.csv are now r27's, and the integration notes give r27's
 figures with a table of what changed at the pins. Still to do: the closing
 run, `make signoff` of one commit that gives SIGNOFF PASS with every own
