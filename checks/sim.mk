@@ -7,7 +7,7 @@ SIM_DIR      ?= build/checks/sim
 SIM_RESULTS  ?= build/felis_ppe/results/asap7/felis_ppe/base
 SCAN_ODB     ?= $(SIM_RESULTS)/6_final.odb
 SCAN_NETLIST ?=
-SCAN_CHAINS  ?= $(SIM_RESULTS)/scan_chains.txt
+SCAN_CHAINS  ?= $(SIM_RESULTS)/scan_chains_leaf.txt
 SCAN_FAULT   ?= swap
 
 # A netlist given in SCAN_NETLIST is used in place of the database

@@ -272,8 +272,8 @@ flow and of sign-off.
        (A on L1, S on L2, B on L1 becomes A, B, S), and a shift simulation
        that reads the order of the stitch would expect the wrong bits.
      - serious
-     - The order by leaf applies the stitch's end rule again and writes the
-       chain order file again, which the scan shift simulation reads. The
+     - The order by leaf applies the stitch's end rule again and writes its
+       order to a file of its own, which the scan shift simulation reads. The
        floorplan check's chain targets run on the final database.
      - ``scan_chain_ends`` in ``make final-floorplan`` (fault
        ``scan_end_sync``), scan shift simulation of ``make signoff``

@@ -297,7 +297,7 @@ hclk registers, so the tester keeps it at 1 unless a pattern drives it. In
 functional operation ``scan_mode`` and ``scan_en`` are held at 0. The chains
 of run r27 are given below. Each chain is ordered by clock leaf after the
 clock tree is built, so the order of its flops is that of the file
-``scan_chains.txt`` that the build writes beside its databases, and it
+``scan_chains_leaf.txt`` that the build writes beside its databases, and it
 changes with any new layout.
 
 =====  ==============  ===============  ========  ======

@@ -569,7 +569,9 @@ ordered again by clock leaf. The flops of one leaf follow each other, and the
 leaves come in the order in which the chain first reached them, so that most
 shift paths run between flops of one leaf and need no hold buffer. A chain
 keeps its flops and ports, the rule on chain ends below is applied again, and
-the chain order that the scan shift simulation reads is written again. There
+the new order, which the scan shift simulation reads, goes to a file of its
+own, so that the stitch's order stays the input when the tree is built again.
+There
 are eight chains. Chains 0 to 6 are on
 clk_core and chain 7 is on hclk, so no chain crosses clocks. Reset
 synchronizers are not on a chain, and no chain ends on the first stage of a

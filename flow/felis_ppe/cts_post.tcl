@@ -59,9 +59,11 @@ buffer_trunk_sinks $block 25 BUFx4_ASAP7_75t_L
 
 # The chains were stitched by location before the tree existed, so
 # neighbours on a chain often hang on different leaves, and each such shift
-# path needed hold buffers. Each chain is ordered again by leaf.
+# path needed hold buffers. Each chain is ordered again by leaf. The order
+# goes to a file of its own, so that the stitch's order stays the input
+# when this stage runs again.
 source $::env(FLOW_LIB_DIR)/scan.tcl
-scan_order_by_leaf {*sync*} $::env(RESULTS_DIR)/scan_chains.txt
+scan_order_by_leaf {*sync*} $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_leaf.txt
 
 # ----------------------------------------------------------------------------
 # Port budgets and repair

@@ -322,8 +322,9 @@ proc scan_stitch {chains band_um end_excludes order_file} {
 # flops share a leaf net wherever the chain allows: the flops of each leaf
 # follow one another in their order of stitching, and the leaves come in the
 # order in which the chain first reached them. Every chain keeps its flops
-# and ports. The order file of the stitch is read and written again.
-proc scan_order_by_leaf {end_excludes order_file} {
+# and ports. The stitch's order file is read and the new order written to
+# leaf_file.
+proc scan_order_by_leaf {end_excludes order_file leaf_file} {
     set block [ord::get_db_block]
     set by_name [dict create]
     foreach inst [$block getInsts] {
@@ -347,7 +348,7 @@ proc scan_order_by_leaf {end_excludes order_file} {
     }
     close $input
 
-    set channel [open $order_file w]
+    set channel [open $leaf_file w]
     puts $channel "# chain index, clock, scan_in, scan_out, length, then flops in shift order from scan_in."
     puts $channel "# Every stage inverts: SI takes the previous flop's QN. Names are unescaped."
     puts $channel "# Ordered by clock leaf after the clock tree was built."
