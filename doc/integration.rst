@@ -10,7 +10,11 @@ eight emulation clusters. The views below are handed to the chip integration.
 ``make views`` builds each of them from the routed database into
 ``build/felis_ppe/views``, and the LEF abstract and the four timing models are
 also kept in the repository under ``views/``, where every whole sign-off run
-checks that the build gives them again.
+checks that the build gives them again. The committed views and the figures
+below are those of run r27. Run r28, the closing run of release 1.1, built
+the LEF abstract, the four timing models and the netlist again
+byte-identical, and its SPEF and hand-off SDC files differ from r27's only
+in their header lines (date, paths and the database's SHA-1).
 
 ===================  ======================  =================================  ==========================================
 View                 Target                  File                               Content

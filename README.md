@@ -6,51 +6,108 @@ clamped 32-bit power prediction, accumulates it over a programmable window and
 raises an over-budget trigger 9 cycles after the sample, at 1.1 GHz, with
 seven 256x128 SRAMs for the model-set table.
 
-![routed layout](runs/route_r23.png)
+![routed layout](runs/route_r28.png)
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 gives the probe pipeline and its hold cells room beside the
-probe strip, at their cause, and keeps the function, outline, pins,
-keep-out, corridor and every locked limit of release 1.0. Its changes are
-on main and are not signed off yet:
+This commit is release 1.1 of `felis_ppe`. Release 1.1 gives the probe
+pipeline and its hold cells room beside the probe strip, at their cause,
+and keeps the function, outline, pins, keep-out, corridor, testbench and
+every locked limit of release 1.0. Its figures come from run r28, `make
+signoff` from a fresh clone of commit 2861434 with no commit pulled in
+(FELIS-PPE Run Records, section 31), which printed SIGNOFF PASS with the
+locked outline goal and passed every own check (18 of 18 steps). The
+release commit differs from 2861434 only in run records and documents, so
+its build gives the same databases. The release run, `make signoff` and
+then `signoff run signoff/felis_ppe.toml --release` from a fresh clone of
+this commit, is recorded in the run records once made.
+
+What changed from release 1.0:
 
 - The memory row stands 1.944 um further east, so the channel between the
   probe strip and memory 0 is 8.53 um wide, against 8.43 um derived from
-  the measured cells and hold buffers at the placement density (FELIS-PPE
-  Specification, section 10.2). The plan's review found three faults, which
-  are fixed (FELIS-PPE Design Review, rows P-1 to P-3), and the floorplan
-  check holds the channel's width. clk_core and the south pins keep their
-  positions, so the LEF abstract is byte-identical to release 1.0's.
+  the measured cells, clock buffers and hold buffers at the placement
+  density (FELIS-PPE Specification, section 10.2). The plan's review found
+  three faults, which are answered (FELIS-PPE Design Review, rows P-1 to P-3),
+  and the floorplan check holds the channel's width. clk_core and the
+  south pins keep their positions, so the LEF abstract is byte-identical to
+  release 1.0's.
 - The input and hold buffers of the probe inputs join the probe strip's
-  group, which placement had kept them out of, and the scan chains are
-  ordered again by clock leaf once the tree is built.
+  group, which detailed placement had kept them out of.
+- The scan chains are ordered again by clock leaf once the tree is built,
+  which took the hold buffers on scan inputs from 664 to 160 at the tree
+  (FELIS-PPE Run Records, section 27).
 - Every scan_in pin drives a buffer beside it.
+- The timing models under views/ and the integration notes' figures are
+  renewed; the integration notes list what changed at the pins.
 
-Run r27 (FELIS-PPE Run Records, sections 29 and 30), `make signoff` of
-commit bafae52, against release 1.0 as rebuilt by run r25:
+| Target | Specification | Run r28 (commit 2861434) |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 groups passed, 4 not applicable |
+| clk_core setup slack, SS, extracted, func | >= 0 at 909 ps | +15.4 ps |
+| Hold slack, FF, extracted | >= 0 | +4.8 ps |
+| Port registers from the mean arrival | <= 45.45 ps | 36.1 ps |
+| Clock slew at register pins, TT | <= 60 ps | 41.5 ps |
+| Memory clock pins from the register mean | <= 45 ps at SS and FF | within |
+| Accumulate loop, single cycle | >= 0, no exception | +242.6 ps |
+| Accumulate loop on one clock leaf (own check) | one leaf | one |
+| Slew and capacitance limits | none over | none over, none before the ECO |
+| Throughput | 1 sample per cycle | 1.0 |
+| Probe to trigger latency | <= 15, constant | 9, constant |
+| Outline | <= 35,404 um2 (locked goal) | 35,403 um2 |
+| Probe channel (own check) | >= 10.43 um from the probe strip to memory 0 | 10.584 um |
+| Starting utilization | 48% | 49.1% routed |
+| SLVT share | <= 28% | 15.0% |
+| Cells | about 50,000 | 50,622 synthesized, 53,234 placed |
+| Static drop per rail | <= 3% | 0.54% |
+| Power (workload, TT) | none set | 58.3 mW (upper bound) |
+| DRC and LVS | clean | clean |
+| Line and branch coverage | 90% | 100%, 100% |
+| Own checks | all pass | 18 of 18 steps |
 
-| Figure | Release 1.0 | Run r27 |
+Figures come from the run records, and throughput, latency and coverage
+from the bench of the same run. The memory figures rest on the
+typical-only fakeram model and are estimates. The figures of earlier runs
+are in the run records' table (section 1).
+
+Before and after (FELIS-PPE Run Records, sections 27, 30 and 31). Release
+1.0's column was measured on run r25, which rebuilt release 1.0's final
+database byte for byte. The channel, hold-buffer and move figures of
+release 1.1 were measured on run r27's databases, which r28 built again
+(the placed and tree databases byte-identical, the final DEF, netlist and
+extraction identical).
+
+| Figure | Release 1.0 (r25) | Release 1.1 (r28) |
 |---|---|---|
 | Hold buffers, final database | 3,063 (310.7 um2) | 2,846 (276.7 um2) |
-| Hold buffers in the probe channel | 2,251 | 1,463 |
-| Densest channel bin after the tree's hold repair | 98.2% | 93.0% (97.2% unlegalized) |
+| Hold buffers in the probe channel, final | 2,251 | 1,463 |
+| Hold buffers after the tree | 2,999 | 2,374 |
+| Densest channel bin after the tree's hold repair | 98.2% | 93.0% (97.2% before legalization) |
+| Cells the tree's legalization moved over 5 um | 940 | 11 (clock tree) |
 | Largest legalization move outside the clock tree | 31.9 um | 2.8 um |
-| Slew or capacitance pins before the ECO | 0 | 0 |
+| Slew or capacitance pins before the ECO, at sign-off | 0, 0 | 0, 0 |
 | Setup, hold (sign-off) | +14.3 ps, +7.7 ps | +15.4 ps, +4.8 ps |
 | Port skew (limit 45.45 ps) | 28.4 ps | 36.1 ps |
-| Cells, utilization, power | 53,456, 49.16%, 58.8 mW | 53,234, 49.08%, 58.3 mW |
+| Cells, cell area, utilization | 53,456, 6,698.1 um2, 49.16% | 53,234, 6,670.3 um2, 49.08% |
+| Power, wire length | 58.8 mW, 411.4 mm | 58.3 mW, 394.9 mm |
 
-Its sign-off run failed only on the views and the run record of release
-1.0, which the new layout changes, and the other 17 steps of `make signoff`
-passed. The timing models under views/ and
-runs/signoff.csv are now r27's, and the integration notes give r27's
-figures with a table of what changed at the pins. Still to do: the closing
-run, `make signoff` of one commit that gives SIGNOFF PASS with every own
-check passing, and then the release commit and its release run. Open: the
-P0 branch now arrives 15 ps before the register mean and the P1 registers
-after it, so the paths from P0 to P1 take about 1,100 hold buffers, and
-one P0 register hangs on a trunk net outside the probe branch.
+Closed: every target above; the release's four aims (no channel bin over
+100% after the tree's hold repair, no legalization move over 15 um, no
+slew or capacitance pin left for the ECO, fewer hold cells than release
+1.0); the locked testbench equal to tb/; the channel's width derived,
+reviewed and checked; the views renewed with the LEF abstract unchanged.
+signoff/pending is empty.
+
+Open: the release run itself, until it is recorded. Weaknesses, not
+misses: the P0 clock branch now arrives about 15 ps before the register
+mean and the P1 registers after it, so the paths from P0 to P1 take about
+1,100 hold buffers, global route's repair added 472 hold buffers against
+65 in release 1.0, hold slack fell from +7.7 to +4.8 ps and port skew rose
+from 28.4 to 36.1 ps of 45.45 ps. One P0 register,
+`u_probe_in.p0_count[511]`, hangs on a trunk net outside the probe branch,
+which stopped a trial that fed the P0 branch from a later level. The probe
+inputs' buffers join the strip only after the tree; they could join it at
+placement, which needs a run.
 
 ## Release 1.0
 
@@ -145,10 +202,10 @@ From a clean checkout it builds every stage to GDS, with the ECO stage
 writes the hand-off views (`make views`: GDS, LEF, late and early Liberty
 at SS and FF, netlist, SPEF, and SDC of each mode at SS and FF), runs the
 whole `signoff run signoff/felis_ppe.toml` in both modes, and then the
-project's own checks. Run r22 took about 58 minutes to the routed
-database on 8 threads, 41 of them in detailed routing, with 22.5 GB at its
-peak, and 77 minutes to the end of the sign-off run; run r23 took 130
-minutes to the end of the own checks. The LEF abstract and the four timing
+project's own checks. Run r28 took 58 minutes to the routed database on
+8 threads, 41 of them in detailed routing, with 22.3 GB at its peak, 76
+minutes to the end of the sign-off run and 88 minutes to the end of the own
+checks (other runs took up to 144 minutes on the same inputs). The LEF abstract and the four timing
 models are kept under views/, and every whole sign-off run checks that the
 build gives them again. The own checks cover what the command does not
 measure:
