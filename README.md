@@ -10,17 +10,18 @@ seven 256x128 SRAMs for the model-set table.
 
 ## Release 1.1
 
-This commit is release 1.1 of `felis_ppe`. Release 1.1 gives the probe
-pipeline and its hold cells room beside the probe strip, at their cause,
-and keeps the function, outline, pins, keep-out, corridor, testbench and
-every locked limit of release 1.0. Its figures come from run r28, `make
-signoff` from a fresh clone of commit 2861434 with no commit pulled in
-(FELIS-PPE Run Records, section 31), which printed SIGNOFF PASS with the
-locked outline goal and passed every own check (18 of 18 steps). The
-release commit differs from 2861434 only in run records and documents, so
-its build gives the same databases. The release run, `make signoff` and
-then `signoff run signoff/felis_ppe.toml --release` from a fresh clone of
-this commit, is recorded in the run records once made.
+Release 1.1 of `felis_ppe` is commit 01f568d. It gives the probe pipeline
+and its hold cells room beside the probe strip, at their cause, and keeps
+the function, outline, pins, keep-out, corridor, testbench and every locked
+limit of release 1.0. Its release run, r29 (FELIS-PPE Run Records, section
+32), is `make signoff` from a fresh clone of that commit with no commit
+pulled in, which printed SIGNOFF PASS with the locked outline goal and
+passed every own check (18 of 18 steps), and then `signoff run
+signoff/felis_ppe.toml --release` on its build, which printed SIGNOFF PASS
+with nothing open. Its final database is byte-identical to that of run
+r28, the closing run of commit 2861434 (section 31), and the figures below
+are r28's and r29's. The repository keeps no tags, so the release is named
+by its commit.
 
 What changed from release 1.0:
 
@@ -41,7 +42,7 @@ What changed from release 1.0:
 - The timing models under views/ and the integration notes' figures are
   renewed; the integration notes list what changed at the pins.
 
-| Target | Specification | Run r28 (commit 2861434) |
+| Target | Specification | Release run r29 (commit 01f568d) |
 |---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, 30 groups passed, 4 not applicable |
 | clk_core setup slack, SS, extracted, func | >= 0 at 909 ps | +15.4 ps |
@@ -77,7 +78,7 @@ release 1.1 were measured on run r27's databases, which r28 built again
 (the placed and tree databases byte-identical, the final DEF, netlist and
 extraction identical).
 
-| Figure | Release 1.0 (r25) | Release 1.1 (r28) |
+| Figure | Release 1.0 (r25) | Release 1.1 (r28, r29) |
 |---|---|---|
 | Hold buffers, final database | 3,063 (310.7 um2) | 2,846 (276.7 um2) |
 | Hold buffers in the probe channel, final | 2,251 | 1,463 |
@@ -95,11 +96,11 @@ Closed: every target above; the release's four aims (no channel bin over
 100% after the tree's hold repair, no legalization move over 15 um, no
 slew or capacitance pin left for the ECO, fewer hold cells than release
 1.0); the locked testbench equal to tb/; the channel's width derived,
-reviewed and checked; the views renewed with the LEF abstract unchanged.
-signoff/pending is empty.
+reviewed and checked; the views renewed with the LEF abstract unchanged;
+the closing run and the release run. signoff/pending is empty.
 
-Open: the release run itself, until it is recorded. Weaknesses, not
-misses: the P0 clock branch now arrives about 15 ps before the register
+Open in release 1.1: nothing that sign-off or the own checks judge.
+Weaknesses, not misses: the P0 clock branch now arrives about 15 ps before the register
 mean and the P1 registers after it, so the paths from P0 to P1 take about
 1,100 hold buffers, global route's repair added 472 hold buffers against
 65 in release 1.0, hold slack fell from +7.7 to +4.8 ps and port skew rose
