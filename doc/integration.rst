@@ -12,9 +12,10 @@ eight emulation clusters. The views below are handed to the chip integration.
 also kept in the repository under ``views/``, where every whole sign-off run
 checks that the build gives them again. The committed views and the figures
 below are those of run r27. Run r28, the closing run of release 1.1, and
-run r29, its release run (commit 01f568d), built the LEF abstract, the four
-timing models and the netlist again byte-identical, and its SPEF and hand-off SDC files differ from r27's only
-in their header lines (date, paths and the database's SHA-1).
+run r29, its release run (commit 01f568d), each built the LEF abstract, the
+four timing models and the netlist again byte-identical; their SPEF and
+hand-off SDC files differ from r27's only in their header lines (date,
+paths and the database's SHA-1).
 
 ===================  ======================  =================================  ==========================================
 View                 Target                  File                               Content

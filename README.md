@@ -100,8 +100,8 @@ reviewed and checked; the views renewed with the LEF abstract unchanged;
 the closing run and the release run. signoff/pending is empty.
 
 Open in release 1.1: nothing that sign-off or the own checks judge.
-Weaknesses, not misses: the P0 clock branch now arrives about 15 ps before the register
-mean and the P1 registers after it, so the paths from P0 to P1 take about
+Weaknesses, not misses: the P0 clock branch now arrives about 15 ps
+before the register mean and the P1 registers after it, so the paths from P0 to P1 take about
 1,100 hold buffers, global route's repair added 472 hold buffers against
 65 in release 1.0, hold slack fell from +7.7 to +4.8 ps and port skew rose
 from 28.4 to 36.1 ps of 45.45 ps. One P0 register,
@@ -206,8 +206,8 @@ whole `signoff run signoff/felis_ppe.toml` in both modes, and then the
 project's own checks. Run r28 took 58 minutes to the routed database on
 8 threads, 41 of them in detailed routing, with 22.3 GB at its peak, 76
 minutes to the end of the sign-off run and 88 minutes to the end of the own
-checks (other runs took up to 144 minutes on the same inputs). The LEF abstract and the four timing
-models are kept under views/, and every whole sign-off run checks that the
+checks; run r24, release 1.0's release run, took 144 minutes, with
+stages up to 2.4 times slower than r23's on the same inputs. The LEF abstract and the four timing models are kept under views/, and every whole sign-off run checks that the
 build gives them again. The own checks cover what the command does not
 measure:
 
