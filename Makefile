@@ -194,23 +194,16 @@ include checks/Makefile.inc
 PYTEST      ?= /usr/bin/python3 -m pytest
 SIGNOFF_CFG := signoff/felis_ppe.toml
 PLACED_DB   := $(RESULTS)/3_place.odb
-CI_STEPS    := test-model test-function test-eco-model test-eco-function place ci-checks ci-floorplan ci-vt \
+CI_STEPS    := test-model test-function place ci-checks ci-floorplan ci-vt \
                check-faults test-early
 
-.PHONY: test-model test-function test-eco-model test-eco-function test-early ci-floorplan ci-vt ci
+.PHONY: test-model test-function test-early ci-floorplan ci-vt ci
 
 test-model:
 	$(PYTEST) -q -p no:cacheprovider model
 
 test-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
-
-# Release 1.2's patched copy (eco/eco.mk): its model, and the bench on its RTL
-test-eco-model: eco-src
-	$(PYTEST) -q -p no:cacheprovider $(ECO_SRC)/model
-
-test-eco-function: eco-src
-	signoff run signoff/felis_ppe_eco.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci-eco-function
 
 test-early:
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DB) --out $(BUILD_DIR)/signoff/ci-early
@@ -221,14 +214,18 @@ ci-floorplan:
 ci-vt:
 	$(MAKE) --no-print-directory check-vt VT_ODB=$(PLACED_DB)
 
-# Every step runs, and the closing line counts them
+# Every step runs, and the closing lines give each step's time and count
+# the steps
 define run_steps
-	@passed=0; failed=0; missed=""; \
+	@passed=0; failed=0; missed=""; times=""; begin=$$(date +%s); \
 	for step in $(2); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	    echo "== $$step"; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=pass; \
+	    else failed=$$((failed + 1)); missed="$$missed $$step"; result=FAIL; fi; \
+	    times="$$times$$(printf '%-26s %-4s %6d s' $$step $$result $$(($$(date +%s) - start)))\n"; \
 	done; \
+	printf "$(1) step times:\n$$times"; \
+	echo "$(1) took $$(($$(date +%s) - begin)) s"; \
 	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
 	echo "$(1): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -245,14 +242,13 @@ include flow/views.mk
 include checks/sim.mk
 include checks/handoff.mk
 include checks/abstract.mk
-include eco/eco.mk
 
 FINAL_DB       := $(RESULTS)/6_final.odb
 SIGNOFF_OUT    := $(BUILD_DIR)/signoff/$(DESIGN)
 SIGNOFF_STEPS  := final views check-abstract check-abstract-fault signoff-run final-floorplan final-vt check-clock \
                   check-clock-faults check-faults check-scan-shift check-scan-shift-fault \
                   check-reset-x check-reset-x-fault check-handoff-timing check-handoff-timing-fault \
-                  check-timing-models check-timing-models-fault $(ECO_STEPS)
+                  check-timing-models check-timing-models-fault
 FINAL_FAULTS   := $(BUILD_DIR)/checks/final
 
 .PHONY: signoff signoff-run final-floorplan final-vt
@@ -267,7 +263,6 @@ final-vt:
 	$(MAKE) --no-print-directory check-vt VT_ODB=$(FINAL_DB)
 
 # From a clean checkout: every stage to GDS, the views, the whole sign-off
-# run and the project's own checks, then the same for release 1.2's ECO on
-# release 1.1's database
+# run and the project's own checks
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))

@@ -66,7 +66,8 @@
       "+test=ahb_errors",
       "+test=all_sets",
       "+test=trigger",
-      "+test=power_up +power_up=after"
+      "+test=power_up +power_up=after",
+      "+test=trigger_mask"
     ]
   },
   "spec": "doc/specification.rst",

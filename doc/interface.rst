@@ -8,7 +8,8 @@ FELIS-PPE Interface
 FELIS-PPE has the ports below. Every functional port is a scalar or a packed
 vector, and every output is driven by a register. A reset value is the value
 that the reset of the port's own clock domain gives. This document describes
-release 1.2, which adds the trigger mask (section 3.2) to release 1.1.
+release 1.3, whose function is that of release 1.2: release 1.1 with the
+trigger mask (section 3.2).
 
 ====================  ===  =====  ========  =====  ==============================================
 Port                  Dir  Width  Clock     Reset  Description
@@ -253,11 +254,12 @@ PARAMS      15:8   macros         RO      MACROS
 PARAMS      23:16  latency        RO      L, in clk_core cycles
 ==========  =====  =============  ======  ==================================================
 
-CTRL.trig_mask was added in release 1.2. Release 1.1 reads it as 0 and
-ignores writes to it, so software written for release 1.1 runs unchanged. No
+CTRL.trig_mask was added in release 1.2, and releases 1.2 and 1.3 behave
+alike at every register. Release 1.1 reads it as 0 and ignores writes to it,
+so software written for release 1.1 runs unchanged. No
 register holds a release number. Software tells the releases apart by writing
 CTRL with bit 1 at 1 and bit 0 at 0 while the engine is stopped and reading
-CTRL back, which gives 0x2 on release 1.2 and 0x0 on release 1.1. On release
+CTRL back, which gives 0x2 on releases 1.2 and 1.3 and 0x0 on release 1.1. On release
 1.1 a write that sets both bits starts the engine with the trigger unmasked.
 STATUS bits 0, 1, 3 and 5 show the compute domain and are not changed by
 ``hresetn``. A write to STATUS clears bit 4 or 5 where the written value has a

@@ -617,6 +617,12 @@ and of hold in that view, 55 ps with the derate.
 12.1 Change
 -----------
 
+From release 1.3 on, the RTL, bench, model and cases carry the trigger mask
+themselves, and the block is built from them like any other function. This
+section records how release 1.2 added it to release 1.1; the patches, the ECO
+script and the ECO's sign-off configuration named below are in release 1.2's
+commit and left the repository with release 1.3.
+
 Release 1.2 adds the trigger mask of FELIS-PPE Interface, sections 3.2 and
 5.3, to release 1.1 as a functional ECO on release 1.1's routed database.
 Release 1.1's RTL, constraints, flow scripts and views stay as they are, so

@@ -216,11 +216,18 @@ class Outputs:
 class Engine:
     """Port-level behaviour while RUNNING: one entry per cycle of the probe port."""
 
-    def __init__(self, table, win_len_m1=0xFFFF, budget=BUDGET_MAX):
+    def __init__(self, table, win_len_m1=0xFFFF, budget=BUDGET_MAX, trig_mask=0):
         self.table = table
         self.window = Window(win_len_m1, budget)
+        self.trig_mask = trig_mask & 1
+        self.trigger = False
         self.pred_value = 0
         self.win_energy = 0
+
+    def start(self, win_len_m1, budget, trig_mask):
+        """The enable's hold copies, taken as the engine starts."""
+        self.window.configure(win_len_m1, budget)
+        self.trig_mask = trig_mask & 1
 
     def process(self, sample):
         if sample is None:
@@ -231,7 +238,9 @@ class Engine:
         self.pred_value = p
         if win_valid:
             self.win_energy = energy
-        return Outputs(1, p, int(win_valid), self.win_energy, int(trig))
+        # STATUS.trigger takes every trigger, the port only unmasked ones
+        self.trigger = self.trigger or trig
+        return Outputs(1, p, int(win_valid), self.win_energy, int(trig and not self.trig_mask))
 
     def run(self, cycles):
         """cycles: list of None or (set, counts) on the port; returns outputs per port cycle."""
@@ -266,6 +275,9 @@ TBL_DATA2 = 0x20
 TBL_DATA3 = 0x24
 TBL_COMMIT = 0x28
 PARAMS = 0x2C
+
+CTRL_ENABLE = 1 << 0
+CTRL_TRIG_MASK = 1 << 1
 
 REGISTER_NAMES = {
     CTRL: "CTRL", STATUS: "STATUS", WIN_LEN: "WIN_LEN", BUDGET_LO: "BUDGET_LO", BUDGET_HI: "BUDGET_HI",
@@ -353,12 +365,15 @@ class Registers:
         if addr in TABLE_REGISTERS and self.busy:
             return ERROR, None
         if addr == CTRL:
+            # trig_mask is written even while the enable is held at 0
+            trig_mask = wdata & CTRL_TRIG_MASK
             if self.core_in_reset:
+                self.ctrl = trig_mask
                 return OKAY, None
-            enable = wdata & 1
-            if enable and not self.ctrl:
-                self.hold = (self.win_len, (self.budget_hi << 32) | self.budget_lo)
-            self.ctrl = enable
+            enable = wdata & CTRL_ENABLE
+            if enable and not self.ctrl & CTRL_ENABLE:
+                self.hold = (self.win_len, (self.budget_hi << 32) | self.budget_lo, trig_mask >> 1)
+            self.ctrl = enable | trig_mask
         elif addr == STATUS:
             if wdata & STATUS_ERROR:
                 self.error = False
@@ -385,9 +400,9 @@ class Registers:
         return OKAY, None
 
     def core_reset(self):
-        """STATUS.core_in_reset rises. A busy commit is cancelled."""
+        """STATUS.core_in_reset rises. A busy commit is cancelled, and trig_mask stays."""
         self.core_in_reset = True
-        self.ctrl = 0
+        self.ctrl &= ~CTRL_ENABLE
         self.running = False
         self.active = False
         self.trigger = False

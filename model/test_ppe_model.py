@@ -175,6 +175,52 @@ def test_latency_nine():
 
 
 # ----------------------------------------------------------------------------
+# Trigger mask
+# ----------------------------------------------------------------------------
+
+# Window of three samples and budget 100, with one gap: a trigger on a closing
+# sample, one in mid-window and one on the first sample of a window
+EXAMPLE_PREDICTIONS = [40, 50, 20, None, 70, 60, 30, 120]
+
+
+def example_run(trig_mask):
+    counts = [0] * m.CHANNELS
+    table = {p: uniform_entry(bias=p) for p in EXAMPLE_PREDICTIONS if p is not None}
+    engine = m.Engine(table, win_len_m1=2, budget=100, trig_mask=trig_mask)
+    outs = engine.run([None if p is None else (p, counts) for p in EXAMPLE_PREDICTIONS])
+    return engine, outs[m.LATENCY:]
+
+
+def test_example_unmasked():
+    engine, outs = example_run(trig_mask=0)
+    assert [o.pred_value for o in outs] == [40, 50, 20, 20, 70, 60, 30, 120]
+    assert [o.win_valid for o in outs] == [0, 0, 1, 0, 0, 0, 1, 0]
+    assert [o.win_energy for o in outs] == [0, 0, 110, 110, 110, 110, 160, 160]
+    assert [o.trig_over_budget for o in outs] == [0, 0, 1, 0, 0, 1, 0, 1]
+    assert engine.trigger
+
+
+def test_example_masked():
+    engine, outs = example_run(trig_mask=1)
+    _, unmasked = example_run(trig_mask=0)
+    assert [o.trig_over_budget for o in outs] == [0] * len(outs)
+    for masked_out, plain_out in zip(outs, unmasked):
+        assert (masked_out.pred_valid, masked_out.pred_value, masked_out.win_valid, masked_out.win_energy) == \
+               (plain_out.pred_valid, plain_out.pred_value, plain_out.win_valid, plain_out.win_energy)
+    assert engine.trigger
+
+
+def test_mask_taken_at_start():
+    counts = [0] * m.CHANNELS
+    engine = m.Engine({1: uniform_entry(bias=5)}, win_len_m1=0, budget=0, trig_mask=1)
+    assert engine.process((1, counts)).trig_over_budget == 0
+    engine.start(0, 0, 0)
+    assert engine.process((1, counts)).trig_over_budget == 1
+    engine.start(0, 0, 1)
+    assert engine.process((1, counts)).trig_over_budget == 0
+
+
+# ----------------------------------------------------------------------------
 # Register interface
 # ----------------------------------------------------------------------------
 
@@ -222,28 +268,73 @@ def test_enable_copies_configuration():
     regs.access(1, m.BUDGET_LO, 99)
     regs.access(1, m.CTRL, 1)
     regs.access(1, m.BUDGET_LO, 5)
-    assert regs.hold == (7, (0xFFFF << 32) | 99)
+    assert regs.hold == (7, (0xFFFF << 32) | 99, 0)
     regs.access(1, m.CTRL, 1)
-    assert regs.hold == (7, (0xFFFF << 32) | 99)
+    assert regs.hold == (7, (0xFFFF << 32) | 99, 0)
 
 
 def test_core_reset_holds_enable():
     regs = m.Registers()
     regs.access(1, m.WIN_LEN, 7)
     regs.access(1, m.CTRL, 1)
-    assert regs.hold == (7, m.BUDGET_MAX)
+    assert regs.hold == (7, m.BUDGET_MAX, 0)
     regs.core_reset()
     assert regs.access(0, m.CTRL) == (m.OKAY, 0)
     assert regs.access(0, m.STATUS) == (m.OKAY, m.STATUS_CORE_RESET)
     regs.access(1, m.WIN_LEN, 3)
     assert regs.access(1, m.CTRL, 1) == (m.OKAY, None)
     assert regs.access(0, m.CTRL) == (m.OKAY, 0)
-    assert regs.hold == (7, m.BUDGET_MAX)
+    assert regs.hold == (7, m.BUDGET_MAX, 0)
     regs.core_reset_done()
     assert regs.access(0, m.CTRL) == (m.OKAY, 0)
     regs.access(1, m.CTRL, 1)
     assert regs.access(0, m.CTRL) == (m.OKAY, 1)
-    assert regs.hold == (3, m.BUDGET_MAX)
+    assert regs.hold == (3, m.BUDGET_MAX, 0)
+
+
+def test_trig_mask_read_back():
+    regs = m.Registers()
+    assert regs.access(1, m.CTRL, 0xFFFFFFFE) == (m.OKAY, None)
+    assert regs.access(0, m.CTRL) == (m.OKAY, m.CTRL_TRIG_MASK)
+    assert regs.hold is None
+    regs.access(1, m.CTRL, 0)
+    assert regs.access(0, m.CTRL) == (m.OKAY, 0)
+    regs.access(1, m.CTRL, 2, trans=m.HTRANS_BUSY)
+    regs.access(1, m.CTRL, 2, hsel=0)
+    assert regs.access(0, m.CTRL) == (m.OKAY, 0)
+
+
+def test_trig_mask_taken_by_enable_write():
+    regs = m.Registers()
+    regs.access(1, m.CTRL, 3)
+    assert regs.hold[2] == 1
+    regs.access(1, m.CTRL, 1)
+    assert regs.access(0, m.CTRL) == (m.OKAY, 1)
+    assert regs.hold[2] == 1
+    regs.access(1, m.CTRL, 2)
+    assert regs.access(0, m.CTRL) == (m.OKAY, 2)
+    assert regs.hold[2] == 1
+    regs.access(1, m.CTRL, 1)
+    assert regs.hold[2] == 0
+    regs.access(1, m.CTRL, 3)
+    assert regs.access(0, m.CTRL) == (m.OKAY, 3)
+    assert regs.hold[2] == 0
+
+
+def test_trig_mask_through_resets():
+    regs = m.Registers()
+    regs.access(1, m.CTRL, 3)
+    regs.core_reset()
+    assert regs.access(0, m.CTRL) == (m.OKAY, m.CTRL_TRIG_MASK)
+    regs.core_reset_done()
+    regs.access(1, m.CTRL, 1)
+    assert regs.access(0, m.CTRL) == (m.OKAY, 1)
+    assert regs.hold[2] == 0
+    regs.access(1, m.CTRL, 2)
+    regs.access(1, m.CTRL, 3)
+    regs.reset()
+    assert regs.access(0, m.CTRL) == (m.OKAY, 0)
+    assert regs.hold[2] == 1
 
 
 def test_core_reset_cancels_commit():

@@ -55,11 +55,14 @@ module felis_ppe
   logic                      state_active;
   logic                      trig_level;
   logic                      trig_clear_ack;
+  logic                      trig_hit;
+  logic                      trig_mask;
 
   // Fabric registers and table load
   logic                      ctrl_enable;
   logic [WIN_LEN_W-1:0]      hold_win_len_m1;
   logic [ENERGY_W-1:0]       hold_budget;
+  logic                      hold_trig_mask;
   logic                      trig_clear_req;
   logic                      commit_start;
   logic [MACRO_W-1:0]        commit_macro;
@@ -109,8 +112,9 @@ module felis_ppe
     .ctrl_enable       (ctrl_enable),
     .hold_win_len_m1   (hold_win_len_m1),
     .hold_budget       (hold_budget),
+    .hold_trig_mask    (hold_trig_mask),
     .table_write       (table_write),
-    .trigger           (trig_over_budget),
+    .trigger           (trig_hit),
     .trig_clear_req    (trig_clear_req),
     .fabric_reset_core (fabric_reset_core),
     .reset_seen        (reset_seen),
@@ -128,7 +132,8 @@ module felis_ppe
     .state_running     (state_running),
     .state_active      (state_active),
     .trig_clear_ack    (trig_clear_ack),
-    .trig_level        (trig_level)
+    .trig_level        (trig_level),
+    .trig_mask         (trig_mask)
   );
 
   ppe_ahb_regs u_ahb_regs (
@@ -154,6 +159,7 @@ module felis_ppe
     .ctrl_enable     (ctrl_enable),
     .hold_win_len_m1 (hold_win_len_m1),
     .hold_budget     (hold_budget),
+    .hold_trig_mask  (hold_trig_mask),
     .commit_start    (commit_start),
     .commit_macro    (commit_macro),
     .commit_index    (commit_index),
@@ -260,11 +266,13 @@ module felis_ppe
     .window_start     (window_start),
     .win_len_m1       (win_len_m1),
     .budget           (budget),
+    .trig_mask        (trig_mask),
     .pred_valid       (pred_valid),
     .pred_value       (pred_value),
     .win_valid        (win_valid),
     .win_energy       (win_energy),
-    .trig_over_budget (trig_over_budget)
+    .trig_over_budget (trig_hit),
+    .trig_out         (trig_over_budget)
   );
 
 endmodule

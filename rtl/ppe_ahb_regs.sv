@@ -30,6 +30,7 @@ module ppe_ahb_regs
   output logic                 ctrl_enable,
   output logic [WIN_LEN_W-1:0] hold_win_len_m1,
   output logic [ENERGY_W-1:0]  hold_budget,
+  output logic                 hold_trig_mask,
   output logic                 commit_start,
   output logic [MACRO_W-1:0]   commit_macro,
   output logic [SET_W-1:0]     commit_index,
@@ -226,12 +227,26 @@ module ppe_ahb_regs
     end
   end
 
+  // CTRL.trig_mask is read back as written; the engine uses the copy that the
+  // enable write holds.
+  logic trig_mask;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      trig_mask <= 1'b0;
+    end else if (done_write && hit_ctrl) begin
+      trig_mask <= ahb_hwdata[1];
+    end
+  end
+
   // Loaded only by the write that sets the enable, and kept through hresetn,
-  // because clk_core copies them some cycles after the enable crosses.
+  // because clk_core copies them some cycles after the enable crosses. The
+  // trigger mask is the one written with the enable.
   always_ff @(posedge hclk) begin
     if (done_write && hit_ctrl && ahb_hwdata[0] && !ctrl_enable) begin
       hold_win_len_m1 <= win_len_m1;
       hold_budget     <= budget;
+      hold_trig_mask  <= ahb_hwdata[1];
     end
   end
 
@@ -341,7 +356,7 @@ module ppe_ahb_regs
     read_value = '0;
     case (address)
       ADDR_CTRL: begin
-        read_value[0] = ctrl_enable;
+        read_value[1:0] = {trig_mask, ctrl_enable};
       end
       ADDR_STATUS: begin
         read_value[5:0] = {trig_sync, status_error, core_in_reset,

@@ -12,6 +12,7 @@ module ppe_ctrl
   input  logic                 ctrl_enable,
   input  logic [WIN_LEN_W-1:0] hold_win_len_m1,
   input  logic [ENERGY_W-1:0]  hold_budget,
+  input  logic                 hold_trig_mask,
   input  logic                 table_write,
   input  logic                 trigger,
   input  logic                 trig_clear_req,
@@ -28,7 +29,8 @@ module ppe_ctrl
   output logic                 state_running,
   output logic                 state_active,
   output logic                 trig_clear_ack,
-  output logic                 trig_level
+  output logic                 trig_level,
+  output logic                 trig_mask
 );
 
   // --------------------------------------------------------------------------
@@ -136,6 +138,7 @@ module ppe_ctrl
     if (start) begin
       win_len_m1 <= hold_win_len_m1;
       budget     <= hold_budget;
+      trig_mask  <= hold_trig_mask;
     end
   end
 

@@ -13,11 +13,13 @@ module ppe_window
   input  logic                 window_start,
   input  logic [WIN_LEN_W-1:0] win_len_m1,
   input  logic [ENERGY_W-1:0]  budget,
+  input  logic                 trig_mask,
   output logic                 pred_valid,
   output logic [PRED_W-1:0]    pred_value,
   output logic                 win_valid,
   output logic [ENERGY_W-1:0]  win_energy,
-  output logic                 trig_over_budget
+  output logic                 trig_over_budget,
+  output logic                 trig_out
 );
 
   logic [ENERGY_W-1:0]  energy;
@@ -113,15 +115,18 @@ module ppe_window
     end
   end
 
+  // trig_over_budget sets the sticky trigger; the port takes the masked copy
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       pred_valid       <= 1'b0;
       win_valid        <= 1'b0;
       trig_over_budget <= 1'b0;
+      trig_out         <= 1'b0;
     end else begin
       pred_valid       <= m3_valid;
       win_valid        <= m3_valid & window_close;
       trig_over_budget <= m3_valid & sum_over & ~base_over;
+      trig_out         <= m3_valid & sum_over & ~base_over & ~trig_mask;
     end
   end
 

@@ -12,13 +12,14 @@ odb   = "build/felis_ppe/results/asap7/felis_ppe/base/6_final.odb"
 gds   = "build/felis_ppe/results/asap7/felis_ppe/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Crossing of the enable's hold registers (the others are in the common file)
+# Crossing of the enable's hold registers, with the trigger mask's hold copy
+# (the others are in the common file)
 # ----------------------------------------------------------------------------
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ahb_regs.hold_win_len_m1", "u_ahb_regs.hold_budget"]
-reason = "held from the enable write; the shadows load only after the enable has passed its synchronizer"
+from   = ["u_ahb_regs.hold_win_len_m1", "u_ahb_regs.hold_budget", "u_ahb_regs.hold_trig_mask"]
+reason = "held from the enable write; the shadows and the trigger mask's compute copy load only after the enable has passed its synchronizer"
 
 # ----------------------------------------------------------------------------
 # Committed views

@@ -8,6 +8,14 @@ seven 256x128 SRAMs for the model-set table.
 
 ![routed layout of release 1.2, the ECO's cells marked in green](runs/route_r31.png)
 
+## Release 1.3, in progress
+
+Release 1.3 takes release 1.2's function into the source: rtl/, tb/,
+the model, the cases and design.json carry the trigger mask, and the
+block is built from them like any other function. eco/ and the ECO's
+sign-off configuration left the repository; they stay in release 1.2's
+commit. Its clock-tree work on the probe pipeline is not yet built.
+
 ## Release 1.2
 
 Release 1.2 of `felis_ppe` adds the trigger mask, CTRL bit 1 (FELIS-PPE
@@ -15,13 +23,14 @@ Interface, sections 3.2 and 5.3): with the mask taken at a start at 1,
 `trig_over_budget` stays 0 while STATUS.trigger still records every trigger,
 so software can watch the window energy against its budget without the
 trigger pin stopping the emulator. It is a functional ECO on release 1.1's
-routed database (FELIS-PPE Specification, section 12). Release 1.1's RTL,
-bench, constraints, flow scripts and views are unchanged, and `make` still
-rebuilds release 1.1 (commit 01f568d). The RTL, bench and model changes are
+routed database (FELIS-PPE Specification, section 12). It is built from
+its own commit, d70e321, where the RTL, bench and model changes are
 patches in eco/, which `make eco-src` applies to a copy under
 build/eco/src, the ECO is the scripted stage eco/eco.tcl, and
 signoff/felis_ppe_eco.toml signs it off with the same locked limits, a
-frozen layout and goals for cells added and nets rerouted.
+frozen layout and goals for cells added and nets rerouted:
+
+    git checkout d70e321 && make signoff
 
 Release 1.2 of `felis_ppe` is commit d70e321. Its release run, r32
 (FELIS-PPE Run Records, section 35), is `make signoff` from a fresh clone
@@ -81,7 +90,9 @@ signoff/felis_ppe.toml --release` on its build, which printed SIGNOFF PASS
 with nothing open. Its final database is byte-identical to that of run
 r28, the closing run of commit 2861434 (section 31), and the figures below
 are r28's and r29's. The repository keeps no tags, so the release is named
-by its commit.
+by its commit. It builds from that commit:
+
+    git checkout 01f568d && make signoff
 
 What changed from release 1.0:
 
@@ -250,13 +261,10 @@ which is the project's sign-off. Only SIGNOFF PASS is signed off.
     make ci
 
 It runs the model tests, `signoff run signoff/felis_ppe.toml --only
-lock,design,bench,coverage,mutants`, the patched copy's model tests and
-`signoff run signoff/felis_ppe_eco.toml --only lock,design,bench` (release
-1.2), the flow through detailed placement with its constraint, macro and
-supply checks, the floorplan, scan and SLVT checks with their bad-input
-tests, and `signoff run --early` on the placed database. Release 1.2's
-coverage and mutants run in `make signoff`, because they would take CI past
-its time.
+lock,design,bench,coverage,mutants`, the flow through detailed placement
+with its constraint, macro and supply checks, the floorplan, scan and SLVT
+checks with their bad-input tests, and `signoff run --early` on the placed
+database. It prints each step's time at the end.
 
 ## Sign-off
 
@@ -289,16 +297,6 @@ measure:
 | checks/sim (four-state reset) | no compute state or output unknown after a one-cycle power-up reset, in every order with hresetn | energy reset removed, start guards removed |
 | checks/handoff_timing.tcl | hand-off netlist, SPEF and SDC give sign-off's slacks within 1 ps | a budget dropped from the SDC |
 | checks/timing_models.tcl | late and early models against the flat block within 1 ps | one arc moved 5 ps, the late model used as the early one |
-
-| eco-lef-equal (cmp) | release 1.2's LEF abstract equal to release 1.1's | an abstract with a wider outline |
-
-After release 1.1, `make signoff` builds release 1.2 (eco/eco.mk): the
-patched copy (`make eco-src`), its synthesis for equiv (`make eco-synth`),
-the ECO on release 1.1's routed database with fill, final report and GDS
-(`make eco-final`), the ECO's views (`make eco-views`), `signoff run
-signoff/felis_ppe_eco.toml`, and the own checks above on the ECO's
-database, views and patched RTL. The faults of the own checks are planted
-on release 1.1 only.
 
 Flat timing across a hierarchy does not apply, because the block is one flat
 level. Open items, with their figures, are in signoff/pending.
