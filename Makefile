@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR ?= /tmp
 
-.PHONY: all prune synth floorplan global-place place cts grt route eco final ci-place ci-checks report ir image review outline clean
+.PHONY: all prune synth floorplan global-place place cts grt route eco final ci-place ci-checks report ir image review clock-groups power-groups outline clean
 
 all: place
 
@@ -133,10 +133,14 @@ ci-checks:
 	@mkdir -p $(REPORTS) $(LOGS)
 	@for sdc in $(CHECK_SDC); do \
 	    name=$$(basename $$sdc .sdc); \
-	    log=$(LOGS)/check_$$name.log; \
 	    CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$$(realpath $$sdc) CHECK_REPORT=$(REPORTS)/check_$$name.txt \
 	    CHECK_LEGALIZE=$(CHECK_LEGALIZE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_checks.tcl \
-	        RUN_LOG_NAME_STEM=check_$$name > /dev/null 2>&1; \
+	        RUN_LOG_NAME_STEM=check_$$name > /dev/null 2>&1 & \
+	done; \
+	wait; \
+	for sdc in $(CHECK_SDC); do \
+	    name=$$(basename $$sdc .sdc); \
+	    log=$(LOGS)/check_$$name.log; \
 	    sed -n '/^SDC READ BEGIN/,/^SDC READ END/p' $$log | grep -E 'WARNING|ERROR|Error' \
 	        && { echo "FAIL $$sdc: STA messages while reading it"; exit 1; }; \
 	    grep -q '^RESULT PASS' $$log || { grep -E '^FAIL|RESULT|Error' $$log; echo "FAIL $$sdc"; exit 1; }; \
@@ -178,6 +182,40 @@ review:
 	    scripts/review_timing.tcl > $(LOGS)/review_timing.log 2>&1
 	sed -n '/^# Worst setup slack/,$$p' $(LOGS)/review_timing.log | grep -v '^\[WARNING' | tee $(REPORTS)/review_timing.txt
 
+# Clock arrival and hold buffers by register group (scripts/clock_groups.tcl)
+# at SS and FF, on GROUPS_ODB with GROUPS_SPEF, and on the tree's database
+# with placement estimates, against whose hold buffers those added later
+# are counted
+GROUPS_ODB  ?= $(RESULTS)/6_final.odb
+GROUPS_SPEF ?= $(RESULTS)/6_final.spef
+GROUPS_TREE ?= $(RESULTS)/4_1_cts.odb
+GROUPS_OUT  ?= $(REPORTS)/clock_groups
+
+clock-groups:
+	@mkdir -p $(GROUPS_OUT)
+	@GROUPS_ODB=$(GROUPS_TREE) GROUPS_SPEF= GROUPS_CORNER=slow GROUPS_LIBS="$(call CORNER_LIBS,SLOW)" \
+	    GROUPS_BEFORE= GROUPS_NAMES=$(GROUPS_OUT)/tree_hold_names.txt \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/clock_groups.tcl > $(GROUPS_OUT)/tree_slow.txt 2>&1 \
+	    || { tail $(GROUPS_OUT)/tree_slow.txt; exit 1; }
+	@for corner in slow fast; do \
+	    case $$corner in slow) libs="$(call CORNER_LIBS,SLOW)" ;; *) libs="$(call CORNER_LIBS,FAST)" ;; esac; \
+	    GROUPS_ODB=$(GROUPS_ODB) GROUPS_SPEF=$(GROUPS_SPEF) GROUPS_CORNER=$$corner GROUPS_LIBS="$$libs" \
+	        GROUPS_BEFORE=$(GROUPS_OUT)/tree_hold_names.txt GROUPS_NAMES= \
+	        $(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/clock_groups.tcl > $(GROUPS_OUT)/final_$$corner.txt 2>&1 \
+	        || { tail $(GROUPS_OUT)/final_$$corner.txt; exit 1; }; \
+	done
+	@for file in tree_slow final_slow final_fast; do sed -n '/^# /,$$p' $(GROUPS_OUT)/$$file.txt; done
+
+# Power by group from the sign-off run's power table of the final database
+POWER_RUN ?= $(SIGNOFF_OUT)
+
+power-groups:
+	@mkdir -p $(REPORTS)
+	POWER_ODB=$(POWER_RUN)/layout/final.odb POWER_TSV=$(POWER_RUN)/power/instances.tsv \
+	POWER_OUT=$(REPORTS)/power_groups.txt $(OPENROAD) -exit -no_init -no_splash scripts/power_groups.tcl \
+	    > $(LOGS)/power_groups.log 2>&1 || { tail $(LOGS)/power_groups.log; exit 1; }
+	@cat $(REPORTS)/power_groups.txt
+
 # Outline from the synthesized netlist with scan flops
 outline:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/size_outline.tcl
@@ -194,15 +232,30 @@ include checks/Makefile.inc
 PYTEST      ?= /usr/bin/python3 -m pytest
 SIGNOFF_CFG := signoff/felis_ppe.toml
 PLACED_DB   := $(RESULTS)/3_place.odb
-CI_STEPS    := test-model test-function place ci-checks ci-floorplan ci-vt \
-               check-faults test-early
+# CI runs in two phases, and the steps of a phase side by side: the model,
+# the bench with coverage and mutants beside the flow to detailed placement,
+# then the checks of the placed database
+CI_PHASES   := test-model:test-function:place \
+               ci-checks:ci-floorplan:ci-vt:check-faults:test-early
 
-.PHONY: test-model test-function test-early ci-floorplan ci-vt ci
+.PHONY: test-model bench-cases test-function test-early ci-floorplan ci-vt ci
 
 test-model:
 	$(PYTEST) -q -p no:cacheprovider model
 
-test-function:
+# The bench (release 1.2's, locked) reads its cases from the folder of
+# release 1.2's patched copy, build/eco/src/tests/cases/. That folder is
+# staged here as a copy of tests/cases before any run of the bench, and
+# replaced when the cases change.
+BENCH_CASES := build/eco/src/tests/cases
+
+bench-cases:
+	@if ! diff -r -q tests/cases $(BENCH_CASES) > /dev/null 2>&1; then \
+	    rm -rf $(BENCH_CASES) && mkdir -p $(dir $(BENCH_CASES)) && cp -r tests/cases $(BENCH_CASES); \
+	fi
+	@diff -r -q tests/cases $(BENCH_CASES) > /dev/null || { echo "FAIL cases not staged in $(BENCH_CASES)"; exit 1; }
+
+test-function: bench-cases
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
 
 test-early:
@@ -214,15 +267,31 @@ ci-floorplan:
 ci-vt:
 	$(MAKE) --no-print-directory check-vt VT_ODB=$(PLACED_DB)
 
-# Every step runs, and the closing lines give each step's time and count
-# the steps
-define run_steps
-	@passed=0; failed=0; missed=""; times=""; begin=$$(date +%s); \
-	for step in $(2); do \
-	    echo "== $$step"; start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=pass; \
-	    else failed=$$((failed + 1)); missed="$$missed $$step"; result=FAIL; fi; \
-	    times="$$times$$(printf '%-26s %-4s %6d s' $$step $$result $$(($$(date +%s) - start)))\n"; \
+
+# Every step runs. The steps of each phase (a list joined by colons) run
+# side by side, each into a log of its own under build/steps, which is
+# printed in the list's order once the phase has ended; the closing lines
+# give each step's time and count the steps.
+STEP_LOGS = $(BUILD_DIR)/steps/$(1)
+
+define run_phases
+	@mkdir -p $(STEP_LOGS); passed=0; failed=0; missed=""; times=""; begin=$$(date +%s); \
+	for phase in $(2); do \
+	    steps=$$(echo $$phase | tr ':' ' '); \
+	    for step in $$steps; do \
+	        rm -f $(STEP_LOGS)/$$step.status; \
+	        ( start=$$(date +%s); \
+	          if $(MAKE) --no-print-directory $$step > $(STEP_LOGS)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+	          echo "$$result $$(($$(date +%s) - start))" > $(STEP_LOGS)/$$step.status ) & \
+	    done; \
+	    wait; \
+	    for step in $$steps; do \
+	        echo "== $$step"; cat $(STEP_LOGS)/$$step.log; \
+	        read result seconds < $(STEP_LOGS)/$$step.status || { result=FAIL; seconds=0; }; \
+	        if [ "$$result" = pass ]; then passed=$$((passed + 1)); \
+	        else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	        times="$$times$$(printf '%-26s %-4s %6d s' $$step $$result $$seconds)\n"; \
+	    done; \
 	done; \
 	printf "$(1) step times:\n$$times"; \
 	echo "$(1) took $$(($$(date +%s) - begin)) s"; \
@@ -232,7 +301,7 @@ define run_steps
 endef
 
 ci:
-	$(call run_steps,ci,$(CI_STEPS))
+	$(call run_phases,ci,$(CI_PHASES))
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -253,7 +322,7 @@ FINAL_FAULTS   := $(BUILD_DIR)/checks/final
 
 .PHONY: signoff signoff-run final-floorplan final-vt
 
-signoff-run:
+signoff-run: bench-cases
 	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)
 
 final-floorplan:
@@ -263,6 +332,6 @@ final-vt:
 	$(MAKE) --no-print-directory check-vt VT_ODB=$(FINAL_DB)
 
 # From a clean checkout: every stage to GDS, the views, the whole sign-off
-# run and the project's own checks
+# run and the project's own checks, one step after another
 signoff:
-	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+	$(call run_phases,signoff,$(SIGNOFF_STEPS))

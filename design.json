@@ -50,13 +50,13 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "build/eco/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=workload +seed=2",
       "+test=window",
       "+test=bubbles",
       "+test=reset_core +power_up=before",

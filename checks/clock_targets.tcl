@@ -19,3 +19,11 @@ set clock_target(memory_window_ps)           45
 set clock_target(memory_master)              fakeram_256x128
 set clock_target(loop_registers)             {u_window.energy*}
 set clock_target(loop_trigger)               {u_window.trig_over_budget*}
+
+# FELIS-PPE Specification, section 10.4: the registers of each probe
+# pipeline stage hang on that stage's branch
+set clock_target(probe_stages) {
+    P0 {u_probe_in.p0_*}
+    P1 {u_probe_in.p1_count*}
+    P2 {u_probe_in.p2_count*}
+}

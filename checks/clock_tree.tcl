@@ -123,6 +123,87 @@ foreach cell $energy {
 verdict loop_leaf [expr {[llength $energy] > 0 && [dict size $nets] == 1}] \
     "[llength $energy] energy registers on [dict size $nets] leaf nets ([join [dict keys $nets] {, }])"
 
+# ----------------------------------------------------------------------------
+# Probe pipeline branches
+# ----------------------------------------------------------------------------
+
+# Each register of a probe pipeline stage hangs on a leaf net, which drives
+# no clock buffer, and all registers of the stage meet two buffers above
+# their leaves, at one net: the stage's branch root. A register on a trunk
+# net, or on a leaf of another branch, fails its stage.
+proc clock_buffer_driver {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        return ""
+    }
+    return $inst
+}
+
+# A buffer or inverter on the net that drives a load of its own; the tree
+# builder's dummy loads drive nothing
+proc drives_buffers {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+foreach {stage patterns} $clock_target(probe_stages) {
+    set roots [dict create]
+    set on_trunk {}
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set matched 1
+            }
+        }
+        set master [$inst getMaster]
+        if {!$matched || ![$master isSequential] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        incr count
+        set net [[$inst findITerm CLK] getNet]
+        if {[drives_buffers $net]} {
+            lappend on_trunk "$name on [$net getName]"
+            continue
+        }
+        set root "no buffer two levels above [$net getName]"
+        for {set level 0} {$level < 2} {incr level} {
+            set buffer [clock_buffer_driver $net]
+            if {$buffer eq ""} {
+                break
+            }
+            set net [[$buffer findITerm A] getNet]
+        }
+        if {$level == 2} {
+            set root [$net getName]
+        }
+        dict lappend roots $root $name
+    }
+    set text [format "%d registers, %d on trunk nets%s, %d branch roots" $count [llength $on_trunk] \
+        [expr {[llength $on_trunk] ? " ([join [lrange $on_trunk 0 2] {, }])" : ""}] [dict size $roots]]
+    dict for {root names} $roots {
+        append text [format "; %s: %d" $root [llength $names]]
+    }
+    verdict probe_branch_$stage [expr {$count > 0 && [llength $on_trunk] == 0 && [dict size $roots] == 1
+        && ![string match "no buffer*" [lindex [dict keys $roots] 0]]}] $text
+}
+
 if {$corner eq "slow"} {
     set trigger [get_cells $clock_target(loop_trigger)]
     set paths [find_timing_paths -from $energy -to [concat $energy $trigger] -path_delay max]

@@ -411,6 +411,30 @@ switch $::env(FAULT) {
         puts "swapped $swapped cells to LVT"
     }
 
+    probe_on_trunk {
+        # One P0 register moved from its leaf to the branch net above it,
+        # a trunk net that drives the leaf buffers
+        set inst ""
+        foreach candidate [$block getInsts] {
+            if {[string match {u_probe_in.p0_count*} [$candidate getName]]} {
+                set inst $candidate
+                break
+            }
+        }
+        if {$inst eq ""} {
+            error "no P0 count register"
+        }
+        set pin [$inst findITerm CLK]
+        set leaf [[$pin getNet] getFirstOutput]
+        if {$leaf eq "NULL"} {
+            error "no leaf buffer above [$inst getName]"
+        }
+        set trunk [[[$leaf getInst] findITerm A] getNet]
+        $pin disconnect
+        $pin connect $trunk
+        puts "moved [$inst getName] to [$trunk getName]"
+    }
+
     memory_on_port {
         # A memory clocked straight from the port, ahead of every register
         foreach inst [$block getInsts] {

@@ -260,11 +260,21 @@ which is the project's sign-off. Only SIGNOFF PASS is signed off.
 
     make ci
 
-It runs the model tests, `signoff run signoff/felis_ppe.toml --only
-lock,design,bench,coverage,mutants`, the flow through detailed placement
-with its constraint, macro and supply checks, the floorplan, scan and SLVT
-checks with their bad-input tests, and `signoff run --early` on the placed
-database. It prints each step's time at the end.
+It runs, in two phases whose steps run side by side, the model tests,
+`signoff run signoff/felis_ppe.toml --only
+lock,design,bench,coverage,mutants` and the flow through detailed
+placement, then the constraint, macro and supply checks of the placed
+database, the floorplan, scan and SLVT checks, their bad-input tests and
+`signoff run --early` on it. Each step writes its log to build/steps/ci, and the
+closing lines give each step's time.
+
+The bench is release 1.2's, locked. It reads its cases from
+build/eco/src/tests/cases/, the folder of release 1.2's patched copy, so
+`make bench-cases` stages a copy of tests/cases there before any run of
+the bench, and design.json names both folders as the bench's data. The
+bench may hold twelve runs, and releases 1.1 and 1.2 ran thirteen between
+them, so the second workload seed runs as an `[[extra_bench]]` of the same
+bench files, which coverage and mutants count except at a release.
 
 ## Sign-off
 
