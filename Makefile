@@ -191,20 +191,27 @@ GROUPS_SPEF ?= $(RESULTS)/6_final.spef
 GROUPS_TREE ?= $(RESULTS)/4_1_cts.odb
 GROUPS_OUT  ?= $(REPORTS)/clock_groups
 
+# Release 1.3's aims: hold buffers in the final database, and those added
+# after the tree
+GROUPS_MAX_TOTAL ?= 2000
+GROUPS_MAX_ADDED ?= 100
+
 clock-groups:
 	@mkdir -p $(GROUPS_OUT)
 	@GROUPS_ODB=$(GROUPS_TREE) GROUPS_SPEF= GROUPS_CORNER=slow GROUPS_LIBS="$(call CORNER_LIBS,SLOW)" \
-	    GROUPS_BEFORE= GROUPS_NAMES=$(GROUPS_OUT)/tree_hold_names.txt \
+	    GROUPS_BEFORE= GROUPS_NAMES=$(GROUPS_OUT)/tree_hold_names.txt GROUPS_MAX_TOTAL= GROUPS_MAX_ADDED= \
 	    $(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/clock_groups.tcl > $(GROUPS_OUT)/tree_slow.txt 2>&1 \
 	    || { tail $(GROUPS_OUT)/tree_slow.txt; exit 1; }
 	@for corner in slow fast; do \
 	    case $$corner in slow) libs="$(call CORNER_LIBS,SLOW)" ;; *) libs="$(call CORNER_LIBS,FAST)" ;; esac; \
 	    GROUPS_ODB=$(GROUPS_ODB) GROUPS_SPEF=$(GROUPS_SPEF) GROUPS_CORNER=$$corner GROUPS_LIBS="$$libs" \
 	        GROUPS_BEFORE=$(GROUPS_OUT)/tree_hold_names.txt GROUPS_NAMES= \
-	        $(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/clock_groups.tcl > $(GROUPS_OUT)/final_$$corner.txt 2>&1 \
-	        || { tail $(GROUPS_OUT)/final_$$corner.txt; exit 1; }; \
+	        GROUPS_MAX_TOTAL=$(GROUPS_MAX_TOTAL) GROUPS_MAX_ADDED=$(GROUPS_MAX_ADDED) \
+	        $(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/clock_groups.tcl > $(GROUPS_OUT)/final_$$corner.txt 2>&1; \
+	    grep -q '^# Hold buffers' $(GROUPS_OUT)/final_$$corner.txt || { tail $(GROUPS_OUT)/final_$$corner.txt; exit 1; }; \
 	done
 	@for file in tree_slow final_slow final_fast; do sed -n '/^# /,$$p' $(GROUPS_OUT)/$$file.txt; done
+	@! grep -q '^FAIL' $(GROUPS_OUT)/final_slow.txt $(GROUPS_OUT)/final_fast.txt
 
 # Power by group from the sign-off run's power table of the final database
 POWER_RUN ?= $(SIGNOFF_OUT)
@@ -317,7 +324,7 @@ SIGNOFF_OUT    := $(BUILD_DIR)/signoff/$(DESIGN)
 SIGNOFF_STEPS  := final views check-abstract check-abstract-fault signoff-run final-floorplan final-vt check-clock \
                   check-clock-faults check-faults check-scan-shift check-scan-shift-fault \
                   check-reset-x check-reset-x-fault check-handoff-timing check-handoff-timing-fault \
-                  check-timing-models check-timing-models-fault
+                  check-timing-models check-timing-models-fault clock-groups power-groups
 FINAL_FAULTS   := $(BUILD_DIR)/checks/final
 
 .PHONY: signoff signoff-run final-floorplan final-vt

@@ -20,6 +20,9 @@ set clock_target(memory_master)              fakeram_256x128
 set clock_target(loop_registers)             {u_window.energy*}
 set clock_target(loop_trigger)               {u_window.trig_over_budget*}
 
+# Release 1.3's aim for the accumulate loop
+set clock_target(loop_slack_aim_ps)          200
+
 # FELIS-PPE Specification, section 10.4: the registers of each probe
 # pipeline stage hang on that stage's branch
 set clock_target(probe_stages) {

@@ -212,6 +212,8 @@ if {$corner eq "slow"} {
     } else {
         set slack [get_property [lindex $paths 0] slack]
         verdict loop_slack [expr {$slack >= 0}] [format "worst %.1f ps at SS, setup" $slack]
+        verdict loop_slack_aim [expr {$slack >= $clock_target(loop_slack_aim_ps)}] \
+            [format "worst %.1f ps at SS (at least %.0f)" $slack $clock_target(loop_slack_aim_ps)]
         report_checks -from $energy -to [concat $energy $trigger] -path_delay max \
             -fields {fanout cap slew} -digits 1
     }

@@ -8,10 +8,13 @@ that covers it. Rows DR-01 to DR-14 come from the review of the plan, and rows
 R2-1 to R2-5 from the review of the fixed design. Rows R3-1 and R3-2 come from
 the four-state reset simulation and the testbench's power-up runs after RTL
 freeze, rows C-1 onward from the review of the monitor corridor, rows P-1 to
-P-3 from the review of the wider probe channel of release 1.1, and rows E-1
+P-3 from the review of the wider probe channel of release 1.1, rows E-1
 to E-11 from the review of release 1.2's trigger mask ECO (FELIS-PPE
 Specification, section 12), which worked concrete cases through the interface,
-the RTL patch and the ECO script. Testbench runs are named by their plusarg,
+the RTL patch and the ECO script, and rows T-1 to T-5 from the review of
+release 1.3's probe pipeline tree (FELIS-PPE Specification, section 10.4),
+which worked hold, setup and skew cases through its first version with the
+ASAP7 libraries' delays. Testbench runs are named by their plusarg,
 and the physical checks are those of the flow and of sign-off.
 
 .. list-table::
@@ -363,3 +366,45 @@ and the physical checks are those of the flow and of sign-off.
      - FELIS-PPE Interface, section 5.2, gives the detection by read-back,
        and sections 3.1 and 5.3 are reworded.
      - none
+   * - T-1
+     - The clock gate heading P1 and P2 is slower than P0's BUFx12f head and
+       hands its root a slow edge, so P1 and P2 land about 15 ps after P0 at
+       SS and 6.5 ps at FF. With 19 ps of slack before repair against the
+       15 ps margin, about 350 of the 512 P0 to P1 pairs would take a hold
+       buffer, not 100.
+     - moderate
+     - Each group has a trunk buffer of its own, whose feed and size place
+       P0 5 ps before the register mean, P1 12 ps before P0 and P2 12 ps
+       before P1. The tree stage's first trial, with equal branches, put P1
+       7.6 ps after P0 and took 2,441 hold buffers.
+     - runs r33a to r33c, ``clock-groups`` report
+   * - T-2
+     - The heads, roots and branch buffers belong to no placement group,
+       and a branch buffer 2 um east of the easternmost leaf of its quarter
+       would stand on M0's halo beside the two southern quarters.
+     - moderate
+     - Only the probe strip is a region, and the P0 head stands among P0's
+       leaf buffers in the channel. Each branch buffer stands at the mean x
+       of its quarter's leaves. Legalization's moves of the tree stage are
+       listed in its channel report.
+     - ``probe_channel.txt`` of each tree stage run
+   * - T-3
+     - The general rule for memory clocks would hang M0 and M1 on the
+       register tree, about 18 ps after P0 at FF, against the new
+       subsection.
+     - minor
+     - The general paragraph names the select-group memories as the
+       exception. They hang on a branch buffer of their own below P0's root.
+     - ``clock-groups`` report, sign-off ``slack``
+   * - T-4
+     - The skew from the probe stages to X1 was given as 21 ps, mixing the
+       corners.
+     - minor
+     - The boundary is given at each corner.
+     - none
+   * - T-5
+     - The clock gates lead their registers by about 80 ps at FF and 140 ps
+       at SS, not 60 ps, and the gate's enable setup is 45 to 50 ps at SS.
+     - minor
+     - Corrected. The enable keeps about 600 ps at SS.
+     - sign-off ``slack`` (gating checks)

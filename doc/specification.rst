@@ -539,7 +539,9 @@ critical paths only and stays at 28% of cells or less. The memories' clock
 pins are taken off the macro tree and hung on the register tree. Each memory
 has a clock buffer of its own at its clock pin, fed from the input of the
 nearest leaf buffer of the ungated tree or a tree level above it, whichever
-brings the memory nearest the registers' mean arrival. The memory's 25 fF pin
+brings the memory nearest the registers' mean arrival. The select-group
+memories are the exception: they hang below P0's root (probe pipeline tree,
+below). The memory's 25 fF pin
 then sits on a short wire, and the long wire from the tree carries only the
 buffer's input. Wide pipeline registers are gated through ``ppe_clock_gate``
 (section 4). The accumulate loop's registers share one leaf group (section 7),
@@ -559,6 +561,153 @@ hclk insertion delay, latest register      350     250
 hclk skew over all registers               90      70
 Memory clock pin from the register mean    45      45
 =========================================  ======  ======
+
+Probe pipeline tree
+~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the probe pipeline has a tree of its own below the register
+tree. The count moves from P0 to P1 and from P1 to P2 with no logic between
+(section 4), so no stage may be clocked later than the stage that launches
+into it. In releases 1.1 and 1.2 the builder's tree clocked P1 after P0.
+Measured with ``scripts/clock_groups.tcl`` on release 1.2's final database
+(run r32, extracted), P0 was 34.0 ps before the register mean at SS and 11.9
+ps before it at FF, and P1 was 19.2 ps and 11.6 ps after it. The paths from
+P0 to P1 held 888 hold buffers and those from P1 to P2 455, of 2,846 in
+all, and global route's repair added 472 (411 of them from P0 to P1).
+
+Each stage hangs on the branch given below. A branch is a trunk buffer, a
+head, one root buffer beside the head and four BUFx12f branch buffers, each
+at the middle of a quarter of the group's leaf buffers. The leaf buffers are
+the tree builder's. Any register of the group that the builder left
+elsewhere, on a trunk net or on another group's leaf, moves to the group's
+nearest leaf, and the builder's buffers and dummy loads between the head and
+the leaves are removed. The channel is no placement region, so the heads,
+roots and branch buffers stand where the branch puts them, and only
+legalization moves them.
+
+=============================  ===============  ==========================================
+Registers or memories          Count            Branch
+=============================  ===============  ==========================================
+P0: ``p0_count``, ``p0_set``   520 registers    P0 branch; its head is a BUFx12f among
+                                                P0's leaf buffers
+P1: ``p1_count``               512 registers    P1 branch; its head is the clock gate
+                                                ``u_p1_gate``
+P2: ``p2_count``               512 registers    P2 branch; its head is the clock gate
+                                                ``u_p2_gate``
+Select-group memories (M0,     2 memories       their own clock buffers, on a BUFx12f of
+M1), clocked at P1's edge                       their own below P0's root, level with
+                                                P0's branch buffers
+P1 and P2 set copies           8 + 8 registers  register tree
+Select read registers (P2)     400 registers    register tree, behind the select gate
+X1: features, pair read and    312 registers    register tree, behind the feature and
+pair delay                                      pair gates
+Other memories                 5 memories       register tree, or a probe branch where
+                                                that lands nearer the register mean
+=============================  ===============  ==========================================
+
+Each trunk buffer stands beside the driver of the register tree net that
+feeds it, so that the long wire from the core to the strip belongs to the
+trunk and loads no net of the register tree. The feeds are the nets above
+the leaf of the register outside the three stages that lies nearest the
+strip's middle. The clock gate is slower than a BUFx12f (its output slew
+at SS is about 36 ps against 10 ps), so equal branches do not give equal
+arrivals. Each trunk therefore takes the feed and the size (BUFx4 to
+BUFx24) that bring its group nearest a target, with placement estimates
+and the wire of M5 at the tree stage:
+
+- P0's mean lies 5 ps before the mean of all registers;
+- P1's mean lies 12 ps before P0's;
+- P2's mean lies 12 ps before P1's.
+
+P0, P1 and P2 hold 1,544 of the 3,622 clk_core registers, so the mean moves
+with them. P0's target is therefore set against the other registers' mean:
+with P1 and P2 12 and 24 ps before it, P0 lies 5 ps before the mean of all
+where it lies 18 ps before the others'. The planned
+arrivals against the mean of all registers are given below. In release 1.2
+the wire from the probe root to the strip read slower at the tree stage
+than after extraction: P0 lay 15.3 ps before the mean at the tree stage and
+34.0 ps before it extracted. The three stages now share that kind of wire
+and hold 43% of the registers, so the shift at extraction is expected at
+about 57% of the 22 ps that the wire lost: 12 ps at SS and 8 ps at FF.
+
+=============================================  ==========  ==========  ==========
+Mean arrival from the register mean (ps)       Tree, SS    SS          FF
+=============================================  ==========  ==========  ==========
+P0                                             -5          -17         -10
+P1                                             -17         -29         -18
+P2                                             -29         -41         -26
+Select-group memories                          -5          -17         -10
+X1 and the other registers                     +13         +22         +14
+Spread within P0, P1 or P2                     15          15          13
+=============================================  ==========  ==========  ==========
+
+The count's pairs see their capture register 12 ps earlier than their
+launch register on the mean (8 ps at FF), and the spread within a group
+decides how many still need a buffer. At FF, a P0 to P1 or P1 to P2 pair
+has about 34 ps of clock-to-output and inverter against 8 ps of
+uncertainty, about 5 ps of hold time and 10% of the 105 ps of clock path
+below the feed, where the two trunks part. With no lead its slack before
+repair is about 10 ps against the flow's margin of 15 ps. The tree stage's
+trials measured this: with a lead of 4.6 ps at FF on the median pair, 388
+of the 512 P1 to P2 pairs took a buffer. With 8 ps at FF and the spread of
+about 4 ps that the branches gave P1, a pair takes a buffer only where the
+spread puts its capture register later than planned.
+
+The skew between the early probe stages and the later registers falls at
+the boundaries below.
+
+- P2's count to X1's features: each feature bit is one of 128 count bits,
+  picked by a 7-bit index, a mux tree of at least seven levels. At FF it
+  takes about as long as the 40 ps of skew and the hold margins, so some of
+  the 96 feature bits may take a buffer, where their earliest count bits
+  are nearest. X1's setup gains the skew (63 ps at SS).
+- P0's set to the P1 set copy (8 registers): no logic and 24 ps of skew at
+  FF, about one hold buffer each.
+- The select read registers (P2) read the select-group memories, which are
+  clocked with P0. A memory's 218 ps clock-to-output, 240 ps derated, is far
+  more than any skew, and the read gains the skew for setup.
+- P0's set to the select-group memories' address: no skew, since both hang
+  below P0's root. The memories' 55 ps of derated hold is not met by the
+  write mux alone (about 40 ps at FF against 63 ps), so the 16 address bits
+  keep about one hold buffer each.
+- P0's valid and the gates' enables come from ``u_ctrl``, on the register
+  tree. Each gate is the first cell below its trunk, about 80 ps before its
+  registers at FF and 140 ps at SS, and about 160 ps before the register
+  tree at SS. The enable's setup, 45 to 50 ps at SS in the clock gate, leaves
+  it about 600 ps of the 882 ps cycle.
+
+The output registers sit behind the window's clock gates, and with the
+probe stages before the mean they lie later after it. A gate whose latest
+port register lies more than 10 ps after the mean is fed from up to three
+levels higher, through a bridge buffer beside the upper net's driver, at
+the level that brings that register nearest the mean.
+
+Probe inputs are budgeted from the register mean (section 11). P0 at 17 ps
+before the mean at SS, against 34.0 ps in release 1.2, leaves the input
+paths 17 ps less of setup of the 472 ps left inside, where a probe input
+takes about 100 ps. Their hold at FF grows by about 2 ps (10 ps before the
+mean, against 11.9 ps), under a tenth of a hold buffer's delay, so the input
+hold buffers stay near release 1.2's 1,045. The P0 registers are port
+registers. At 17 ps before the mean with a spread of 15 ps, the earliest
+lies about 25 ps from the mean at SS, against 36.0 ps in release 1.2, and
+the output registers about 16 ps plus their spread after it, so the port
+skew is planned at 25 to 30 ps against the 45.45 ps limit.
+
+The hold buffers are estimated below from release 1.2's counts and the
+trials of the tree stage.
+
+===============================  ============  =============
+Hold buffers                     Release 1.2   Planned
+===============================  ============  =============
+Probe inputs                     1,045         1,050
+P0 to P1                         888           100
+P1 to P2                         455           100
+P2 to X1                         56            100
+Scan inputs                      244           250
+Other paths and ports            158           180
+Total                            2,846         1,780
+Added by global route's repair   472           at most 100
+===============================  ============  =============
 
 10.5 Scan
 ---------

@@ -201,10 +201,13 @@ proc path_start {inst} {
     return ""
 }
 
-# First load that is no buffer, as {instance pin}
-proc path_end {inst} {
+# Loads that are neither buffers nor inverters, as {instance pin}, up to
+# limit of them
+proc path_ends {inst {limit 64}} {
+    set ends {}
     set queue [list $inst]
-    for {set depth 0} {$depth < 4096 && [llength $queue]} {incr depth} {
+    set seen [dict create]
+    while {[llength $queue] && [llength $ends] < $limit} {
         set inst [lindex $queue 0]
         set queue [lrange $queue 1 end]
         set net [[$inst findITerm Y] getNet]
@@ -217,22 +220,29 @@ proc path_end {inst} {
             }
             set load [$iterm getInst]
             if {[is_buffer $load]} {
-                lappend queue $load
+                if {![dict exists $seen [$load getName]]} {
+                    dict set seen [$load getName] 1
+                    lappend queue $load
+                }
             } else {
-                return [list [$load getName] [[$iterm getMTerm] getName]]
+                lappend ends [list [$load getName] [[$iterm getMTerm] getName]]
             }
         }
         foreach bterm [$net getBTerms] {
-            return [list "port [$bterm getName]" ""]
+            lappend ends [list "port [$bterm getName]" ""]
         }
     }
-    return {}
+    return $ends
 }
 
-proc hold_group {start end} {
-    lassign $end end_name end_pin
-    if {$end_pin eq "SI"} {
-        return "scan inputs"
+# A buffer that delays a scan input counts as a scan input's, even where
+# the register's output also reaches a functional input through it: the
+# shift path has no logic at all, so it is the one that needs the buffer
+proc hold_group {start ends} {
+    foreach end $ends {
+        if {[lindex $end 1] eq "SI"} {
+            return "scan inputs"
+        }
     }
     if {[string match {port probe_*} $start]} {
         return "probe inputs"
@@ -241,12 +251,15 @@ proc hold_group {start end} {
         return "other input ports"
     }
     set from [probe_stage [lindex $start 1]]
-    set to [probe_stage $end_name]
-    if {$from ne "" && $to ne ""} {
-        return "$from to $to"
-    }
-    if {$from ne "" && $to eq "" && [string match {addr_in*} $end_pin]} {
-        return "$from to memories"
+    foreach end $ends {
+        lassign $end end_name end_pin
+        set to [probe_stage $end_name]
+        if {$from ne "" && $to ne ""} {
+            return "$from to $to"
+        }
+        if {$from ne "" && [string match {addr_in*} $end_pin]} {
+            return "$from to memories"
+        }
     }
     return "other paths"
 }
@@ -273,7 +286,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lappend names $name
-    set group [hold_group [path_start $inst] [path_end $inst]]
+    set group [hold_group [path_start $inst] [path_ends $inst]]
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
     dict incr counts $group
@@ -304,3 +317,25 @@ foreach group [lsort [dict keys $counts]] {
     incr total_added $new
 }
 puts [format "%-26s %6d %10.1f %8s" total $total $total_area [expr {[dict size $before] ? $total_added : "-"}]]
+
+# Release 1.3's aims for the hold buffers, where GROUPS_MAX_TOTAL and
+# GROUPS_MAX_ADDED are set
+set failed 0
+if {[info exists ::env(GROUPS_MAX_TOTAL)] && $::env(GROUPS_MAX_TOTAL) ne ""} {
+    set ok [expr {$total <= $::env(GROUPS_MAX_TOTAL)}]
+    puts [format "%s hold_buffers: %d in the database (at most %d)" [expr {$ok ? "PASS" : "FAIL"}] $total \
+        $::env(GROUPS_MAX_TOTAL)]
+    set failed [expr {$failed || !$ok}]
+}
+if {[info exists ::env(GROUPS_MAX_ADDED)] && $::env(GROUPS_MAX_ADDED) ne ""} {
+    if {[dict size $before] == 0} {
+        puts "FAIL hold_buffers_added: not measured, no earlier stage's hold buffers in GROUPS_BEFORE"
+        set failed 1
+    } else {
+        set ok [expr {$total_added <= $::env(GROUPS_MAX_ADDED)}]
+        puts [format "%s hold_buffers_added: %d since the tree (at most %d)" [expr {$ok ? "PASS" : "FAIL"}] \
+            $total_added $::env(GROUPS_MAX_ADDED)]
+        set failed [expr {$failed || !$ok}]
+    }
+}
+exit $failed

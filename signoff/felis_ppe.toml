@@ -128,3 +128,31 @@ top      = "ppe_tb"
 files    = ["tb/ppe_tb_pkg.sv", "tb/ppe_tb.sv"]
 plusargs = ["+test=workload +seed=2"]
 timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------------
+# Release 1.3's aims against release 1.2's release run
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "port_skew_ns"
+max    = 0.030
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.008
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.008
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.010
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 6673.6
+
+[[goal]]
+figure = "power_mw"
+max    = 58.32

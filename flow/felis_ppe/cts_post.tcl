@@ -7,17 +7,64 @@ source $::env(FLOW_LIB_DIR)/clock.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# P0 registers on a branch of their own
+# Probe pipeline tree (FELIS-PPE Specification, section 10.4)
 # ----------------------------------------------------------------------------
 
-# Sign-off holds registers on port paths within 5% of the period (45.45 ps)
-# of the mean arrival. The tree builder hung the P0 leaves along the west
-# edge on tips up to 100 um away, and they came up to 48 ps (run r3) and
-# 77 ps (run r5, placement estimate) after the mean. Four branch buffers
-# along the strip now feed them, from a root fed by the level of the tree
-# that brings them nearest the mean.
+# The count moves from P0 to P1 and from P1 to P2 without logic, so no stage
+# may capture later than the stage before it: release 1.1's tree put P1 35
+# ps after P0, which took about 1,100 hold buffers at the tree and 411 more
+# at global route. P0 (not gated) and the count registers of P1 and P2
+# (each behind its clock gate) get branches of one shape, each below a head
+# and a trunk buffer of its own.
 set_propagated_clock [all_clocks]
-port_branch $block probe {u_probe_in.p0_*} clk_core clk_core 4 BUFx12f_ASAP7_75t_L
+set probe_groups [dict create \
+    p0 {u_probe_in.p0_*} \
+    p1 {u_probe_in.p1_count*} \
+    p2 {u_probe_in.p2_count*}]
+set probe_gates [dict create \
+    p1 u_probe_in.u_p1_gate.u_icg \
+    p2 u_probe_in.u_p2_gate.u_icg]
+set probe_feeds [probe_tree $block $probe_groups $probe_gates clk_core 4 BUFx12f_ASAP7_75t_L]
+
+# ----------------------------------------------------------------------------
+# Memories on the register tree
+# ----------------------------------------------------------------------------
+
+hang_memories $block $::memory_clock_pins BUFx12f_ASAP7_75t_L clk_core
+
+# The select-group memories take their address from P0's set register and
+# are clocked at P1's edge: their clock buffers hang on a branch buffer of
+# their own below P0's root, level with P0's leaf buffers, so that the
+# address paths see no skew
+memories_on_branch $block {u_probe_in.p0_set*} probe_p0 12 BUFx12f_ASAP7_75t_L
+
+# P0 lands 5 ps before the mean of all registers, which keeps the probe
+# inputs' hold and the port registers' skew near release 1.0's. P1 and P2
+# follow, each 12 ps before the stage that launches into it. A count pair's
+# clock paths part at the feed, about 105 ps above the registers at FF, so
+# the derates take 10 ps of the 34 ps of clock-to-output and inverter, and a
+# lead of 6 ps left 388 of the 512 P1 to P2 pairs inside the flow's 15 ps
+# margin (run r33d). The three groups hold 1,544 of the 3,622 registers and
+# move the mean with them, so P0's target counts from the other registers:
+# with P1 and P2 12 and 24 ps before it, P0 lies 5 ps before the mean of all
+# where it lies 18 ps before that of the others.
+set trunk_masters {BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set p0_pins [group_clock_pins $block [dict get $probe_groups p0]]
+set p1_pins [group_clock_pins $block [dict get $probe_groups p1]]
+set p2_pins [group_clock_pins $block [dict get $probe_groups p2]]
+set probe_patterns [concat {*}[dict values $probe_groups]]
+feed_trunk $block clkbuf_probe_p0_trunk $probe_feeds $trunk_masters $p0_pins \
+    [list others_target clk_core $probe_patterns -18]
+feed_trunk $block clkbuf_probe_p1_trunk $probe_feeds $trunk_masters $p1_pins [list pins_target $p0_pins -12]
+feed_trunk $block clkbuf_probe_p2_trunk $probe_feeds $trunk_masters $p2_pins [list pins_target $p1_pins -12]
+
+# A trunk's sizes lie up to 20 ps apart (run r33c), so the roots of P1 and
+# P2 are sized as well, each a few ps
+set root_masters {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                  BUFx24_ASAP7_75t_L}
+size_for_target $block clkbuf_probe_p1_root $root_masters $p1_pins [list pins_target $p0_pins -12]
+size_for_target $block clkbuf_probe_p2_root $root_masters $p2_pins [list pins_target $p1_pins -12]
 
 # Other port registers, at the end of long leaf wires on the east side, in
 # the channels between the memories and at the chain ends, came up to 42 ps
@@ -27,11 +74,10 @@ port_branch $block probe {u_probe_in.p0_*} clk_core clk_core 4 BUFx12f_ASAP7_75t
 # higher up the tree.
 bridge_late_leaves $block clk_core 10 BUFx12f_ASAP7_75t_L
 
-# ----------------------------------------------------------------------------
-# Memories on the register tree
-# ----------------------------------------------------------------------------
-
-hang_memories $block $::memory_clock_pins BUFx12f_ASAP7_75t_L clk_core
+# The output registers sit behind the window's clock gates, and with the
+# probe pipeline before the mean they lay up to 25 ps after it (run r33d):
+# their gates are fed from higher up the tree
+bridge_late_gates $block clk_core 10 BUFx12f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Accumulate loop on one leaf
@@ -83,7 +129,7 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 
 estimate_parasitics -placement
 puts "clock arrival by register group (count, least, mean, most)"
-arrival_summary {u_probe_in.p0_* u_probe_in.p1_* u_set_table.* u_gather.* u_pair.* u_mac.* u_window.* u_ctrl.* u_ahb_regs.* u_table_load.*}
+arrival_summary {u_probe_in.p0_* u_probe_in.p1_* u_probe_in.p2_* u_set_table.* u_gather.* u_pair.* u_mac.* u_window.* u_ctrl.* u_ahb_regs.* u_table_load.*}
 repair_timing_helper
 
 # ----------------------------------------------------------------------------

@@ -54,7 +54,7 @@ proc reaches_root_ungated {net root} {
 }
 
 # Leaf nets of root that drive registers through buffers alone, each as
-# {net x y} at its driver
+# {net x y} at its driver; the probe pipeline's branches are left out
 proc free_leaves {block root} {
     set leaves {}
     set checked [dict create]
@@ -71,6 +71,10 @@ proc free_leaves {block root} {
         dict set checked $id 1
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![reaches_root_ungated $net $root]} {
+            continue
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL" && [string match clknet_probe_* [[$input getNet] getName]]} {
             continue
         }
         set location [[$driver getInst] getLocation]
@@ -308,99 +312,140 @@ proc prune_empty_buffers {net} {
     }
 }
 
-# A clock branch of its own for the leaf buffers of one register group.
-# The tree builder hangs a register strip along the core edge on the nearest
-# tips of its tree, some of them up to 100 um away, so those leaves arrive
-# late. Here the group's leaf buffers are fed from branch buffers along the
-# strip, each beside the middle of its share of the leaves, and the branch
-# buffers from one root buffer beside the driver of its feed. The root is fed
-# from the net of the register tree, among the nets above the leaf of the
-# nearest register outside the group, that brings the group's earliest and
-# latest registers nearest the mean arrival. The group is the registers
-# whose names match one of patterns, and name prefixes the new cells.
-proc port_branch {block name patterns root_name clock branches master_name} {
-    set master [find_master $master_name]
-    set units [$block getDbUnitsPerMicron]
+# ----------------------------------------------------------------------------
+# Probe pipeline tree (FELIS-PPE Specification, section 10.4)
+# ----------------------------------------------------------------------------
 
-    # Leaf nets of the group: driven by a buffer, most loads in the group
-    set group_pins {}
-    set counts [dict create]
+# True for a dummy load that the tree builder added to balance a net
+proc is_dummy_load {inst} {
+    return [string match clkload* [$inst getName]]
+}
+
+# Removes the dummy loads on net, and returns how many
+proc remove_dummy_loads {net} {
+    set removed 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_dummy_load $inst]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    return $removed
+}
+
+# Clock pins of the registers whose names match one of patterns
+proc group_clock_pins {block patterns} {
+    set pins {}
     foreach inst [$block getInsts] {
         if {[in_group [$inst getName] $patterns]} {
-            set pin [$inst findITerm CLK]
-            if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-                lappend group_pins $pin
-                dict incr counts [[$pin getNet] getName]
+            set pin [register_clock_pin $inst]
+            if {$pin ne ""} {
+                lappend pins $pin
             }
         }
     }
-    # Only leaves on the ungated tree move: a gated leaf keeps its gate
-    set clock_root [$block findNet $root_name]
+    return $pins
+}
+
+# Leaf buffers of a register group, as {inst x y}: the buffers whose nets
+# drive no clock buffer and have most of their loads in the group. A
+# register of the group on any other net, a trunk net or another group's
+# leaf, moves to the group's nearest leaf, so that the whole group hangs on
+# the branch built above its leaves (run r29 found u_probe_in.p0_count[511]
+# on a trunk net). Dummy loads on the leaves are removed, since the branch
+# balances the group itself.
+proc group_leaves {block name pins} {
+    set counts [dict create]
+    foreach pin $pins {
+        dict incr counts [[$pin getNet] getName]
+    }
     set leaves {}
+    set leaf_nets [dict create]
+    set dummies 0
     dict for {net_name count} $counts {
         set net [$block findNet $net_name]
         set driver [net_driver $net]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
-                || ![reaches_root_ungated $net $clock_root]} {
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [drives_clock_buffers $net]} {
             continue
         }
-        if {2 * $count < [llength [$net getITerms]] - 1} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![is_dummy_load [$iterm getInst]]} {
+                incr loads
+            }
+        }
+        if {2 * $count < $loads} {
             continue
         }
+        incr dummies [remove_dummy_loads $net]
         lassign [$driver getLocation] x y
         lappend leaves [list $driver $x $y]
+        dict set leaf_nets $net_name 1
     }
+    if {[llength $leaves] == 0} {
+        error "group_leaves: no leaf buffer of $name"
+    }
+    set moved 0
+    foreach pin $pins {
+        set net [$pin getNet]
+        if {[dict exists $leaf_nets [$net getName]]} {
+            continue
+        }
+        lassign [[$pin getInst] getLocation] x y
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf leaf_inst leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf_inst
+                set best_distance $distance
+            }
+        }
+        $pin disconnect
+        $pin connect [[$best findITerm Y] getNet]
+        prune_empty_buffers $net
+        puts [format "%s: %s moved from net %s to leaf %s, %.1f um away" $name [[$pin getInst] getName] \
+            [$net getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+        incr moved
+    }
+    puts "$name: [llength $pins] registers on [llength $leaves] leaf buffers, $moved moved onto them, $dummies dummy loads removed"
+    return $leaves
+}
+
+# Output pin of a branch head: a buffer's Y or a clock gate's GCLK
+proc head_output {head} {
+    if {[string match ICG* [[$head getMaster] getName]]} {
+        return [$head findITerm GCLK]
+    }
+    return [$head findITerm Y]
+}
+
+# The branch of one register group below its head, a buffer or the group's
+# clock gate: the head drives one root buffer beside it, and the root drives
+# the branch buffers, each at the middle of its share of the leaves in y and
+# at their mean x. The leaves move onto the
+# branch buffers, and the buffers that they hung on before are removed once
+# they have no load, up to the head. The group's arrival then follows the
+# head, whatever tree the builder had put below it.
+proc stage_branch {block name head leaves branches master_name} {
+    set master [find_master $master_name]
+    set units [$block getDbUnitsPerMicron]
     if {[llength $leaves] < $branches} {
-        error "port_branch: [llength $leaves] leaf buffers for $name, fewer than $branches branches"
+        error "stage_branch: [llength $leaves] leaf buffers for $name, fewer than $branches branches"
     }
     set leaves [lsort -integer -index 2 $leaves]
+    set out [head_output $head]
+    if {[$out getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block clknet_${name}_head]
+        $net setSigType CLOCK
+        $out connect $net
+    }
+    set head_net [$out getNet]
 
-    # Nets the root may be fed from: the nets above the leaf of the nearest
-    # register outside the group on the ungated tree, by name, read before
-    # any leaf is moved
-    set xs {}
-    foreach leaf $leaves {
-        lappend xs [lindex $leaf 1]
-    }
-    set x [expr {[tcl::mathfunc::max {*}$xs] + 2 * $units}]
-    set y_low  [lindex $leaves 0 2]
-    set y_high [lindex $leaves end 2]
-    set y_root [expr {($y_low + $y_high) / 2}]
-    set nearest ""
-    foreach inst [$block getInsts] {
-        set pin [register_clock_pin $inst]
-        if {$pin eq "" || [in_group [$inst getName] $patterns]} {
-            continue
-        }
-        lassign [$inst getLocation] inst_x inst_y
-        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y_root)}]
-        if {$nearest ne "" && $distance >= $nearest_distance} {
-            continue
-        }
-        if {![reaches_root_ungated [$pin getNet] $clock_root]} {
-            continue
-        }
-        set nearest $pin
-        set nearest_distance $distance
-    }
-    if {$nearest eq ""} {
-        error "port_branch: no register outside $name on the ungated tree of $root_name"
-    }
-    set feeds {}
-    set net [$nearest getNet]
-    for {set level 0} {$level < 8} {incr level} {
-        set driver [net_driver $net]
-        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-            break
-        }
-        set net [[$driver findITerm A] getNet]
-        lappend feeds [$net getName]
-    }
-    puts "$name branch feeds above [[$nearest getInst] getName]: $feeds"
-
-    # Root and branch buffers
+    lassign [$head getLocation] head_x head_y
     set root [odb::dbInst_create $block $master clkbuf_${name}_root]
-    $root setLocation $x $y_root
+    $root setLocation [expr {$head_x + [[$head getMaster] getWidth]}] $head_y
     $root setPlacementStatus PLACED
     set root_net [odb::dbNet_create $block clknet_${name}_root]
     $root_net setSigType CLOCK
@@ -414,8 +459,12 @@ proc port_branch {block name patterns root_name clock branches master_name} {
             continue
         }
         set middle [lindex $share [expr {[llength $share] / 2}] 2]
+        set xs {}
+        foreach leaf $share {
+            lappend xs [lindex $leaf 1]
+        }
         set buffer [odb::dbInst_create $block $master clkbuf_${name}_branch_$branch]
-        $buffer setLocation $x $middle
+        $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $middle
         $buffer setPlacementStatus PLACED
         set branch_net [odb::dbNet_create $block clknet_${name}_branch_$branch]
         $branch_net setSigType CLOCK
@@ -427,59 +476,380 @@ proc port_branch {block name patterns root_name clock branches master_name} {
             $input disconnect
             $input connect $branch_net
         }
-        puts [format "branch %d: %d leaf buffers around y %.1f um" $branch [llength $share] \
+        puts [format "%s branch %d: %d leaf buffers around y %.1f um" $name $branch [llength $share] \
             [expr {$middle / double($units)}]]
     }
+    set dummies 0
     dict for {old_name unused} $old_nets {
-        prune_empty_buffers [$block findNet $old_name]
+        set old [$block findNet $old_name]
+        incr dummies [prune_dummy_tree $old]
+        prune_empty_buffers $old
     }
+    incr dummies [remove_dummy_loads $head_net]
+    prune_below_head $head_net
+    [$root findITerm A] connect $head_net
+    puts "$name: [llength $leaves] leaf buffers on $branches branches below [$head getName], $dummies dummy loads removed"
+    return $root
+}
 
-    # Feed from the level that lands the group's registers nearest the mean,
-    # trying each net that still exists
-    set chosen ""
-    foreach feed_name $feeds {
-        set feed [$block findNet $feed_name]
-        if {$feed eq "NULL"} {
-            continue
-        }
-        # The root stands beside the feed's driver, so that the long wire to
-        # the strip loads the root and not the tree above it
-        set feed_driver [net_driver $feed]
-        if {$feed_driver eq ""} {
-            continue
-        }
-        lassign [$feed_driver getLocation] feed_x feed_y
-        $root setLocation [expr {$feed_x + [[$feed_driver getMaster] getWidth]}] $feed_y
-        [$root findITerm A] connect $feed
-        estimate_parasitics -placement
-        set mean [mean_register_arrival $clock]
-        set arrivals {}
-        foreach pin $group_pins {
-            set arrival [clock_arrival [[$pin getInst] getName]/CLK]
-            if {$arrival ne ""} {
-                lappend arrivals $arrival
+# Removes the dummy loads on net and on the nets above it up to a net that
+# still drives a register, a memory, a clock gate or a buffer other than a
+# dummy; returns how many
+proc prune_dummy_tree {net} {
+    set removed 0
+    for {set depth 0} {$depth < 16 && $net ne "NULL" && $net ne ""} {incr depth} {
+        set real 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![is_dummy_load [$iterm getInst]]} {
+                incr real
             }
         }
-        if {[llength $arrivals] == 0} {
+        if {$real > 0} {
+            return $removed
+        }
+        incr removed [remove_dummy_loads $net]
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $removed
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $removed
+}
+
+# Removes the buffers below a head's net that drive nothing but other
+# buffers without loads, so that the head drives only what the branch adds
+proc prune_below_head {head_net} {
+    foreach iterm [$head_net getITerms] {
+        if {![$iterm isInputSignal]} {
             continue
         }
-        set earliest [tcl::mathfunc::min {*}$arrivals]
-        set latest   [tcl::mathfunc::max {*}$arrivals]
-        set error [expr {max(abs($latest - $mean), abs($earliest - $mean))}]
-        puts [format "%s branch fed from %s: %.1f to %.1f ps, mean %.1f" $name $feed_name $earliest $latest $mean]
-        if {$chosen eq "" || $error < $chosen_error} {
-            set chosen $feed
-            set chosen_error $error
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL"} {
+            odb::dbInst_destroy $inst
+            continue
+        }
+        prune_below_head $out
+        if {[llength [$out getITerms]] <= 1 && [$out getBTerms] eq ""} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $out
+        }
+    }
+}
+
+# Mean late arrival at the clock pins, in ps
+proc mean_arrival {pins} {
+    set values {}
+    foreach pin $pins {
+        set arrival [clock_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+        if {$arrival ne ""} {
+            lappend values $arrival
+        }
+    }
+    if {[llength $values] == 0} {
+        return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# The probe pipeline's tree. P0's registers are not gated; P1's and P2's
+# count registers each sit behind one clock gate. Each group gets a branch
+# of one shape below a head of its own, a buffer for P0 and the clock gates
+# for P1 and P2, and each head hangs on a trunk buffer of its own, which
+# stands beside the driver of the register tree net that feeds it. The long
+# wire to the strip thus belongs to the trunk and loads no net of the tree.
+# The keys of groups, the register patterns, are p0, p1 and p2, and gates
+# names the clock gates of p1 and p2. It returns the nets that the trunks
+# may be fed from (feed_trunk): those above the leaf of the register outside
+# the groups nearest the strip, each trunk fed from the middle one for now.
+proc probe_tree {block groups gates root_name branches master_name} {
+    set master [find_master $master_name]
+    set units [$block getDbUnitsPerMicron]
+
+    # Leaves of each group, with strays moved onto them, before any change
+    set leaves [dict create]
+    dict for {name patterns} $groups {
+        dict set leaves $name [group_leaves $block $name [group_clock_pins $block $patterns]]
+    }
+
+    # Feed nets, by name, read before any change
+    set xs {}
+    set ys {}
+    foreach leaf [dict get $leaves p0] {
+        lappend xs [lindex $leaf 1]
+        lappend ys [lindex $leaf 2]
+    }
+    set strip_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set strip_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set all_patterns [concat {*}[dict values $groups]]
+    set clock_root [$block findNet $root_name]
+    set nearest ""
+    foreach inst [$block getInsts] {
+        set pin [register_clock_pin $inst]
+        if {$pin eq "" || [in_group [$inst getName] $all_patterns]} {
+            continue
+        }
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {abs($inst_x - $strip_x) + abs($inst_y - $strip_y)}]
+        if {$nearest ne "" && $distance >= $nearest_distance} {
+            continue
+        }
+        if {![reaches_root_ungated [$pin getNet] $clock_root]} {
+            continue
+        }
+        set nearest $pin
+        set nearest_distance $distance
+    }
+    if {$nearest eq ""} {
+        error "probe_tree: no register outside the probe groups on the ungated tree of $root_name"
+    }
+    set feeds {}
+    set net [$nearest getNet]
+    for {set level 0} {$level < 8} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        lappend feeds [$net getName]
+    }
+    puts "probe trunk feeds above [[$nearest getInst] getName]: $feeds"
+
+    # Heads: P0's buffer among its leaves, P1's and P2's gates where
+    # placement put them, each on a trunk of its own
+    set heads [dict create]
+    set head [odb::dbInst_create $block $master clkbuf_probe_p0_head]
+    $head setLocation $strip_x $strip_y
+    $head setPlacementStatus PLACED
+    dict set heads p0 $head
+    foreach name {p1 p2} {
+        set gate [$block findInst [dict get $gates $name]]
+        if {$gate eq "NULL"} {
+            error "probe_tree: no clock gate [dict get $gates $name]"
+        }
+        dict set heads $name $gate
+    }
+    dict for {name head} $heads {
+        set trunk [odb::dbInst_create $block $master clkbuf_probe_${name}_trunk]
+        $trunk setPlacementStatus PLACED
+        set trunk_net [odb::dbNet_create $block clknet_probe_${name}_trunk]
+        $trunk_net setSigType CLOCK
+        [$trunk findITerm Y] connect $trunk_net
+        set input [$head findITerm [expr {$name eq "p0" ? "A" : "CLK"}]]
+        set old [$input getNet]
+        if {$old ne "NULL"} {
+            $input disconnect
+            prune_dummy_tree $old
+            prune_empty_buffers $old
+        }
+        $input connect $trunk_net
+        stage_branch $block probe_$name $head [dict get $leaves $name] $branches $master_name
+        place_trunk $block $trunk [lindex $feeds [expr {[llength $feeds] / 2}]]
+    }
+    return $feeds
+}
+
+# Puts a trunk buffer beside the driver of the net named feed_name, and
+# feeds it from that net
+proc place_trunk {block trunk feed_name} {
+    set feed [$block findNet $feed_name]
+    set feed_driver [net_driver $feed]
+    lassign [$feed_driver getLocation] feed_x feed_y
+    $trunk setLocation [expr {$feed_x + [[$feed_driver getMaster] getWidth]}] $feed_y
+    [$trunk findITerm A] connect $feed
+}
+
+# Mean late arrival at the clock pins of clock's registers whose names
+# match none of patterns, plus offset, in ps
+proc others_target {clock patterns offset} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock == 1"] {
+        if {[in_group [get_full_name [get_cells -of_objects $pin]] $patterns]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && ![string match *INF* $arrival]} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "others_target: no register of $clock outside $patterns"
+    }
+    return [expr {$total / $count + $offset}]
+}
+
+# Mean arrival at pins plus offset, in ps
+proc pins_target {pins offset} {
+    return [expr {[mean_arrival $pins] + $offset}]
+}
+
+# Feeds a trunk buffer from one of feeds and sizes it to one of masters,
+# whichever pair brings the mean arrival at pins nearest the target that
+# the command target gives. The feeds run from the latest net to the
+# earliest. A feed is sized only where its first master lands within 40 ps
+# of the target, and the search ends at the first feed that lands more than
+# 40 ps before it.
+proc feed_trunk {block trunk_name feeds masters pins target} {
+    set trunk [$block findInst $trunk_name]
+    if {$trunk eq "NULL"} {
+        error "feed_trunk: no trunk $trunk_name"
+    }
+    set chosen ""
+    foreach feed_name $feeds {
+        if {[$block findNet $feed_name] eq "NULL" || [net_driver [$block findNet $feed_name]] eq ""} {
+            continue
+        }
+        place_trunk $block $trunk $feed_name
+        set early 0
+        foreach master_name $masters {
+            $trunk swapMaster [find_master $master_name]
+            estimate_parasitics -placement
+            set arrival [mean_arrival $pins]
+            if {$arrival eq ""} {
+                break
+            }
+            set aim [{*}$target]
+            set error [expr {abs($arrival - $aim)}]
+            puts [format "%s on %s as %s: %.1f ps, target %.1f" $trunk_name $feed_name $master_name $arrival $aim]
+            if {$chosen eq "" || $error < $chosen_error} {
+                set chosen [list $feed_name $master_name]
+                set chosen_error $error
+            }
+            if {$error > 40} {
+                set early [expr {$arrival < $aim}]
+                break
+            }
+        }
+        if {$early} {
+            break
         }
     }
     if {$chosen eq ""} {
-        error "port_branch: no feed net reaches $name"
+        error "feed_trunk: no feed net reaches the registers of $trunk_name"
     }
-    set feed_driver [net_driver $chosen]
-    lassign [$feed_driver getLocation] feed_x feed_y
-    $root setLocation [expr {$feed_x + [[$feed_driver getMaster] getWidth]}] $feed_y
-    [$root findITerm A] connect $chosen
-    puts "$name branch: [llength $leaves] leaf buffers, $branches branches, root fed from [$chosen getName]"
+    lassign $chosen feed_name master_name
+    place_trunk $block $trunk $feed_name
+    $trunk swapMaster [find_master $master_name]
+    estimate_parasitics -placement
+    puts [format "%s fed from %s as %s, %.1f ps off its target" $trunk_name $feed_name $master_name $chosen_error]
+}
+
+# Sizes cell_name to the master of masters that brings the mean arrival at
+# pins nearest the target that the command target gives
+proc size_for_target {block cell_name masters pins target} {
+    set cell [$block findInst $cell_name]
+    if {$cell eq "NULL"} {
+        error "size_for_target: no cell $cell_name"
+    }
+    set chosen ""
+    foreach master_name $masters {
+        $cell swapMaster [find_master $master_name]
+        estimate_parasitics -placement
+        set arrival [mean_arrival $pins]
+        set aim [{*}$target]
+        set error [expr {abs($arrival - $aim)}]
+        puts [format "%s as %s: %.1f ps, target %.1f" $cell_name $master_name $arrival $aim]
+        if {$chosen eq "" || $error < $chosen_error} {
+            set chosen $master_name
+            set chosen_error $error
+        }
+    }
+    $cell swapMaster [find_master $chosen]
+    estimate_parasitics -placement
+    puts [format "%s: %s, %.1f ps off its target" $cell_name $chosen $chosen_error]
+}
+
+# Hangs the clock buffers of the memories whose address comes from one of
+# the registers in patterns, through at most depth cells, on a branch buffer
+# of their own below name's root, so that they are clocked level with that
+# group's registers. The branch buffer stands at the buffers' centroid.
+proc memories_on_branch {block patterns name depth master_name} {
+    set root_net [$block findNet clknet_${name}_root]
+    if {$root_net eq "NULL"} {
+        error "memories_on_branch: no root net of $name"
+    }
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set from_group 0
+        foreach iterm [$inst getITerms] {
+            if {![string match addr_in* [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            foreach register [driving_registers $iterm $depth] {
+                if {[in_group $register $patterns]} {
+                    set from_group 1
+                }
+            }
+        }
+        if {!$from_group} {
+            continue
+        }
+        set buffer [net_driver [[$inst findITerm clk] getNet]]
+        if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+            error "memories_on_branch: [$inst getName] has no clock buffer of its own"
+        }
+        lappend buffers $buffer
+        puts "memory [$inst getName]: its clock buffer [$buffer getName] on the $name branch"
+    }
+    if {[llength $buffers] == 0} {
+        error "memories_on_branch: no memory's address comes from $patterns"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach buffer $buffers {
+        lassign [$buffer getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set branch [odb::dbInst_create $block [find_master $master_name] clkbuf_${name}_memories]
+    $branch setLocation [expr {$sum_x / [llength $buffers]}] [expr {$sum_y / [llength $buffers]}]
+    $branch setPlacementStatus PLACED
+    set branch_net [odb::dbNet_create $block clknet_${name}_memories]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $root_net
+    [$branch findITerm Y] connect $branch_net
+    foreach buffer $buffers {
+        set input [$buffer findITerm A]
+        set old [$input getNet]
+        $input disconnect
+        $input connect $branch_net
+        prune_empty_buffers $old
+    }
+}
+
+# Registers that drive a pin through at most depth levels of cells
+proc driving_registers {iterm depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+        return [list [$inst getName]]
+    }
+    if {$depth == 0} {
+        return {}
+    }
+    set found {}
+    foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+            lappend found {*}[driving_registers $input [expr {$depth - 1}]]
+        }
+    }
+    return $found
 }
 
 # True when name matches one of patterns
@@ -490,6 +860,73 @@ proc in_group {name patterns} {
         }
     }
     return 0
+}
+
+# Latest late arrival at the clock pins named in pins, or ""
+proc latest_arrival {pins} {
+    set latest ""
+    foreach pin $pins {
+        set arrival [clock_arrival $pin]
+        if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+
+# Nets up to three levels above net, each driven by a buffer, by name
+proc feeds_above {net} {
+    set feeds {}
+    for {set level 0} {$level < 3} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        set feed_driver [net_driver $net]
+        if {$feed_driver eq "" || ![regexp {^(BUF|HB)} [[$feed_driver getMaster] getName]]} {
+            break
+        }
+        lappend feeds [$net getName]
+    }
+    return $feeds
+}
+
+# Puts a bridge buffer named name between input and the net that it hangs
+# on, beside the driver of one of the nets above, whichever brings the
+# latest arrival at pins nearest mean, nearer than latest. Where none does,
+# input stays where it was. Returns {feed error}, or {} for no bridge.
+proc bridge_input {block input name pins mean latest master} {
+    set parent [$input getNet]
+    set feeds [feeds_above $parent]
+    set bridge [odb::dbInst_create $block $master clkbuf_$name]
+    $bridge setPlacementStatus PLACED
+    set bridge_net [odb::dbNet_create $block clknet_$name]
+    $bridge_net setSigType CLOCK
+    [$bridge findITerm Y] connect $bridge_net
+    $input disconnect
+    $input connect $bridge_net
+    set best ""
+    set best_error [expr {$latest - $mean}]
+    foreach feed_name $feeds {
+        place_trunk $block $bridge $feed_name
+        estimate_parasitics -placement
+        set error [expr {abs([latest_arrival $pins] - $mean)}]
+        if {$error < $best_error} {
+            set best $feed_name
+            set best_error $error
+        }
+    }
+    if {$best eq ""} {
+        $input disconnect
+        $input connect $parent
+        odb::dbInst_destroy $bridge
+        odb::dbNet_destroy $bridge_net
+        return {}
+    }
+    place_trunk $block $bridge $best
+    prune_empty_buffers $parent
+    return [list $best $best_error]
 }
 
 # Registers of clock on port paths: the endpoints of paths from its input
@@ -543,80 +980,23 @@ proc bridge_late_leaves {block clock limit master_name} {
     set index 0
     set bridged 0
     dict for {net_name pins} $leaves {
-        set latest ""
-        foreach pin $pins {
-            set arrival [clock_arrival $pin]
-            if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
-                set latest $arrival
-            }
-        }
+        set latest [latest_arrival $pins]
         if {$latest eq "" || $latest - $mean <= $limit} {
             continue
         }
         set leaf [net_driver [$block findNet $net_name]]
         set input [$leaf findITerm A]
         set parent [$input getNet]
-
-        # Nets above the leaf's parent, by name
-        set feeds {}
-        set net $parent
-        for {set level 0} {$level < 3} {incr level} {
-            set driver [net_driver $net]
-            if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-                break
-            }
-            set net [[$driver findITerm A] getNet]
-            set feed_driver [net_driver $net]
-            if {$feed_driver eq "" || ![regexp {^(BUF|HB)} [[$feed_driver getMaster] getName]]} {
-                break
-            }
-            lappend feeds [$net getName]
+        if {[string match clknet_probe_* [$parent getName]]} {
+            continue
         }
 
-        set bridge [odb::dbInst_create $block $master clkbuf_bridge_$index]
-        set bridge_net [odb::dbNet_create $block clknet_bridge_$index]
-        $bridge_net setSigType CLOCK
-        [$bridge findITerm Y] connect $bridge_net
-        $input disconnect
-        $input connect $bridge_net
-        set best ""
-        set best_error [expr {$latest - $mean}]
-        foreach feed_name $feeds {
-            set feed [$block findNet $feed_name]
-            set feed_driver [net_driver $feed]
-            lassign [$feed_driver getLocation] feed_x feed_y
-            $bridge setLocation [expr {$feed_x + [[$feed_driver getMaster] getWidth]}] $feed_y
-            $bridge setPlacementStatus PLACED
-            [$bridge findITerm A] connect $feed
-            estimate_parasitics -placement
-            set now_latest ""
-            foreach pin $pins {
-                set arrival [clock_arrival $pin]
-                if {$arrival ne "" && ($now_latest eq "" || $arrival > $now_latest)} {
-                    set now_latest $arrival
-                }
-            }
-            set error [expr {abs($now_latest - $mean)}]
-            if {$error < $best_error} {
-                set best $feed_name
-                set best_error $error
-            }
-        }
-        if {$best eq ""} {
-            # No net brings it nearer: the leaf stays where it was
-            $input disconnect
-            $input connect $parent
-            odb::dbInst_destroy $bridge
-            odb::dbNet_destroy $bridge_net
+        set result [bridge_input $block $input bridge_$index $pins $mean $latest $master]
+        if {$result eq ""} {
             puts [format "leaf %s: latest port register %.1f ps after the mean, no nearer feed" $net_name [expr {$latest - $mean}]]
             continue
         }
-        set feed [$block findNet $best]
-        set feed_driver [net_driver $feed]
-        lassign [$feed_driver getLocation] feed_x feed_y
-        $bridge setLocation [expr {$feed_x + [[$feed_driver getMaster] getWidth]}] $feed_y
-        [$bridge findITerm A] connect $feed
-        prune_empty_buffers $parent
+        lassign $result best best_error
         puts [format "leaf %s: latest port register %.1f ps after the mean, bridged from %s to %.1f ps" \
             $net_name [expr {$latest - $mean}] $best $best_error]
         incr index
@@ -624,6 +1004,59 @@ proc bridge_late_leaves {block clock limit master_name} {
     }
     estimate_parasitics -placement
     puts [format "bridged %d late port leaves, mean now %.1f ps" $bridged [mean_register_arrival $clock]]
+}
+
+# Clock gates whose registers include port registers that lie more than
+# limit ps after the mean get a bridge: a buffer beside the driver of a net
+# up to three levels above the gate's clock net, which drives the gate's
+# clock pin alone. The level that brings the gate's latest port register
+# nearest the mean is taken, where that is nearer than before. The output
+# registers sit behind the window's gates, which bridge_late_leaves cannot
+# pass.
+proc bridge_late_gates {block clock limit master_name} {
+    set master [find_master $master_name]
+    set gates [dict create]
+    foreach inst [port_registers $block $clock] {
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set net [$pin getNet]
+        for {set level 0} {$level < 16} {incr level} {
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                break
+            }
+            if {[string match ICG* [[$driver getMaster] getName]]} {
+                dict lappend gates [$driver getName] "[$inst getName]/CLK"
+                break
+            }
+            if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock]
+    set index 0
+    dict for {gate_name pins} $gates {
+        set gate [$block findInst $gate_name]
+        set latest [latest_arrival $pins]
+        if {$latest eq "" || $latest - $mean <= $limit} {
+            continue
+        }
+        set result [bridge_input $block [$gate findITerm CLK] gate_bridge_$index $pins $mean $latest $master]
+        if {$result eq ""} {
+            puts [format "gate %s: latest port register %.1f ps after the mean, no nearer feed" $gate_name [expr {$latest - $mean}]]
+            continue
+        }
+        lassign $result best best_error
+        puts [format "gate %s: latest port register %.1f ps after the mean, bridged from %s to %.1f ps" \
+            $gate_name [expr {$latest - $mean}] $best $best_error]
+        incr index
+    }
+    estimate_parasitics -placement
 }
 
 # True when a buffer drives net and no load on it is a buffer: a leaf net.
@@ -636,10 +1069,12 @@ proc is_leaf_net {net} {
     return [expr {![drives_clock_buffers $net]}]
 }
 
-# True when net drives a buffer or delay cell, as a trunk net does
+# True when net drives a buffer or delay cell, as a trunk net does; the tree
+# builder's dummy loads do not count
 proc drives_clock_buffers {net} {
     foreach term [$net getITerms] {
-        if {![$term isOutputSignal] && [regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
+        if {![$term isOutputSignal] && [regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]
+                && ![is_dummy_load [$term getInst]]} {
             return 1
         }
     }
