@@ -374,7 +374,7 @@ and the physical checks are those of the flow and of sign-off.
        buffer, not 100.
      - moderate
      - Each group has a trunk buffer of its own, whose feed and size place
-       P0 5 ps before the register mean, P1 12 ps before P0 and P2 12 ps
+       P0 5 ps before the register mean, P1 16 ps before P0 and P2 12 ps
        before P1. The tree stage's first trial, with equal branches, put P1
        7.6 ps after P0 and took 2,441 hold buffers.
      - runs r33a to r33c, ``clock-groups`` report

@@ -616,13 +616,17 @@ BUFx24) that bring its group nearest a target, with placement estimates
 and the wire of M5 at the tree stage:
 
 - P0's mean lies 5 ps before the mean of all registers;
-- P1's mean lies 12 ps before P0's;
+- P1's mean lies 16 ps before P0's;
 - P2's mean lies 12 ps before P1's.
+
+The clock gate is slower than P0's head at FF against targets set at SS,
+so 12 ps at SS gave P0 to P1 only 8 ps at FF, and P1 to P2 14 ps (run
+r33f): P1's lead is therefore the larger.
 
 P0, P1 and P2 hold 1,544 of the 3,622 clk_core registers, so the mean moves
 with them. P0's target is therefore set against the other registers' mean:
-with P1 and P2 12 and 24 ps before it, P0 lies 5 ps before the mean of all
-where it lies 18 ps before the others'. The planned
+with P1 and P2 16 and 28 ps before it, P0 lies 5 ps before the mean of all
+where it lies 20 ps before the others'. The planned
 arrivals against the mean of all registers are given below. In release 1.2
 the wire from the probe root to the strip read slower at the tree stage
 than after extraction: P0 lay 15.3 ps before the mean at the tree stage and
@@ -633,34 +637,33 @@ about 57% of the 22 ps that the wire lost: 12 ps at SS and 8 ps at FF.
 =============================================  ==========  ==========  ==========
 Mean arrival from the register mean (ps)       Tree, SS    SS          FF
 =============================================  ==========  ==========  ==========
-P0                                             -5          -17         -10
-P1                                             -17         -29         -18
-P2                                             -29         -41         -26
-Select-group memories                          -5          -17         -10
-X1 and the other registers                     +13         +22         +14
+P0                                             -5          -17         -8
+P1                                             -21         -33         -19
+P2                                             -33         -45         -27
+Select-group memories                          +10         -2          +14
+X1 and the other registers                     +15         +24         +16
 Spread within P0, P1 or P2                     15          15          13
 =============================================  ==========  ==========  ==========
 
-The count's pairs see their capture register 12 ps earlier than their
-launch register on the mean (8 ps at FF), and the spread within a group
-decides how many still need a buffer. At FF, a P0 to P1 or P1 to P2 pair
+The count's pairs see their capture register 12 to 16 ps earlier than
+their launch register on the mean (11 to 14 ps at FF), and the spread within
+a group decides how many still need a buffer. At FF, a P0 to P1 or P1 to P2 pair
 has about 34 ps of clock-to-output and inverter against 8 ps of
 uncertainty, about 5 ps of hold time and 10% of the 105 ps of clock path
 below the feed, where the two trunks part. With no lead its slack before
 repair is about 10 ps against the flow's margin of 15 ps. The tree stage's
 trials measured this: with a lead of 4.6 ps at FF on the median pair, 388
-of the 512 P1 to P2 pairs took a buffer. With 8 ps at FF and the spread of
-about 4 ps that the branches gave P1, a pair takes a buffer only where the
-spread puts its capture register later than planned.
+of the 512 P1 to P2 pairs took a buffer, with 8 ps 216 of the P0 to P1
+pairs, and with 14 ps 4 of the P1 to P2 pairs.
 
 The skew between the early probe stages and the later registers falls at
 the boundaries below.
 
 - P2's count to X1's features: each feature bit is one of 128 count bits,
   picked by a 7-bit index, a mux tree of at least seven levels. At FF it
-  takes about as long as the 40 ps of skew and the hold margins, so some of
+  takes about as long as the 43 ps of skew and the hold margins, so some of
   the 96 feature bits may take a buffer, where their earliest count bits
-  are nearest. X1's setup gains the skew (63 ps at SS).
+  are nearest. X1's setup gains the skew (69 ps at SS).
 - P0's set to the P1 set copy (8 registers): no logic and 24 ps of skew at
   FF, about one hold buffer each.
 - The select read registers (P2) read the select-group memories, which are

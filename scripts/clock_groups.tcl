@@ -108,6 +108,25 @@ proc memory_group {inst} {
     return "memories, other"
 }
 
+# Group of a register for the arrival table: the stages' branches apart
+# from the registers of the same stages on the register tree
+proc arrival_group {name} {
+    foreach {group patterns} {
+        P0 {u_probe_in.p0_*}
+        "P1 count" {u_probe_in.p1_*}
+        "P2 count" {u_probe_in.p2_*}
+        "P1, P2 set copies" {u_set_table.g_macro*.p1_set* u_set_table.g_macro*.p2_set*}
+        "P2 select read" {u_set_table.select_read* u_set_table.chan_sel_low*}
+    } {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $group
+            }
+        }
+    }
+    return [probe_stage $name]
+}
+
 set sums [dict create]
 set all {}
 foreach inst [$block getInsts] {
@@ -122,7 +141,7 @@ foreach inst [$block getInsts] {
     } elseif {[string match ICG* [$master getName]]} {
         continue
     } else {
-        set group [probe_stage $name]
+        set group [arrival_group $name]
         if {$group eq ""} {
             set group "other clk_core registers"
         }
@@ -154,7 +173,8 @@ set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
 puts ""
 puts "# Late clock arrival, ps, clk_core, corner $corner"
 puts [format "%-26s %6s %8s %8s %8s %9s" group count least mean most "mean-all"]
-foreach group {P0 P1 P2 X1 "memories at P1" "memories at P2" "memories at X1" "other clk_core registers"} {
+foreach group {P0 "P1 count" "P2 count" "P1, P2 set copies" "P2 select read" X1 "memories at P1" "memories at P2"
+               "memories at X1" "other clk_core registers"} {
     if {![dict exists $sums $group]} {
         puts [format "%-26s %6d" $group 0]
         continue

@@ -40,14 +40,17 @@ memories_on_branch $block {u_probe_in.p0_set*} probe_p0 12 BUFx12f_ASAP7_75t_L
 
 # P0 lands 5 ps before the mean of all registers, which keeps the probe
 # inputs' hold and the port registers' skew near release 1.0's. P1 and P2
-# follow, each 12 ps before the stage that launches into it. A count pair's
-# clock paths part at the feed, about 105 ps above the registers at FF, so
-# the derates take 10 ps of the 34 ps of clock-to-output and inverter, and a
-# lead of 6 ps left 388 of the 512 P1 to P2 pairs inside the flow's 15 ps
-# margin (run r33d). The three groups hold 1,544 of the 3,622 registers and
+# follow, P1 16 ps before P0 and P2 12 ps before P1. A count pair's clock
+# paths part at the feed, about 105 ps above the registers at FF, so the
+# derates take 10 ps of the 34 ps of clock-to-output and inverter: a lead of
+# 4.6 ps at FF left 388 of the 512 P1 to P2 pairs inside the flow's 15 ps
+# margin (run r33d), and one of 14 ps left 4 (run r33f). The clock gate is
+# slower at FF than P0's head buffer against the target set at SS, so P1's
+# lead is the larger: 12 ps at SS gave P0 to P1 8 ps at FF and 216 hold
+# buffers (run r33f). The three groups hold 1,544 of the 3,622 registers and
 # move the mean with them, so P0's target counts from the other registers:
-# with P1 and P2 12 and 24 ps before it, P0 lies 5 ps before the mean of all
-# where it lies 18 ps before that of the others.
+# with P1 and P2 16 and 28 ps before it, P0 lies 5 ps before the mean of all
+# where it lies 20 ps before that of the others.
 set trunk_masters {BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set p0_pins [group_clock_pins $block [dict get $probe_groups p0]]
@@ -55,15 +58,15 @@ set p1_pins [group_clock_pins $block [dict get $probe_groups p1]]
 set p2_pins [group_clock_pins $block [dict get $probe_groups p2]]
 set probe_patterns [concat {*}[dict values $probe_groups]]
 feed_trunk $block clkbuf_probe_p0_trunk $probe_feeds $trunk_masters $p0_pins \
-    [list others_target clk_core $probe_patterns -18]
-feed_trunk $block clkbuf_probe_p1_trunk $probe_feeds $trunk_masters $p1_pins [list pins_target $p0_pins -12]
+    [list others_target clk_core $probe_patterns -20]
+feed_trunk $block clkbuf_probe_p1_trunk $probe_feeds $trunk_masters $p1_pins [list pins_target $p0_pins -16]
 feed_trunk $block clkbuf_probe_p2_trunk $probe_feeds $trunk_masters $p2_pins [list pins_target $p1_pins -12]
 
 # A trunk's sizes lie up to 20 ps apart (run r33c), so the roots of P1 and
 # P2 are sized as well, each a few ps
 set root_masters {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
                   BUFx24_ASAP7_75t_L}
-size_for_target $block clkbuf_probe_p1_root $root_masters $p1_pins [list pins_target $p0_pins -12]
+size_for_target $block clkbuf_probe_p1_root $root_masters $p1_pins [list pins_target $p0_pins -16]
 size_for_target $block clkbuf_probe_p2_root $root_masters $p2_pins [list pins_target $p1_pins -12]
 
 # Other port registers, at the end of long leaf wires on the east side, in
