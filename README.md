@@ -285,7 +285,11 @@ From a clean checkout it builds every stage to GDS, with the ECO stage
 writes the hand-off views (`make views`: GDS, LEF, late and early Liberty
 at SS and FF, netlist, SPEF, and SDC of each mode at SS and FF), runs the
 whole `signoff run signoff/felis_ppe.toml` in both modes, and then the
-project's own checks. Run r28 took 58 minutes to the routed database on
+project's own checks and the clock-group and power-group reports, one step
+after another, each step's log under build/steps/signoff. Release 1.3's
+aims are sign-off goals in signoff/felis_ppe.toml (port skew, hold at FF in
+both modes, setup at SS, cell area and power against release 1.2's) and
+verdicts of the own checks (hold buffers, SLVT share, loop slack). Run r28 took 58 minutes to the routed database on
 8 threads, 41 of them in detailed routing, with 22.3 GB at its peak, 76
 minutes to the end of the sign-off run and 88 minutes to the end of the own
 checks; run r24, release 1.0's release run, took 144 minutes, with
@@ -300,8 +304,11 @@ measure:
 | Check | Target | Bad input it was seen to fail on |
 |---|---|---|
 | checks/floorplan.tcl | outline, keep-out, corridor, pin sides, memory orientation, probe channel width, scan chains, routing layers | 25 planted faults (make check-faults) |
-| checks/vt_share.tcl | SLVT share | every cell in SLVT |
-| checks/clock_tree.tcl | insertion, skew, memory clocks, loop leaf, loop slack at SS and FF | register off the loop leaf, loop captured early, memory on the port |
+| checks/vt_share.tcl | SLVT share, and release 1.3's aim of 15.0% | every cell in SLVT |
+| checks/clock_tree.tcl | insertion, skew, memory clocks, loop leaf, loop slack at SS and FF and release 1.3's aim of +200 ps, every register of P0, P1 and P2 on its stage's branch | register off the loop leaf, loop captured early, memory on the port, a P0 register on a branch net; release 1.2's final database (a P0 register under another root, a P1 register on a trunk net) |
+| scripts/clock_groups.tcl (make clock-groups) | mean clock arrival by register group at SS and FF, hold buffers by path, and release 1.3's aims of at most 2,000 hold buffers and 100 added after the tree | release 1.2's final database (2,846) |
+| scripts/power_groups.tcl (make power-groups) | power of the sign-off run's table by group (memories, clock network, registers, combinational), internal, switching and leakage | a table line with a field run together |
+| scripts/pin_table.py | pin timing of two sets of timing models | a table value that is no number |
 | checks/abstract.tcl | the LEF abstract's keep-out and corridor windows against the database | 8 planted faults (make check-abstract-fault) |
 | checks/sim (scan shift) | every bit through all 8 chains of the final netlist | two chains swapped, one chain cut |
 | checks/sim (four-state reset) | no compute state or output unknown after a one-cycle power-up reset, in every order with hresetn | energy reset removed, start guards removed |
