@@ -10,11 +10,19 @@ seven 256x128 SRAMs for the model-set table.
 
 ## Release 1.3, in progress
 
-Release 1.3 takes release 1.2's function into the source: rtl/, tb/,
-the model, the cases and design.json carry the trigger mask, and the
-block is built from them like any other function. eco/ and the ECO's
-sign-off configuration left the repository; they stay in release 1.2's
-commit. Its clock-tree work on the probe pipeline is not yet built.
+Release 1.3 takes release 1.2's function into the source and rebuilds the
+block with a clock tree of its own for the probe pipeline. rtl/, tb/, the
+model, the cases and design.json carry the trigger mask, and the block is
+built from them like any other function; eco/ and the ECO's sign-off
+configuration left the repository and stay in release 1.2's commit. P0, P1
+and P2 each hang on a branch of one shape below a head and a trunk buffer of
+their own, placed so that no stage of the count is clocked later than the
+stage that launches into it (FELIS-PPE Specification, section 10.4; FELIS-PPE
+Design Review, rows T-1 to T-5). At the tree stage and global route of run
+r33g this took the hold buffers from release 1.2's 2,374 at the tree and 472
+added by global route to 1,467 and 47 (FELIS-PPE Run Records, section 36).
+Run r34, `make signoff` of the whole flow, is the first full build; the
+release's views, run record, integration notes and release run follow it.
 
 ## Release 1.2
 
@@ -265,8 +273,17 @@ It runs, in two phases whose steps run side by side, the model tests,
 lock,design,bench,coverage,mutants` and the flow through detailed
 placement, then the constraint, macro and supply checks of the placed
 database, the floorplan, scan and SLVT checks, their bad-input tests and
-`signoff run --early` on it. Each step writes its log to build/steps/ci, and the
-closing lines give each step's time.
+`signoff run --early` on it. Each step writes its log to build/steps/ci,
+and the closing lines give each step's time. On a fresh clone of 9300a03
+with an empty HOME it passed 8 of 8 steps in 1,235 s (20.6 minutes), with
+the flow to detailed placement the longest step at 1,097 s and the second
+phase 138 s. That run was not alone on the host: run r34's global route and
+detailed routing ran beside it on 8 threads. Release 1.2's CI took 37
+minutes on a fresh clone with nothing else running, with every step in one
+line. The difference is the side-by-side phases, the parallel constraint
+and fault checks (ci-checks 336 s to 138 s, check-faults 385 s to 105 s,
+both measured beside other runs), and the patched copy's model and bench
+steps, which left with eco/.
 
 The bench is release 1.2's, locked. It reads its cases from
 build/eco/src/tests/cases/, the folder of release 1.2's patched copy, so
