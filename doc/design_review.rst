@@ -11,7 +11,7 @@ freeze, rows C-1 onward from the review of the monitor corridor, rows P-1 to
 P-3 from the review of the wider probe channel of release 1.1, rows E-1
 to E-11 from the review of release 1.2's trigger mask ECO (FELIS-PPE
 Specification, section 12), which worked concrete cases through the interface,
-the RTL patch and the ECO script, and rows T-1 to T-5 from the review of
+the RTL patch and the ECO script, rows T-1 to T-5 from the review of
 release 1.3's probe pipeline tree (FELIS-PPE Specification, section 10.4),
 which worked hold, setup and skew cases through its first version with the
 ASAP7 libraries' delays. Testbench runs are named by their plusarg,
@@ -408,3 +408,52 @@ and the physical checks are those of the flow and of sign-off.
      - minor
      - Corrected. The enable keeps about 600 ps at SS.
      - sign-off ``slack`` (gating checks)
+   * - T-6
+     - The FF column of the arrival table gave P1 to P2 a lead of 8 ps where
+       the text gave 11 to 14 ps, and did not centre on the mean, so either
+       P1 to P2 takes about 216 buffers or P2 to X1 sees 48 ps of skew.
+     - moderate
+     - The table gives the tree stage's measured arrivals of run r33g at SS
+       and FF (P1 to P2 11.1 ps at FF, 39 buffers) and the expected
+       extracted figures at SS.
+     - run r33g, ``clock-groups`` report of run r34
+   * - T-7
+     - The select-group memories are clocked 15 to 22 ps after P0 although
+       the text said there was no skew, so each address bit and both chip
+       enables need about two hold buffers, not one.
+     - moderate
+     - The text gives the measured 22 ps at FF and the buffers. The memories
+       stay within their 45 ps window. Clocking them level with P0, from
+       P0's head net, has not been tried.
+     - ``clock-groups`` report, sign-off ``slack`` and ``clocks``
+   * - T-8
+     - The output side's port skew was worked with the FF figure (+16 ps)
+       where SS gives +24 ps, up to 38 ps with the spread, and the
+       ungated trigger registers and P0's valid were left out.
+     - minor
+     - Gated output leaves are bridged by their gates, ungated port leaves
+       by the leaf bridges, each where its latest port register lies over
+       10 ps after the mean. Port skew is a sign-off goal of 30 ps.
+     - sign-off ``clocks`` and ``goals`` of run r34
+   * - T-9
+     - The probe inputs' hold estimate ignored P0's spread, so the latest P0
+       register could lose up to 9 ps against release 1.2.
+     - minor
+     - Measured instead: the tree stage of r33g took 1,013 input hold
+       buffers, against 1,045 in release 1.2.
+     - run r33g
+   * - T-10
+     - The paths from the probe stages to the register tree lose about 14 ps
+       of hold between the tree stage and extraction, so global route's
+       repair could add about 104 buffers on P2 to X1 and the set copies.
+     - minor
+     - Measured: global route's repair in r33g added 47 buffers, 6 of them
+       on P2 to X1. What extraction adds beyond global route is seen in the
+       sign-off hold slack.
+     - run r33g, ``clock-groups`` report of run r34
+   * - T-11
+     - Section 4 placed P0's valid in the west strip, while the tree's
+       subsection put it in the control unit on the register tree.
+     - minor
+     - Section 4 gives the valid in the control unit, where it is built.
+     - none

@@ -120,8 +120,8 @@ the registers of each stage load, and the work done before that edge.
 =====  ======  ================================================  ==============================
 Stage  Edge    Work before the edge                              Registers loaded
 =====  ======  ================================================  ==============================
-P0     c + 1   none                                              set, counts and valid (west
-                                                                 strip)
+P0     c + 1   none                                              set and counts (west strip),
+                                                                 valid (control unit)
 P1     c + 2   set index to the select-group memories, which     count delay 1
                are clocked at this edge
 P2     c + 3   select-group read                                 count delay 2, select read
@@ -626,28 +626,33 @@ r33f): P1's lead is therefore the larger.
 P0, P1 and P2 hold 1,544 of the 3,622 clk_core registers, so the mean moves
 with them. P0's target is therefore set against the other registers' mean:
 with P1 and P2 16 and 28 ps before it, P0 lies 5 ps before the mean of all
-where it lies 20 ps before the others'. The planned
-arrivals against the mean of all registers are given below. In release 1.2
-the wire from the probe root to the strip read slower at the tree stage
+where it lies 20 ps before the others'. The arrivals against the mean of
+all registers are given below, as the tree stage measured them in run r33g
+with placement estimates, and as expected after extraction at SS. In release
+1.2 the wire from the probe root to the strip read slower at the tree stage
 than after extraction: P0 lay 15.3 ps before the mean at the tree stage and
 34.0 ps before it extracted. The three stages now share that kind of wire
-and hold 43% of the registers, so the shift at extraction is expected at
-about 57% of the 22 ps that the wire lost: 12 ps at SS and 8 ps at FF.
+and hold 43% of the registers, so they are expected to move about 57% of
+the 22 ps that the wire lost, 13 ps at SS, and the other registers 9 ps the
+other way. The select-group memories hang below P0's root, but their own
+buffer and 25 fF pin put them 23 ps after P0 at SS and 22 ps at FF.
 
-=============================================  ==========  ==========  ==========
-Mean arrival from the register mean (ps)       Tree, SS    SS          FF
-=============================================  ==========  ==========  ==========
-P0                                             -5          -17         -8
-P1                                             -21         -33         -19
-P2                                             -33         -45         -27
-Select-group memories                          +10         -2          +14
-X1 and the other registers                     +15         +24         +16
-Spread within P0, P1 or P2                     15          15          13
-=============================================  ==========  ==========  ==========
+=============================================  ==========  ==========  ===========
+Mean arrival from the register mean (ps)       Tree, SS    Tree, FF    Expected SS
+=============================================  ==========  ==========  ===========
+P0                                             -0.6        +1.2        -13
+P1 count                                       -16.6       -9.9        -29
+P2 count                                       -26.7       -21.0       -39
+Select-group memories                          +22.3       +22.8       +10
+X1                                             +6.7        +4.7        +16
+Other registers                                +10.8       +7.9        +20
+Spread of P0, P1, P2                           18.7, 6.4,  16.5, 4.6,  as tree
+                                               11.3        8.5
+=============================================  ==========  ==========  ===========
 
-The count's pairs see their capture register 12 to 16 ps earlier than
-their launch register on the mean (11 to 14 ps at FF), and the spread within
-a group decides how many still need a buffer. At FF, a P0 to P1 or P1 to P2 pair
+The count's pairs see their capture register 10 to 16 ps earlier than
+their launch register on the mean (11 ps at FF, measured), and the spread
+within a group decides how many still need a buffer. At FF, a P0 to P1 or P1 to P2 pair
 has about 34 ps of clock-to-output and inverter against 8 ps of
 uncertainty, about 5 ps of hold time and 10% of the 105 ps of clock path
 below the feed, where the two trunks part. With no lead its slack before
@@ -669,21 +674,23 @@ the boundaries below.
 - The select read registers (P2) read the select-group memories, which are
   clocked with P0. A memory's 218 ps clock-to-output, 240 ps derated, is far
   more than any skew, and the read gains the skew for setup.
-- P0's set to the select-group memories' address: no skew, since both hang
-  below P0's root. The memories' 55 ps of derated hold is not met by the
-  write mux alone (about 40 ps at FF against 63 ps), so the 16 address bits
-  keep about one hold buffer each.
+- P0's set to the select-group memories' address: the memories lie 22 ps
+  after P0 at FF, and their 55 ps of derated hold is not met by the write
+  mux alone, so the 16 address bits and the two chip enables take about two
+  hold buffers each.
 - P0's valid and the gates' enables come from ``u_ctrl``, on the register
   tree. Each gate is the first cell below its trunk, about 80 ps before its
   registers at FF and 140 ps at SS, and about 160 ps before the register
   tree at SS. The enable's setup, 45 to 50 ps at SS in the clock gate, leaves
   it about 600 ps of the 882 ps cycle.
 
-The output registers sit behind the window's clock gates, and with the
-probe stages before the mean they lie later after it. A gate whose latest
-port register lies more than 10 ps after the mean is fed from up to three
-levels higher, through a bridge buffer beside the upper net's driver, at
-the level that brings that register nearest the mean.
+With the probe stages before the mean, the other port registers lie later
+after it, by up to 30 ps at the tree stage (r33g). Most output registers sit
+behind the window's clock gates, and the trigger registers and P0's valid
+on ungated leaves. A gate whose latest port register lies more than 10 ps
+after the mean is fed from up to three levels higher, through a bridge
+buffer beside the upper net's driver, at the level that brings that
+register nearest the mean, and so is an ungated leaf (section 10.4, above).
 
 Probe inputs are budgeted from the register mean (section 11). P0 at 17 ps
 before the mean at SS, against 34.0 ps in release 1.2, leaves the input
