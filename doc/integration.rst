@@ -10,8 +10,9 @@ eight emulation clusters. The views below are handed to the chip integration.
 ``make views`` builds each of them from the routed database into
 ``build/felis_ppe/views``, and the LEF abstract and the four timing models are
 also kept in the repository under ``views/``, where every whole sign-off run
-checks that the build gives them again. The committed views and the figures
-below are those of run r27. Run r28, the closing run of release 1.1, and
+checks that the build gives them again. The LEF abstract is that of releases
+1.0 to 1.3, and the timing models under ``views/`` are run r34's (section 10).
+The figures below are those of run r27. Run r28, the closing run of release 1.1, and
 run r29, its release run (commit 01f568d), each built the LEF abstract, the
 four timing models and the netlist again byte-identical; their SPEF and
 hand-off SDC files differ from r27's only in their header lines (date,
@@ -432,3 +433,70 @@ chains of section 5 hold 517, 517, 517, 517, 517, 517, 518 and 476 flops in
 release 1.2. A bit leaving chain 0 or 6 is therefore complemented once more
 than in release 1.1, and one leaving chain 7 passes two more flops. Test
 patterns must be generated again from the ECO's ``scan_chains_leaf.txt``.
+
+10. Release 1.3
+===============
+
+Release 1.3 carries release 1.2's function in its source and is built again
+from it, with a clock tree of its own for the probe pipeline (FELIS-PPE
+Specification, section 10.4). Its pins, their order, the outline and the LEF
+abstract are those of releases 1.0 to 1.2 (the abstract byte-identical),
+its chains hold 517, 517, 517, 517, 517, 517, 518 and 476 flops as in
+release 1.2, and software sees release 1.2's registers. The timing models
+under ``views/`` are those of run r34, ``make signoff`` of the release's
+flow. The figures below compare release 1.2's release run with r34, whose
+sign-off run of its own judged the final database's slack, clocks, parasitics
+and placement.
+
+===========================================  ===================  ===================
+Figure                                       Release 1.2 (r32)    Run r34
+===========================================  ===================  ===================
+Hold buffers                                 2,846                1,514
+Cells, cell area                             53,261, 6,673.6 um2  51,807, 6,539.6 um2
+clk_core setup slack, SS, extracted          +15.2 ps             +15.1 ps
+Hold slack, FF, extracted                    +4.6 ps              +2.1 ps
+Port registers from the mean arrival         36.0 ps              29.1 ps
+Accumulate loop slack, SS                    +242.6 ps            +257.7 ps
+===========================================  ===================  ===================
+
+The table below compares the timing models of release 1.2 with those of run
+r34, in ps at the clock pin (``scripts/pin_table.py``): the worst setup at SS
+and hold at FF of each group of inputs, the latest clock-to-output at SS and
+the earliest at FF of each group of outputs at its load (8 fF for the
+trigger, 4 fF for the others), the earlier of rise and fall, and the
+insertion of each clock's rising edge. Its release 1.2 column therefore
+differs from section 9's in the earliest outputs, which section 9 took from
+the smallest entry of each table.
+
+=====================================  ===================  =============  =============
+Pins                                   Figure               Release 1.2    Run r34
+=====================================  ===================  =============  =============
+``probe_*``                            setup, SS            30.6           -11.0
+``probe_*``                            hold, FF             132.1          133.2
+AHB inputs                             setup, SS            319.2          337.2
+AHB inputs                             hold, FF             50.0           45.2
+``rst_core_n``                         setup, SS            -58.2          -125.2
+``rst_core_n``                         hold, FF             133.6          149.3
+``hresetn``                            setup, SS            358.5          425.9
+``hresetn``                            hold, FF             23.8           36.3
+``pred_*``, ``win_*``                  output, latest SS    495.7          443.5
+``pred_*``, ``win_*``                  output, earliest FF  252.9          233.4
+``trig_over_budget``                   output, latest SS    446.2          483.6
+``trig_over_budget``                   output, earliest FF  253.0          271.2
+AHB outputs                            output, latest SS    288.6          279.1
+AHB outputs                            output, earliest FF  140.0          140.9
+clk_core insertion, SS                 earliest, latest     277.2, 361.7   280.5, 354.5
+clk_core insertion, FF                 earliest, latest     178.2, 226.1   168.7, 226.0
+hclk insertion, SS                     earliest, latest     123.5, 164.1   124.3, 165.3
+hclk insertion, FF                     earliest, latest     80.9, 112.9    81.1, 112.9
+=====================================  ===================  =============  =============
+
+The latest insertion of each clock moved by less than 8 ps, so the top's
+clock balancing need not change. The top must time its paths to the block
+again with the new models. The probe inputs need 42 ps less setup at SS, the
+prediction and window outputs leave 52 ps earlier at SS and 20 ps earlier at
+FF, and the trigger leaves 37 ps later at SS and 18 ps later at FF, which
+costs setup toward the stop logic and gives hold. The resets' and AHB
+inputs' setup moved by up to 67 ps, in both directions, and their hold by up
+to 16 ps. Sections 1 to 3 still give release 1.1's resolved budgets and
+reference registers of run r27; the release run renews them.
