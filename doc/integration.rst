@@ -457,7 +457,32 @@ clk_core setup slack, SS, extracted          +15.2 ps             +15.1 ps
 Hold slack, FF, extracted                    +4.6 ps              +2.1 ps
 Port registers from the mean arrival         36.0 ps              29.1 ps
 Accumulate loop slack, SS                    +242.6 ps            +257.7 ps
+Power, workload, TT                          58.33 mW             57.65 mW
 ===========================================  ===================  ===================
+
+The power of each final database at the workload's activity at TT is given
+below by group, in mW as internal, switching and leakage power and their
+total, from sign-off's power table (``make power-groups``). The memory rows
+rest on the typical-only memory model and are estimates, and sign-off adds
+3.5 mW for each memory (24.5 mW) to the total, which gives 58.33 mW for
+release 1.2 and 57.65 mW for run r34.
+
+=================  ==========================  ==========================
+Group              Release 1.2 (r32), mW       Run r34, mW
+                   internal, switching,        internal, switching,
+                   leakage, total              leakage, total
+=================  ==========================  ==========================
+Memories (7)       20.694, 0.118, 0.902,       20.694, 0.118, 0.902,
+                   21.714                      21.714
+Clock network      1.431, 1.128, 0.004, 2.564  1.264, 1.105, 0.003, 2.372
+                   (979 cells)                 (846 cells)
+Registers (4,099)  2.925, 0.558, 0.012, 3.495  2.926, 0.537, 0.012, 3.474
+Combinational      2.605, 3.282, 0.169, 6.055  2.362, 3.064, 0.162, 5.587
+                   (48,183 cells)              (46,862 cells)
+Total              27.655, 5.086, 1.087,       27.245, 4.824, 1.079,
+                   33.828                      33.148
+Sign-off's power   58.33                       57.65
+=================  ==========================  ==========================
 
 The table below compares the timing models of release 1.2 with those of run
 r34, in ps at the clock pin (``scripts/pin_table.py``): the worst setup at SS

@@ -18,11 +18,35 @@ configuration left the repository and stay in release 1.2's commit. P0, P1
 and P2 each hang on a branch of one shape below a head and a trunk buffer of
 their own, placed so that no stage of the count is clocked later than the
 stage that launches into it (FELIS-PPE Specification, section 10.4; FELIS-PPE
-Design Review, rows T-1 to T-5). At the tree stage and global route of run
-r33g this took the hold buffers from release 1.2's 2,374 at the tree and 472
-added by global route to 1,467 and 47 (FELIS-PPE Run Records, section 36).
-Run r34, `make signoff` of the whole flow, is the first full build; the
-release's views, run record, integration notes and release run follow it.
+Design Review, rows T-1 to T-11).
+
+Run r34 is the first full build: `make signoff` from a fresh clone of
+36dab00 (FELIS-PPE Run Records, section 37). The aims of the release stand
+as below against release 1.2's release run r32; r34's figures come from
+sign-off runs of their own with `--only` on its final database, the clock
+check, the SLVT check and `make clock-groups`.
+
+| Aim | Release 1.2 (r32) | Run r34 | Met |
+|---|---|---|---|
+| Every P0, P1, P2 register on its stage's branch (clock check) | no (P0, P1 fail) | yes | yes |
+| Hold buffers in the final database | 2,846 | 1,514 | yes (<= 2,000) |
+| Hold buffers from global route's repair | 472 | 47 | yes (<= 100) |
+| Hold slack at FF, func and shift | +4.6 ps | +2.1 ps | no (>= +8.0) |
+| Port skew at the port registers, SS | 36.0 ps | 29.1 ps | yes (<= 30) |
+| Setup slack at SS | +15.2 ps | +15.1 ps | yes (>= +10) |
+| Accumulate loop, one leaf | +242.6 ps | +257.7 ps | yes (>= +200) |
+| SLVT share | 15.0% | 13.9% | yes (<= 15.0%) |
+| Cell area | 6,673.6 um2 | 6,539.6 um2 | yes (below) |
+| Power, workload, TT | 58.33 mW | 57.65 mW | yes (below) |
+| LEF abstract | release 1.0's | byte-identical | yes |
+
+Power by group is in the run records (section 37) and the integration
+notes (section 10). Open: the hold aim, whose worst path runs from the P1
+set copy to the pair-group memory's address (signoff/pending, first of up
+to three attempts); the whole sign-off run with its own checks, the run
+record (`--record`) and the release run. The
+integration notes' section 10 gives the pin changes from release 1.2 with
+r34's timing models, which views/ now holds.
 
 ## Release 1.2
 
