@@ -40,11 +40,14 @@ check, the SLVT check and `make clock-groups`.
 | Power, workload, TT | 58.33 mW | 57.65 mW | yes (below) |
 | LEF abstract | release 1.0's | byte-identical | yes |
 
-Power by group is in the run records (section 37) and the integration
-notes (section 10). Open: the hold aim, whose worst path runs from the P1
-set copy to the pair-group memory's address (signoff/pending, first of up
-to three attempts); the whole sign-off run with its own checks, the run
-record (`--record`) and the release run. The
+`make signoff`'s own sign-off run of r34 passed 26 groups and failed
+rebuilt and record, which compared release 1.1's views and figures, and the
+hold goals. views/ now holds r34's timing models (the LEF abstract
+byte-identical), and runs/signoff.csv was renewed by a run of its own with
+`--record` on r34's build. Power by group is in the run records (section
+37) and the integration notes (section 10). Open: the hold aim, whose worst
+path runs from the P1 set copy to the pair-group memory's address
+(signoff/pending, first of up to three attempts), and the release run. The
 integration notes' section 10 gives the pin changes from release 1.2 with
 r34's timing models, which views/ now holds.
 
@@ -337,7 +340,10 @@ checks; run r24, release 1.0's release run, took 144 minutes, with
 stages up to 2.4 times slower than r23's on the same inputs. Run r32,
 release 1.2's release run, which builds release 1.1 and then the ECO with
 its own checks, took 326 minutes, with detailed routing 2.8 times slower
-than r29's on the same inputs. The LEF abstract and the four timing models
+than r29's on the same inputs. Run r34 of release 1.3 reached the routed
+and reported database at 143.5 minutes, 24.9 of them in the tree stage
+(about 10 in the probe trunks' search) and 89.8 in detailed routing, and
+its sign-off run took 17 minutes. The LEF abstract and the four timing models
 are kept under views/, and every whole sign-off run checks that the build
 gives them again. The own checks cover what the command does not
 measure:
