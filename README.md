@@ -40,9 +40,10 @@ check, the SLVT check and `make clock-groups`.
 | Power, workload, TT | 58.33 mW | 57.65 mW | yes (below) |
 | LEF abstract | release 1.0's | byte-identical | yes |
 
-`make signoff`'s own sign-off run of r34 passed 26 groups and failed
-rebuilt and record, which compared release 1.1's views and figures, and the
-hold goals. views/ now holds r34's timing models (the LEF abstract
+`make signoff` of r34 passed 19 of its 20 steps in 193 minutes: every own
+check and its planted faults passed, and its sign-off run passed 26 groups
+and failed rebuilt and record, which compared release 1.1's views and
+figures, and the hold goals. views/ now holds r34's timing models (the LEF abstract
 byte-identical), and runs/signoff.csv was renewed by a run of its own with
 `--record` on r34's build. Power by group is in the run records (section
 37) and the integration notes (section 10). Open: the hold aim, whose worst
