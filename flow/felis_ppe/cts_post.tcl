@@ -34,8 +34,9 @@ hang_memories $block $::memory_clock_pins BUFx12f_ASAP7_75t_L clk_core
 
 # The select-group memories take their address from P0's set register and
 # are clocked at P1's edge: their clock buffers hang on a branch buffer of
-# their own below P0's root, level with P0's leaf buffers, so that the
-# address paths see no skew
+# their own below P0's root, beside P0's branch buffers. Their own buffer and
+# 25 fF pin still put them about 22 ps after P0 at FF (run r33g), which the
+# address paths' hold buffers take.
 memories_on_branch $block {u_probe_in.p0_set*} probe_p0 12 BUFx12f_ASAP7_75t_L
 
 # P0 lands 5 ps before the mean of all registers, which keeps the probe
