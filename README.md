@@ -302,16 +302,15 @@ lock,design,bench,coverage,mutants` and the flow through detailed
 placement, then the constraint, macro and supply checks of the placed
 database, the floorplan, scan and SLVT checks, their bad-input tests and
 `signoff run --early` on it. Each step writes its log to build/steps/ci,
-and the closing lines give each step's time. On a fresh clone of 9300a03
-with an empty HOME it passed 8 of 8 steps in 1,235 s (20.6 minutes), with
-the flow to detailed placement the longest step at 1,097 s and the second
-phase 138 s. That run was not alone on the host: run r34's global route and
-detailed routing ran beside it on 8 threads. Release 1.2's CI took 37
-minutes on a fresh clone with nothing else running, with every step in one
-line. The difference is the side-by-side phases, the parallel constraint
-and fault checks (ci-checks 336 s to 138 s, check-faults 385 s to 105 s,
-both measured beside other runs), and the patched copy's model and bench
-steps, which left with eco/.
+and the closing lines give each step's time. On a fresh clone of 72c2801
+with an empty HOME and nothing else running, it passed 8 of 8 steps in
+1,040 s (17.3 minutes): the flow to detailed placement took 941 s beside
+the bench's 340 s, and the second phase 99 s (ci-checks 99 s, check-faults
+77 s, test-early 68 s). Release 1.2's CI took 37 minutes on a fresh clone
+with nothing else running, with every step in one line. The difference is
+the side-by-side phases, the parallel constraint and fault checks (336 s
+and 385 s in one line beside other runs), and the patched copy's model and
+bench steps, which left with eco/.
 
 The bench is release 1.2's, locked. It reads its cases from
 build/eco/src/tests/cases/, the folder of release 1.2's patched copy, so
