@@ -10,8 +10,8 @@ felis_ppe_ff_min.lib as make views writes them. Prints, in ps, the worst
 setup at SS (late model) and the worst hold at FF (early model) of each group
 of inputs, the latest clock-to-output at SS (late model) and the earliest at
 FF (early model) of each group of outputs at its load (8 fF for the trigger,
-4 fF for the others), and the earliest and latest clock insertion of each
-clock at SS and FF."""
+4 fF for the others), and the earliest and latest insertion of each clock's
+rising edge at SS and FF."""
 
 import fnmatch
 import re
@@ -91,31 +91,27 @@ def matching(arcs, patterns, kinds):
     return values
 
 
+def worst(models, folder, label, patterns, model, kinds, pick):
+    values = matching(models[model], patterns, kinds)
+    if not values:
+        sys.exit(f"FAIL no {' or '.join(sorted(kinds))} arc for {label} in {folder}")
+    return pick(values)
+
+
 def figures(folder):
     models = {name: parse(f"{folder}/felis_ppe_{name}.lib", LOADS) for name in ("ss", "ss_min", "ff", "ff_min")}
     rows = []
     for label, patterns in INPUTS:
-        setup = matching(models["ss"], patterns, {"setup_rising"})
-        hold = matching(models["ff_min"], patterns, {"hold_rising"})
-        if not setup or not hold:
-            sys.exit(f"FAIL no setup or hold arc for {label} in {folder}")
-        rows.append((label, "setup, SS", f"{max(setup):.1f}"))
-        rows.append((label, "hold, FF", f"{max(hold):.1f}"))
+        for figure, model, kind in (("setup, SS", "ss", "setup_rising"), ("hold, FF", "ff_min", "hold_rising")):
+            rows.append((label, figure, f"{worst(models, folder, label, patterns, model, {kind}, max):.1f}"))
     for label, patterns in OUTPUTS:
-        late = matching(models["ss"], patterns, {"rising_edge"})
-        early = matching(models["ff_min"], patterns, {"rising_edge"})
-        if not late or not early:
-            sys.exit(f"FAIL no clock-to-output arc for {label} in {folder}")
-        rows.append((label, "output, latest SS", f"{max(late):.1f}"))
-        rows.append((label, "output, earliest FF", f"{min(early):.1f}"))
+        for figure, model, pick in (("output, latest SS", "ss", max), ("output, earliest FF", "ff_min", min)):
+            rows.append((label, figure, f"{worst(models, folder, label, patterns, model, {'rising_edge'}, pick):.1f}"))
     for clock in CLOCKS:
         for corner, late_model, early_model in (("SS", "ss", "ss_min"), ("FF", "ff", "ff_min")):
-            earliest = matching(models[early_model], [clock], {"min_clock_tree_path"})
-            latest = matching(models[late_model], [clock], {"max_clock_tree_path"})
-            if not earliest or not latest:
-                sys.exit(f"FAIL no clock tree path for {clock} in {folder}")
-            rows.append((f"{clock} insertion, {corner}", "earliest, latest",
-                         f"{min(earliest):.1f}, {max(latest):.1f}"))
+            earliest = worst(models, folder, clock, [clock], early_model, {"min_clock_tree_path"}, min)
+            latest = worst(models, folder, clock, [clock], late_model, {"max_clock_tree_path"}, max)
+            rows.append((f"{clock} insertion, {corner}", "earliest, latest", f"{earliest:.1f}, {latest:.1f}"))
     return rows
 
 
