@@ -84,9 +84,10 @@ route: prune
 	$(ORFS) $(RESULTS)/5_2_route.odb
 
 # ECO on the routed database (flow/felis_ppe/eco.tcl): the database is
-# extracted (eco_extract.tcl), and leaf clock buffers of late port registers
-# and cells of failing setup paths are swapped to the SLVT cell of the same
-# footprint, which needs no new routing. Detailed routing's own database is
+# extracted (eco_extract.tcl), and leaf clock buffers of late port registers,
+# cells of failing setup paths and the clock buffers of registers and
+# memories that miss the hold target are swapped to the SLVT cell of the
+# same footprint, which needs no new routing. Detailed routing's own database is
 # kept as 5_2_route_noeco.odb, and the ECO writes 5_2_route.odb, which fill
 # and the final report then read. The ECO runs again when detailed routing
 # has written a new database or when the content of its scripts has changed.

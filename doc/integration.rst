@@ -11,7 +11,7 @@ eight emulation clusters. The views below are handed to the chip integration.
 ``build/felis_ppe/views``, and the LEF abstract and the four timing models are
 also kept in the repository under ``views/``, where every whole sign-off run
 checks that the build gives them again. The LEF abstract is that of releases
-1.0 to 1.3, and the timing models under ``views/`` are run r34's (section 10).
+1.0 to 1.3, and the timing models under ``views/`` are run r35's (section 10).
 The figures below are those of run r27. Run r28, the closing run of release 1.1, and
 run r29, its release run (commit 01f568d), each built the LEF abstract, the
 four timing models and the netlist again byte-identical; their SPEF and
@@ -379,19 +379,17 @@ time, and its LEF abstract and four timing models equal those under
 ``eco/views`` byte for byte, so the figures and the table of pin changes
 below stand for the release.
 
-===========================================  ===================  ===================
-Figure                                       Release 1.1 (r29)    Release 1.2 (r31)
-===========================================  ===================  ===================
-Cells added, removed, resized, moved         none                 27, 0, 0, 0
-Nets routed again                            none                 138
-Cells                                        53,234               53,261
-clk_core setup slack, SS, extracted          +15.4 ps             +15.2 ps
-Hold slack, FF, extracted                    +4.8 ps              +4.6 ps
-Port registers from the mean arrival         36.1 ps              36.0 ps
-Accumulate loop slack, SS                    +242.6 ps            +242.6 ps
-Power, workload                              58.3 mW              58.3 mW
-Static drop                                  0.54%                0.54%
-===========================================  ===================  ===================
+===========================================  ===================  ===================  ===================
+Figure                                       Release 1.2 (r32)    Run r34              Run r35
+===========================================  ===================  ===================  ===================
+Hold buffers                                 2,846                1,514                1,514
+Cells, cell area                             53,261, 6,673.6 um2  51,807, 6,539.6 um2  51,807, 6,539.6 um2
+clk_core setup slack, SS, extracted          +15.2 ps             +15.1 ps             +15.1 ps
+Hold slack, FF, extracted                    +4.6 ps              +2.1 ps              +8.4 ps
+Port registers from the mean arrival         36.0 ps              29.1 ps              25.0 ps
+Accumulate loop slack, SS                    +242.6 ps            +257.7 ps            not measured
+Power, workload, TT                          58.33 mW             57.65 mW             57.66 mW
+===========================================  ===================  ===================  ===================
 
 The table below compares the timing models of release 1.1 (``views/``) with
 those of release 1.2 (``eco/views``), in ps at the clock pin, by the figures
@@ -443,10 +441,12 @@ Specification, section 10.4). Its pins, their order, the outline and the LEF
 abstract are those of releases 1.0 to 1.2 (the abstract byte-identical),
 its chains hold 517, 517, 517, 517, 517, 517, 518 and 476 flops as in
 release 1.2, and software sees release 1.2's registers. The timing models
-under ``views/`` are those of run r34, ``make signoff`` of the release's
-flow. The figures below compare release 1.2's release run with r34, whose
-sign-off run of its own judged the final database's slack, clocks, parasitics
-and placement.
+under ``views/`` are those of run r35: the ECO of the release's flow on the
+routed database of run r34, ``make signoff`` of the release's flow before
+the ECO mended hold inside the block (FELIS-PPE Run Records, sections 37 and
+38). The figures below compare release 1.2's release run with r34 and r35,
+whose sign-off runs of their own judged the final database's slack, clocks,
+parasitics, placement and power.
 
 ===========================================  ===================  ===================
 Figure                                       Release 1.2 (r32)    Run r34
@@ -465,7 +465,8 @@ below by group, in mW as internal, switching and leakage power and their
 total, from sign-off's power table (``make power-groups``). The memory rows
 rest on the typical-only memory model and are estimates, and sign-off adds
 3.5 mW for each memory (24.5 mW) to the total, which gives 58.33 mW for
-release 1.2 and 57.65 mW for run r34.
+release 1.2 and 57.65 mW for run r34. Run r35's ECO changed only the clock
+network's row, to 1.275, 1.105, 0.004 and 2.384 mW, for 57.66 mW.
 
 =================  ==========================  ==========================
 Group              Release 1.2 (r32), mW       Run r34, mW
@@ -485,7 +486,7 @@ Sign-off's power   58.33                       57.65
 =================  ==========================  ==========================
 
 The table below compares the timing models of release 1.2 with those of run
-r34, in ps at the clock pin (``scripts/pin_table.py``): the worst setup at SS
+r35, which views/ holds, in ps at the clock pin (``scripts/pin_table.py``): the worst setup at SS
 and hold at FF of each group of inputs, the latest clock-to-output at SS and
 the earliest at FF of each group of outputs at its load (8 fF for the
 trigger, 4 fF for the others), the earlier of rise and fall, and the
@@ -494,20 +495,20 @@ differs from section 9's in the earliest outputs, which section 9 took from
 the smallest entry of each table.
 
 =====================================  ===================  =============  =============
-Pins                                   Figure               Release 1.2    Run r34
+Pins                                   Figure               Release 1.2    Run r35
 =====================================  ===================  =============  =============
 ``probe_*``                            setup, SS            30.6           -11.0
 ``probe_*``                            hold, FF             132.1          133.2
 AHB inputs                             setup, SS            319.2          337.2
 AHB inputs                             hold, FF             50.0           45.2
-``rst_core_n``                         setup, SS            -58.2          -125.2
-``rst_core_n``                         hold, FF             133.6          149.3
+``rst_core_n``                         setup, SS            -58.2          -118.7
+``rst_core_n``                         hold, FF             133.6          146.9
 ``hresetn``                            setup, SS            358.5          425.9
 ``hresetn``                            hold, FF             23.8           36.3
 ``pred_*``, ``win_*``                  output, latest SS    495.7          443.5
 ``pred_*``, ``win_*``                  output, earliest FF  252.9          233.4
-``trig_over_budget``                   output, latest SS    446.2          483.6
-``trig_over_budget``                   output, earliest FF  253.0          271.2
+``trig_over_budget``                   output, latest SS    446.2          476.3
+``trig_over_budget``                   output, earliest FF  253.0          269.1
 AHB outputs                            output, latest SS    288.6          279.1
 AHB outputs                            output, earliest FF  140.0          140.9
 clk_core insertion, SS                 earliest, latest     277.2, 361.7   280.5, 354.5
@@ -520,8 +521,11 @@ The latest insertion of each clock moved by less than 8 ps, so the top's
 clock balancing need not change. The top must time its paths to the block
 again with the new models. The probe inputs need 42 ps less setup at SS, the
 prediction and window outputs leave 52 ps earlier at SS and 20 ps earlier at
-FF, and the trigger leaves 37 ps later at SS and 18 ps later at FF, which
+FF, and the trigger leaves 30 ps later at SS and 16 ps later at FF, which
 costs setup toward the stop logic and gives hold. The resets' and AHB
 inputs' setup moved by up to 67 ps, in both directions, and their hold by up
-to 16 ps. Sections 1 to 3 still give release 1.1's resolved budgets and
-reference registers of run r27; the release run renews them.
+to 13 ps. Against run r34's models, r35's ECO moved only ``rst_core_n`` (6.5
+ps less setup at SS, 2.4 ps less hold at FF) and ``trig_over_budget`` (7.3
+ps earlier at SS, 2.1 ps at FF). Sections 1 to 3 still give release 1.1's
+resolved budgets and reference registers of run r27; the release run renews
+them.

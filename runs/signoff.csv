@@ -9,10 +9,10 @@ felis_ppe,core_area_um2,33929.3
 felis_ppe,die_area_um2,35403.3
 felis_ppe,excepted_endpoints,4172
 felis_ppe,exceptions,6
-felis_ppe,hold_slack_ns,0.002091
+felis_ppe,hold_slack_ns,0.008391
 felis_ppe,max_delays_ns,0.909
 felis_ppe,period_ns,0.909
-felis_ppe,power_mw,57.6478
+felis_ppe,power_mw,57.6598
 felis_ppe,setup_slack_ns,0.015092
 felis_ppe,synth_cells,50685
 felis_ppe,timed_endpoints,18585

@@ -1,14 +1,14 @@
 # ----------------------------------------------------------------------------
-# eco.tcl                Port skew and setup by Vt swap on the routed database
+# eco.tcl                Port skew, setup and hold by Vt swap on the routed database
 # ----------------------------------------------------------------------------
 #
 # Reads the routed database of detailed routing (ECO_IN) and its extracted
 # parasitics (ECO_SPEF, from eco_extract.tcl). Leaf clock buffers of port
 # registers that lie too far after the mean arrival, and then cells of the
 # setup paths that miss the target at the slow corner, and the leaf clock
-# buffers of registers that miss hold from an input port, are swapped to
-# the SLVT cell of the same footprint, which leaves placement and routing as
-# they are. Other hold misses are reported, not repaired.
+# buffers of registers and memories that miss the hold target, are swapped
+# to the SLVT cell of the same footprint, which leaves placement and routing
+# as they are. A hold miss that no swap mends stays in the report.
 # The result goes to ECO_OUT, with a report of the figures before and after
 # in ECO_REPORT.
 
@@ -69,7 +69,9 @@ proc slack_line {label} {
 }
 
 # Margins in ps: the flow's own extraction and sign-off's differ by a few ps
-set hold_target  [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 5}]
+# (r34: hold at FF +2.09 here, +2.1 at sign-off). The hold target is release
+# 1.3's aim of +8.0 ps at FF with 1 ps to spare.
+set hold_target  [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 9}]
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 2}]
 
 read_parasitics
@@ -276,33 +278,59 @@ for {set round 0} {$round < 200} {incr round} {
     }
     $best swapMaster [faster_cell $best]
 }
-# Hold misses on paths from input ports: the leaf clock buffer of the
-# capturing register (in later passes the buffers up to three levels above
-# it) is swapped to SLVT, so that the capture edge comes earlier. A swap is kept only where
-# the worst hold at the fast corner rises, setup at the slow corner stays at
-# the target or above, and no port register of clk_core moves beyond the
-# port limit from the mean.
+# Hold misses: the clock buffer that drives the capturing register or
+# memory (in later passes the buffers up to three levels above it) is
+# swapped to SLVT, so that the capture edge comes earlier. Up to run r34
+# only misses from input ports were repaired so. On r34's routed database
+# the three misses under the aim of +8 ps at FF were a set copy to memory
+# M2's address (+2.1 and +4.8 ps: M2's clock buffer hangs on a register-tree
+# buffer 157 um away, 38.6 ps of wire at FF, which the flow's estimate did
+# not see) and one P0 to P1 pair (+6.4 ps). A swap is kept only where the
+# missing endpoint's hold at the fast corner rises by half a picosecond or
+# more (on r34, the buffers above the register tree's second level gave
+# 0.01 ps each), the worst hold does not fall below where it was or the
+# target, setup at the slow corner stays at the target or above, and no
+# port register of clk_core moves beyond the port limit from the mean.
 proc worst_hold {} {
     return [sta::worst_slack -min -corner fast]
 }
 proc worst_setup {} {
     return [sta::worst_slack -max -corner slow]
 }
+proc endpoint_hold {pin} {
+    set paths [find_timing_paths -path_delay min -corner fast -to $pin -group_path_count 1]
+    if {[llength $paths] == 0} {
+        error "ECO: no hold path to [get_full_name $pin]"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+# The clock pin of a register (CLK) or of a memory (clk)
+proc capture_clock_pin {inst} {
+    foreach name {CLK clk} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+set hold_gain_min 0.5
 set tried [dict create]
 for {set pass 0} {$pass < 4 && [worst_hold] < $hold_target} {incr pass} {
-    # The paths are read out first: a swap invalidates the path objects
+    # The paths are read out first: a swap invalidates the path objects, and
+    # leaves the endpoint pins, which belong to other cells
     set candidates {}
     foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
             -group_path_count 50 -endpoint_path_count 1] {
-        set start [get_full_name [get_property $path startpoint]]
-        if {[string first / $start] < 0} {
-            lappend candidates [list $start [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]]
-        }
+        set end_pin [get_property $path endpoint]
+        lappend candidates [list [get_full_name [get_property $path startpoint]] $end_pin \
+            [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]]
     }
     foreach candidate $candidates {
-        lassign $candidate start end_inst
-        set clock_pin [$end_inst findITerm CLK]
-        if {$clock_pin eq "NULL"} {
+        lassign $candidate start end_pin end_inst
+        set end_name [get_full_name $end_pin]
+        set clock_pin [capture_clock_pin $end_inst]
+        if {$clock_pin eq "" || [$clock_pin getNet] eq "NULL"} {
             continue
         }
         set stage [net_driver [$clock_pin getNet]]
@@ -315,20 +343,24 @@ for {set pass 0} {$pass < 4 && [worst_hold] < $hold_target} {incr pass} {
         dict set tried [$stage getName] 1
         set hold_before  [worst_hold]
         set setup_before [worst_setup]
+        set end_before   [endpoint_hold $end_pin]
         set old [$stage getMaster]
         $stage swapMaster [faster_master $stage]
         set mean [mean_register_arrival clk_core]
         lassign [port_spread $ports $mean] late early
         set hold_now  [worst_hold]
         set setup_now [worst_setup]
-        if {$hold_now <= $hold_before || $setup_now < min($setup_target, $setup_before)
+        set end_now   [endpoint_hold $end_pin]
+        if {$end_now < $end_before + $::hold_gain_min || $hold_now < min($hold_target, $hold_before)
+                || $setup_now < min($setup_target, $setup_before)
                 || [lindex $late 1] > $port_limit || [lindex $early 1] < -$port_limit} {
             $stage swapMaster $old
-            note [format "hold pass %d: %s kept (hold %.2f, setup %.2f ps with the swap)" \
-                $pass [$stage getName] $hold_now $setup_now]
+            note [format "hold pass %d: %s kept (%s %.2f, worst hold %.2f, setup %.2f ps with the swap)" \
+                $pass [$stage getName] $end_name $end_now $hold_now $setup_now]
         } else {
-            note [format "hold pass %d: %s to %s for %s, hold %.2f to %.2f ps, setup %.2f ps" \
-                $pass [$stage getName] [[$stage getMaster] getName] $start $hold_before $hold_now $setup_now]
+            note [format "hold pass %d: %s to %s for %s to %s, hold there %.2f to %.2f ps, worst %.2f ps, setup %.2f ps" \
+                $pass [$stage getName] [[$stage getMaster] getName] $start $end_name $end_before $end_now \
+                $hold_now $setup_now]
         }
     }
 }
