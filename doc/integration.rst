@@ -12,11 +12,8 @@ eight emulation clusters. The views below are handed to the chip integration.
 also kept in the repository under ``views/``, where every whole sign-off run
 checks that the build gives them again. The LEF abstract is that of releases
 1.0 to 1.3, and the timing models under ``views/`` are run r35's (section 10).
-The figures below are those of run r27. Run r28, the closing run of release 1.1, and
-run r29, its release run (commit 01f568d), each built the LEF abstract, the
-four timing models and the netlist again byte-identical; their SPEF and
-hand-off SDC files differ from r27's only in their header lines (date,
-paths and the database's SHA-1).
+The figures of sections 2 and 3 are those of run r35's hand-off views,
+release 1.3's (FELIS-PPE Run Records, section 38).
 
 ===================  ======================  =================================  ==========================================
 View                 Target                  File                               Content
@@ -67,18 +64,19 @@ and uncertainties of FELIS-PPE Specification, section 2. The block is timed
 with a ``BUFx8_ASAP7_75t_L`` driving each clock pin and a ``BUFx2_ASAP7_75t_L``
 driving every other input. Both clock pins are on the north edge, and the
 insertion delay of the block's trees is in its timing models. In the ``shift``
-mode both clocks run at 10 ns. The insertion delays of run r27, which built
-the views under ``views/``, are given below, in ps from the clock pin without derates, for the top's
-balancing. The
-mean is the arrival that the port budgets count from (section 3).
+mode both clocks run at 10 ns. The insertion delays of run r35, which built
+the views under ``views/``, are given below, in ps from the clock pin without
+derates, for the top's balancing: the earliest and latest from the timing
+models, and the mean of the registers' late arrivals from the hand-off SDC
+files, which the port budgets count from (section 3).
 
 =========  ======  ===============  ===============  ==========
 Clock      Corner  Earliest, rise   Latest, rise     Mean
 =========  ======  ===============  ===============  ==========
-clk_core   SS      277.0            361.7            324.4
-clk_core   FF      178.2            226.1            201.1
-hclk       SS      123.0            163.6            143.6
-hclk       FF      80.6             112.6            91.9
+clk_core   SS      280.5            354.5            317.9
+clk_core   FF      168.7            226.0            195.4
+hclk       SS      124.3            165.3            141.5
+hclk       FF      81.1             112.9            90.5
 =========  ======  ===============  ===============  ==========
 
 Each reset is asserted and released synchronously to its own clock, on an edge
@@ -130,7 +128,7 @@ mean. The hand-off SDC writes each budget as a delay from the clock edge at
 the block's clock pin: at an input the budget plus that register's late
 arrival (-max) or early arrival (-min), at an output the budget less them.
 The budgets of the ``func`` mode and
-the delays they resolve to in run r27 are given below, in ps.
+the delays they resolve to in run r35 are given below, in ps.
 An input delay is the latest (-max) or earliest (-min) arrival at the pin after the
 clock edge at the clock pin, and an output delay the time that the chip's
 path from the pin takes beyond that edge. In ``shift`` every budget is 4,000
@@ -140,35 +138,36 @@ ps (-max) and 0 (-min), against the same registers.
 Ports                    Clock     Dir  Budget  Budget  SS -max   SS -min   FF -max   FF -min
                                         -max    -min
 =======================  ========  ===  ======  ======  ========  ========  ========  ========
-``probe_*``              clk_core  in   410     0       757.5     301.4     623.8     188.3
-``pred_*``, ``win_*``    clk_core  out  365     0       17.5      -301.4    151.2     -188.3
-``trig_over_budget``     clk_core  out  455     0       107.5     -301.4    241.2     -188.3
-``rst_core_n``           clk_core  in   363.6   0       711.1     301.4     577.4     188.3
-``scan_in[0..6]``        clk_core  in   363.6   0       711.1     301.4     577.4     188.3
-``scan_out[0..6]``       clk_core  out  363.6   0       16.1      -301.4    149.8     -188.3
-AHB inputs               hclk      in   1250    0       1405.0    132.3     1348.8    85.1
-AHB outputs              hclk      out  1250    0       1095.0    -132.3    1151.2    -85.1
-``hresetn``              hclk      in   1000    0       1155.0    132.3     1098.8    85.1
+``probe_*``              clk_core  in   410     0       751.1     294.8     618.4     182.4
+``pred_*``, ``win_*``    clk_core  out  365     0       23.9      -294.8    156.6     -182.4
+``trig_over_budget``     clk_core  out  455     0       113.9     -294.8    246.6     -182.4
+``rst_core_n``           clk_core  in   363.6   0       704.7     294.8     572.0     182.4
+``scan_in[0..6]``        clk_core  in   363.6   0       704.7     294.8     572.0     182.4
+``scan_out[0..6]``       clk_core  out  363.6   0       22.5      -294.8    155.2     -182.4
+AHB inputs               hclk      in   1250    0       1402.7    130.3     1347.3    83.7
+AHB outputs              hclk      out  1250    0       1097.3    -130.3    1152.7    -83.7
+``hresetn``              hclk      in   1000    0       1152.7    130.3     1097.3    83.7
 =======================  ========  ===  ======  ======  ========  ========  ========  ========
 
-The reference registers of run r27 are given below.
+The reference registers of run r35 are given below.
 
 ========  ======  =====================================================
 Clock     Corner  Reference register
 ========  ======  =====================================================
-clk_core  SS      ``u_pair.products[84]$_DFF_P_/CLK``
-clk_core  FF      ``u_mac.prediction[5]$_SDFF_PP0_/CLK``
-hclk      SS      ``u_ahb_regs.budget[20]$_SDFFE_PN1P_/CLK``
-hclk      FF      ``u_ahb_regs.budget[42]$_SDFFE_PN1P_/CLK``
+clk_core  SS      ``u_window.energy[29]$_DFF_P_/CLK``
+clk_core  FF      ``u_set_table.coef_read[470]$_DFF_P_/CLK``
+hclk      SS      ``u_ahb_regs.commit_data[8]$_DFFE_PP_/CLK``
+hclk      FF      ``u_ahb_regs.budget[21]$_SDFFE_PN1P_/CLK``
 ========  ======  =====================================================
 
 The pins, their sides and positions and the abstract are those of release
 1.0 (commit 6fb659c). The floorplan inside changed, so the timing models
 changed. The table below compares the models of release 1.0 with those of
-run r27, in ps at the clock pin: the worst setup at SS and the worst hold at
-FF of each group of inputs, the latest clock-to-output at SS (late model, at
-the loads of FELIS-PPE Specification, section 11) and the earliest at FF
-(early model), and the clock insertion of section 2.
+run r27, release 1.1's, in ps at the clock pin: the worst setup at SS and the
+worst hold at FF of each group of inputs, the latest clock-to-output at SS
+(late model, at the loads of FELIS-PPE Specification, section 11) and the
+earliest at FF (early model), and the clock insertion. Sections 9 and 10 give
+the changes of releases 1.2 and 1.3.
 
 =====================================  ===================  =============  =============
 Pins                                   Figure               Release 1.0    Run r27
@@ -526,6 +525,5 @@ costs setup toward the stop logic and gives hold. The resets' and AHB
 inputs' setup moved by up to 67 ps, in both directions, and their hold by up
 to 13 ps. Against run r34's models, r35's ECO moved only ``rst_core_n`` (6.5
 ps less setup at SS, 2.4 ps less hold at FF) and ``trig_over_budget`` (7.3
-ps earlier at SS, 2.1 ps at FF). Sections 1 to 3 still give release 1.1's
-resolved budgets and reference registers of run r27; the release run renews
-them.
+ps earlier at SS, 2.1 ps at FF). Sections 2 and 3 give r35's insertion,
+resolved budgets and reference registers.
