@@ -12,8 +12,12 @@ eight emulation clusters. The views below are handed to the chip integration.
 also kept in the repository under ``views/``, where every whole sign-off run
 checks that the build gives them again. The LEF abstract is that of releases
 1.0 to 1.3, and the timing models under ``views/`` are run r35's (section 10).
-The figures of sections 2 and 3 are those of run r35's hand-off views,
-release 1.3's (FELIS-PPE Run Records, section 38).
+The figures of sections 2 and 3 are those of run r35's hand-off views
+(FELIS-PPE Run Records, section 38). Run r36, release 1.3's release run
+(commit d8885aa, section 39 of the run records), built the same final
+database byte for byte, the LEF abstract and the four timing models
+byte-identical, and hand-off SDC files that differ only in the header lines
+that name the run's paths.
 
 ===================  ======================  =================================  ==========================================
 View                 Target                  File                               Content
@@ -265,8 +269,9 @@ abstract.
 
 VDD and VSS are the M9 straps of the block's mesh, which are its supply pins,
 and the chip grid joins them there. Signals of the block use M1 to M7 only, and
-M8 and M9 carry its supply. The power of run r27 on the
-testbench's sustained workload at TT is given below. Each memory counts
+M8 and M9 carry its supply. The power of run r36, release 1.3's release run,
+on the testbench's sustained workload at TT is given below (section 10 splits
+it by group). Each memory counts
 what its Liberty model gives plus the specification's 3.5 mW, so the total is
 an upper bound.
 
@@ -274,20 +279,20 @@ an upper bound.
 Item                                        Power
 ==========================================  ==========
 Memories, seven, each with 3.5 mW added     46.2 mW
-Logic, registers and clock trees            12.1 mW
-Total                                       58.3 mW
+Logic, registers and clock trees            11.4 mW
+Total                                       57.7 mW
 ==========================================  ==========
 
 The block's own static drop, from its M9 pins, is held to 3% per rail by
-FELIS-PPE Specification, section 10.3. Run r27 gives the
+FELIS-PPE Specification, section 10.3. Run r36 gives the
 figures below, and the rest of the 3% is the share that the block leaves to the chip's drop
 down to those pins.
 
 ===========================  ==========
 Item                         Value
 ===========================  ==========
-Worst drop of the block      3.7 mV, 0.54%
-Left to the chip             2.46% of the supply
+Worst drop of the block      3.3 mV, 0.47%
+Left to the chip             2.53% of the supply
 ===========================  ==========
 
 5. Scan
@@ -300,7 +305,7 @@ with both clocks at 10 ns in shift. ``scan_mode`` holds both internal resets
 inactive and opens every clock gate. ``hresetn`` still acts directly on the
 hclk registers, so the tester keeps it at 1 unless a pattern drives it. In
 functional operation ``scan_mode`` and ``scan_en`` are held at 0. The chains
-of run r27 are given below. Each chain is ordered by clock leaf after the
+of run r36 are given below. Each chain is ordered by clock leaf after the
 clock tree is built, so the order of its flops is that of the file
 ``scan_chains_leaf.txt`` that the build writes beside its databases, and it
 changes with any new layout.
@@ -308,14 +313,14 @@ changes with any new layout.
 =====  ==============  ===============  ========  ======
 Chain  Input           Output           Clock     Length
 =====  ==============  ===============  ========  ======
-0      ``scan_in[0]``  ``scan_out[0]``  clk_core  516
+0      ``scan_in[0]``  ``scan_out[0]``  clk_core  517
 1      ``scan_in[1]``  ``scan_out[1]``  clk_core  517
 2      ``scan_in[2]``  ``scan_out[2]``  clk_core  517
 3      ``scan_in[3]``  ``scan_out[3]``  clk_core  517
 4      ``scan_in[4]``  ``scan_out[4]``  clk_core  517
 5      ``scan_in[5]``  ``scan_out[5]``  clk_core  517
-6      ``scan_in[6]``  ``scan_out[6]``  clk_core  517
-7      ``scan_in[7]``  ``scan_out[7]``  hclk      474
+6      ``scan_in[6]``  ``scan_out[6]``  clk_core  518
+7      ``scan_in[7]``  ``scan_out[7]``  hclk      476
 =====  ==============  ===============  ========  ======
 
 The scan flop of the kit has only an inverted output, so the chains invert. A
@@ -425,9 +430,10 @@ so the top must time its hold to the stop logic again with the new early
 model. The AHB outputs leave up to 4 ps later, and the other pins moved by
 less than 4 ps.
 
-The ECO adds one flop to chain 0, one to chain 6 and two to chain 7, so the
-chains of section 5 hold 517, 517, 517, 517, 517, 517, 518 and 476 flops in
-release 1.2. A bit leaving chain 0 or 6 is therefore complemented once more
+The ECO adds one flop to chain 0, one to chain 6 and two to chain 7, so
+release 1.1's chains of 516, 517, 517, 517, 517, 517, 517 and 474 flops hold
+517, 517, 517, 517, 517, 517, 518 and 476 flops in release 1.2, as section 5
+gives for release 1.3. A bit leaving chain 0 or 6 is therefore complemented once more
 than in release 1.1, and one leaving chain 7 passes two more flops. Test
 patterns must be generated again from the ECO's ``scan_chains_leaf.txt``.
 
@@ -440,12 +446,13 @@ Specification, section 10.4). Its pins, their order, the outline and the LEF
 abstract are those of releases 1.0 to 1.2 (the abstract byte-identical),
 its chains hold 517, 517, 517, 517, 517, 517, 518 and 476 flops as in
 release 1.2, and software sees release 1.2's registers. The timing models
-under ``views/`` are those of run r35: the ECO of the release's flow on the
-routed database of run r34, ``make signoff`` of the release's flow before
-the ECO mended hold inside the block (FELIS-PPE Run Records, sections 37 and
-38). The figures below compare release 1.2's release run with r34 and r35,
-whose sign-off runs of their own judged the final database's slack, clocks,
-parasitics, placement and power.
+under ``views/`` are those of run r35, the ECO of the release's flow on the
+routed database of run r34 (``make signoff`` of the release's flow before
+the ECO mended hold inside the block), and the release run r36 (commit
+d8885aa) built them again byte for byte (FELIS-PPE Run Records, sections 37
+to 39). The figures below compare release 1.2's release run with r34 and
+r35, whose sign-off runs of their own judged the final database's slack,
+clocks, parasitics, placement and power; r36's are r35's.
 
 ===========================================  ===================  ===================
 Figure                                       Release 1.2 (r32)    Run r34

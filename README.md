@@ -6,54 +6,98 @@ clamped 32-bit power prediction, accumulates it over a programmable window and
 raises an over-budget trigger 9 cycles after the sample, at 1.1 GHz, with
 seven 256x128 SRAMs for the model-set table.
 
-![routed layout of release 1.3, run r34 (the ECO of run r35 moves no cell or wire)](runs/route_r34.png)
+![routed layout of release 1.3, run r36](runs/route_r36.png)
 
 ## Release 1.3
 
-Release 1.3 takes release 1.2's function into the source and rebuilds the
-block with a clock tree of its own for the probe pipeline. rtl/, tb/, the
-model, the cases and design.json carry the trigger mask, and the block is
-built from them like any other function; eco/ and the ECO's sign-off
-configuration left the repository and stay in release 1.2's commit. P0, P1
-and P2 each hang on a branch of one shape below a head and a trunk buffer of
-their own, placed so that no stage of the count is clocked later than the
-stage that launches into it (FELIS-PPE Specification, section 10.4; FELIS-PPE
-Design Review, rows T-1 to T-11). The ECO on the routed database now also
-mends hold misses inside the block by swapping the capturing clock buffer to
-SLVT, which took the hold slack at FF from +2.1 to +8.4 ps (FELIS-PPE Run
-Records, section 38).
+Release 1.3 of `felis_ppe` is commit d8885aa. It takes release 1.2's
+function into the source and rebuilds the block with a clock tree of its
+own for the probe pipeline. rtl/, tb/, the model, the cases and design.json
+carry the trigger mask, and the block is built from them like any other
+function; eco/ and the ECO's sign-off configuration left the repository and
+stay in release 1.2's commit. P0, P1 and P2 each hang on a branch of one
+shape below a head and a trunk buffer of their own, placed so that no stage
+of the count is clocked later than the stage that launches into it
+(FELIS-PPE Specification, section 10.4; FELIS-PPE Design Review, rows T-1 to
+T-11). The ECO on the routed database now also mends hold misses inside the
+block by swapping the capturing clock buffer to SLVT (FELIS-PPE Run Records,
+section 38).
 
-The release run is `make signoff` from a clean checkout of the release
-commit, then `signoff run signoff/felis_ppe.toml --release` on its build;
-its record follows it. The figures below are those of run r34, `make
-signoff` from a fresh clone of 36dab00 (section 37), and run r35, the ECO
-of this commit on r34's routed database with sign-off runs of their own
-with `--only` (section 38).
+Its release run, r36 (FELIS-PPE Run Records, section 39), is `make signoff`
+from a fresh clone of that commit with no commit pulled in, which printed
+SIGNOFF PASS (29 groups passed, with rebuilt, goals and record) and passed
+every own check, and then `signoff run signoff/felis_ppe.toml --release` on
+its build, which printed SIGNOFF PASS with nothing open. A run of its own
+with `--record` on r36's build wrote runs/signoff.csv unchanged. The figures
+below are r36's. The repository keeps no tags, so the release is named by
+its commit:
 
-| Aim | Release 1.2 (r32) | Run r34 | Run r35 | Met |
+    git checkout d8885aa && make signoff
+
+Releases 1.2 and 1.1 build from their own commits:
+
+    git checkout d70e321 && make signoff    # release 1.2
+    git checkout 01f568d && make signoff    # release 1.1
+
+| Target | Specification | Release run r36 (commit d8885aa) |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 groups passed, in `make signoff` and with --release |
+| clk_core setup slack, SS, extracted, func | >= 0 at 909 ps | +15.1 ps |
+| Hold slack, FF, extracted, func and shift | >= 0 | +8.4 ps |
+| Port registers from the mean arrival | <= 45.45 ps | 25.0 ps |
+| Clock slew at register pins, TT | <= 60 ps | 44.3 ps |
+| Accumulate loop, single cycle, one leaf | >= 0, no exception | +257.7 ps |
+| Throughput | 1 sample per cycle | 1.0 |
+| Probe to trigger latency | <= 15, constant | 9, constant |
+| Outline | <= 35,404 um2 (locked goal) | 35,403 um2 |
+| LEF abstract | the locked one | byte-identical |
+| SLVT share | <= 28% | 13.9% |
+| Cells | about 50,000 | 50,685 synthesized, 51,807 placed |
+| Utilization | 48% at the start | 48.70% routed |
+| Static drop per rail | <= 3% | 0.47% |
+| Power (workload, TT) | none set | 57.66 mW (upper bound) |
+| DRC and LVS | clean | clean |
+| Line and branch coverage, mutants (all, control) | 90%, 85% and 70% | 100%, 100%, 96.7% and 95% |
+| Own checks | all pass | every step of `make signoff` |
+
+Release 1.3's aims, against release 1.2's release run r32 and the first
+full build r34 (FELIS-PPE Run Records, sections 37 to 39):
+
+| Aim | Release 1.2 (r32) | Run r34 | Release 1.3 (r36) | Met |
 |---|---|---|---|---|
-| Every P0, P1, P2 register on its stage's branch (clock check) | no (P0, P1 fail) | yes | not run | yes (r34) |
+| Every P0, P1, P2 register on its stage's branch (clock check) | no (P0, P1 fail) | yes | yes | yes |
 | Hold buffers in the final database | 2,846 | 1,514 | 1,514 | yes (<= 2,000) |
 | Hold buffers from global route's repair | 472 | 47 | 47 | yes (<= 100) |
 | Hold slack at FF, func and shift | +4.6 ps | +2.1 ps | +8.4 ps | yes (>= +8.0) |
 | Port skew at the port registers, SS | 36.0 ps | 29.1 ps | 25.0 ps | yes (<= 30) |
 | Setup slack at SS | +15.2 ps | +15.1 ps | +15.1 ps | yes (>= +10) |
-| Accumulate loop, one leaf | +242.6 ps | +257.7 ps | not run | yes (r34, >= +200) |
-| SLVT share | 15.0% | 13.9% | not run | yes (r34, <= 15.0%) |
+| Accumulate loop, one leaf | +242.6 ps | +257.7 ps | +257.7 ps | yes (>= +200) |
+| SLVT share | 15.0% | 13.9% | 13.9% | yes (<= 15.0%) |
 | Cell area | 6,673.6 um2 | 6,539.6 um2 | 6,539.6 um2 | yes (below) |
 | Power, workload, TT | 58.33 mW | 57.65 mW | 57.66 mW | yes (below) |
 | LEF abstract | release 1.0's | byte-identical | byte-identical | yes |
 
-`make signoff` of r34 passed 19 of its 20 steps in 193 minutes: every own
-check and its planted faults passed, and its sign-off run passed 26 groups
-and failed rebuilt and record, which compared release 1.1's views and
-figures, and the hold goals. r35's ECO swapped 17 clock buffers, among them
-that of memory M2, whose clock buffer hangs 157 um from its register-tree
-driver, and leaf buffers of P1's branch; it added and moved no cell.
-views/ holds r35's timing models (the LEF abstract byte-identical), and
-runs/signoff.csv was renewed by a run of its own with `--record` on r35's
-build. Power by group is in the run records (sections 37 and 38) and the
-integration notes (section 10). signoff/pending is empty.
+Closed: the source with release 1.2's function and every bench run of
+releases 1.1 and 1.2 (the second workload seed as an `[[extra_bench]]`,
+see the test command); the probe pipeline's tree planned, reviewed, built
+and measured; every aim above, the hold aim at the second of its attempts
+(the first, r34, left +2.1 ps); power by group (run records, sections 37
+and 38; integration notes, section 10); the timing models under views/
+and the integration notes, with the pin changes from release 1.2; CI in
+two phases. signoff/pending is empty.
+
+Open in release 1.3: nothing that sign-off or the own checks judge.
+Weaknesses, not misses: the locked bench writes no CTRL bit 1 while
+STATUS.core_in_reset is 1 (row E-5); mutants survive the locked bench
+(in r36, `u_window.energy[44]` stuck at 0 and the fabric reset
+synchronizer's first stage stuck at 1; CI's draw has also left
+`u_gather.u_feature_gate.scan_mode` inverted at the probe P2 gate's test
+enable), and the locked bench cannot be changed for them; the
+second workload seed counts for coverage and mutants except at a release,
+where the bench's twelve runs are taken alone; memory M2's clock buffer
+hangs 157 um from its register-tree driver, which the ECO offsets with two
+SLVT swaps rather than the tree stage placing it nearer; the memory figures
+rest on the typical-only fakeram model.
 
 ## Release 1.2
 
@@ -346,7 +390,9 @@ its own checks, took 326 minutes, with detailed routing 2.8 times slower
 than r29's on the same inputs. Run r34 of release 1.3 reached the routed
 and reported database at 143.5 minutes, 24.9 of them in the tree stage
 (about 10 in the probe trunks' search) and 89.8 in detailed routing, and
-its sign-off run took 17 minutes. The LEF abstract and the four timing models
+its sign-off run took 17 minutes. Run r36, release 1.3's release run,
+reached it at 131.6 minutes, 80.0 of them in detailed routing, and its
+whole `make signoff` took 181.6 minutes. The LEF abstract and the four timing models
 are kept under views/, and every whole sign-off run checks that the build
 gives them again. The own checks cover what the command does not
 measure:
