@@ -349,11 +349,13 @@ lock,design,bench,coverage,mutants` and the flow through detailed
 placement, then the constraint, macro and supply checks of the placed
 database, the floorplan, scan and SLVT checks, their bad-input tests and
 `signoff run --early` on it. Each step writes its log to build/steps/ci,
-and the closing lines give each step's time. On a fresh clone of 72c2801
-with an empty HOME and nothing else running, it passed 8 of 8 steps in
-1,040 s (17.3 minutes): the flow to detailed placement took 941 s beside
-the bench's 340 s, and the second phase 99 s (ci-checks 99 s, check-faults
-77 s, test-early 68 s). Release 1.2's CI took 37 minutes on a fresh clone
+and the closing lines give each step's time. On a fresh clone of cadcacd
+(the run records of release 1.3 after its release commit) with an empty
+HOME and nothing else running, `bash .ci/run` passed 8 of 8 steps in 880 s
+(14.7 minutes; `make ci` 877 s): the flow to detailed placement took 786 s
+beside the bench's 278 s, and the second phase 91 s (ci-checks 91 s,
+check-faults 68 s, test-early 69 s). On a fresh clone of 72c2801 it took
+1,040 s the same way. Release 1.2's CI took 37 minutes on a fresh clone
 with nothing else running, with every step in one line. The difference is
 the side-by-side phases, the parallel constraint and fault checks (336 s
 and 385 s in one line beside other runs), and the patched copy's model and
