@@ -383,17 +383,19 @@ time, and its LEF abstract and four timing models equal those under
 ``eco/views`` byte for byte, so the figures and the table of pin changes
 below stand for the release.
 
-===========================================  ===================  ===================  ===================
-Figure                                       Release 1.2 (r32)    Run r34              Run r35
-===========================================  ===================  ===================  ===================
-Hold buffers                                 2,846                1,514                1,514
-Cells, cell area                             53,261, 6,673.6 um2  51,807, 6,539.6 um2  51,807, 6,539.6 um2
-clk_core setup slack, SS, extracted          +15.2 ps             +15.1 ps             +15.1 ps
-Hold slack, FF, extracted                    +4.6 ps              +2.1 ps              +8.4 ps
-Port registers from the mean arrival         36.0 ps              29.1 ps              25.0 ps
-Accumulate loop slack, SS                    +242.6 ps            +257.7 ps            not measured
-Power, workload, TT                          58.33 mW             57.65 mW             57.66 mW
-===========================================  ===================  ===================  ===================
+===========================================  ===================  ===================
+Figure                                       Release 1.1 (r29)    Release 1.2 (r31)
+===========================================  ===================  ===================
+Cells added, removed, resized, moved         none                 27, 0, 0, 0
+Nets routed again                            none                 138
+Cells                                        53,234               53,261
+clk_core setup slack, SS, extracted          +15.4 ps             +15.2 ps
+Hold slack, FF, extracted                    +4.8 ps              +4.6 ps
+Port registers from the mean arrival         36.1 ps              36.0 ps
+Accumulate loop slack, SS                    +242.6 ps            +242.6 ps
+Power, workload                              58.3 mW              58.3 mW
+Static drop                                  0.54%                0.54%
+===========================================  ===================  ===================
 
 The table below compares the timing models of release 1.1 (``views/``) with
 those of release 1.2 (``eco/views``), in ps at the clock pin, by the figures
@@ -454,17 +456,17 @@ to 39). The figures below compare release 1.2's release run with r34 and
 r35, whose sign-off runs of their own judged the final database's slack,
 clocks, parasitics, placement and power; r36's are r35's.
 
-===========================================  ===================  ===================
-Figure                                       Release 1.2 (r32)    Run r34
-===========================================  ===================  ===================
-Hold buffers                                 2,846                1,514
-Cells, cell area                             53,261, 6,673.6 um2  51,807, 6,539.6 um2
-clk_core setup slack, SS, extracted          +15.2 ps             +15.1 ps
-Hold slack, FF, extracted                    +4.6 ps              +2.1 ps
-Port registers from the mean arrival         36.0 ps              29.1 ps
-Accumulate loop slack, SS                    +242.6 ps            +257.7 ps
-Power, workload, TT                          58.33 mW             57.65 mW
-===========================================  ===================  ===================
+===========================================  ===================  ===================  ===================
+Figure                                       Release 1.2 (r32)    Run r34              Run r35
+===========================================  ===================  ===================  ===================
+Hold buffers                                 2,846                1,514                1,514
+Cells, cell area                             53,261, 6,673.6 um2  51,807, 6,539.6 um2  51,807, 6,539.6 um2
+clk_core setup slack, SS, extracted          +15.2 ps             +15.1 ps             +15.1 ps
+Hold slack, FF, extracted                    +4.6 ps              +2.1 ps              +8.4 ps
+Port registers from the mean arrival         36.0 ps              29.1 ps              25.0 ps
+Accumulate loop slack, SS                    +242.6 ps            +257.7 ps            +257.7 ps (r36)
+Power, workload, TT                          58.33 mW             57.65 mW             57.66 mW
+===========================================  ===================  ===================  ===================
 
 The power of each final database at the workload's activity at TT is given
 below by group, in mW as internal, switching and leakage power and their
