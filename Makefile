@@ -128,7 +128,8 @@ ci-place: global-place
 
 CHECK_ODB      ?= $(RESULTS)/3_place.odb
 CHECK_LEGALIZE ?= 0
-CHECK_SDC      := constraints/felis_ppe_func.sdc constraints/felis_ppe_shift.sdc constraints/felis_ppe_flow.sdc
+CHECK_SDC      := constraints/felis_ppe_func.sdc constraints/felis_ppe_shift.sdc \
+                  constraints/felis_ppe_1g25_func.sdc constraints/felis_ppe_1g25_shift.sdc constraints/felis_ppe_flow.sdc
 
 ci-checks:
 	@mkdir -p $(REPORTS) $(LOGS)
@@ -238,15 +239,21 @@ clean:
 include checks/Makefile.inc
 
 PYTEST      ?= /usr/bin/python3 -m pytest
-SIGNOFF_CFG := signoff/felis_ppe.toml
+# One layout, signed off at 1.1 GHz (the specification's limits) and at the
+# 1.25 GHz grade (its own limits)
+SIGNOFF_CFG      := signoff/felis_ppe.toml
+SIGNOFF_CFG_1G25 := signoff/felis_ppe_1g25.toml
 PLACED_DB   := $(RESULTS)/3_place.odb
-# CI runs in two phases, and the steps of a phase side by side: the model,
-# the bench with coverage and mutants beside the flow to detailed placement,
-# then the checks of the placed database
-CI_PHASES   := test-model:test-function:place \
-               ci-checks:ci-floorplan:ci-vt:check-faults:test-early
+# CI stages the bench's cases, then runs two phases, and the steps of a
+# phase side by side: the model, the bench with coverage and mutants, the
+# grade's lock, design and bench, beside the flow to detailed placement at
+# 800 ps, then the checks of the placed database with both grades' early
+# sign-off
+CI_PHASES   := bench-cases \
+               test-model:test-function:test-function-1g25:place \
+               ci-checks:ci-floorplan:ci-vt:check-faults:test-early:test-early-1g25
 
-.PHONY: test-model bench-cases test-function test-early ci-floorplan ci-vt ci
+.PHONY: test-model bench-cases test-function test-function-1g25 test-early test-early-1g25 ci-floorplan ci-vt ci
 
 test-model:
 	$(PYTEST) -q -p no:cacheprovider model
@@ -266,8 +273,15 @@ bench-cases:
 test-function: bench-cases
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
 
+# The grade shares the design and the bench; coverage and mutants run once
+test-function-1g25: bench-cases
+	signoff run $(SIGNOFF_CFG_1G25) --only lock,design,bench --out $(BUILD_DIR)/signoff/ci-function-1g25
+
 test-early:
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DB) --out $(BUILD_DIR)/signoff/ci-early
+
+test-early-1g25:
+	signoff run $(SIGNOFF_CFG_1G25) --early $(PLACED_DB) --out $(BUILD_DIR)/signoff/ci-early-1g25
 
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(PLACED_DB)

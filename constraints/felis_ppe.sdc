@@ -2,9 +2,11 @@
 # felis_ppe.sdc          Constraints shared by every mode
 # ----------------------------------------------------------------------------
 #
-# Sourced by felis_ppe_func.sdc, felis_ppe_shift.sdc and felis_ppe_flow.sdc,
-# which set mode (func or shift) and scan_state (0, 1 or free). Times in ps,
-# loads in fF.
+# Sourced by the mode files of each grade (felis_ppe_func.sdc and
+# felis_ppe_shift.sdc at 1.1 GHz, felis_ppe_1g25_func.sdc and
+# felis_ppe_1g25_shift.sdc at 1.25 GHz) and by felis_ppe_flow.sdc, which set
+# grade (1g1 or 1g25), mode (func or shift) and scan_state (0, 1 or free).
+# Times in ps, loads in fF.
 
 source /opt/signoff/sdc.tcl
 
@@ -16,8 +18,19 @@ foreach group {probe reset fabric_reset scan_in ahb} {
     }
 }
 
+# The grade sets clk_core's period in func and the crossings' bound in every
+# mode; the external port delays below are the same at both grades
+if {![info exists grade]} {
+    error "felis_ppe.sdc: set grade to 1g1 or 1g25 before sourcing it"
+}
+switch -exact -- $grade {
+    1g1     { set grade_period 909 }
+    1g25    { set grade_period 800 }
+    default { error "felis_ppe.sdc: unknown grade '$grade' (1g1 or 1g25)" }
+}
+
 if {$mode eq "func"} {
-    set core_period   909
+    set core_period   $grade_period
     set fabric_period 2500
 } else {
     set core_period   10000
@@ -128,9 +141,10 @@ set_output_delay {*}$fabric -min 0             [get_ports scan_out[7]]
 
 # The clocks are asynchronous. Every crossing goes through a synchronizer or
 # a held register whose load follows a synchronized handshake, so each path
-# is bounded to one clk_core period, and its hold check is removed.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+# is bounded to one functional clk_core period of the grade, in shift too,
+# and its hold check is removed.
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 # Hold between asynchronous clocks has no meaning
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]

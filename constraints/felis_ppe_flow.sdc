@@ -5,6 +5,8 @@
 # Functional clocks and budgets with scan_en and scan_mode left unset. Every
 # shift path (QN to SI) is then timed for hold at the functional clocks, whose
 # hold checks equal those of the shift mode, and is repaired with the rest.
+# The layout closes at the 1.25 GHz grade, which also covers 1.1 GHz
+set grade      1g25
 set mode       func
 set scan_state free
 

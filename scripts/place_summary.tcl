@@ -16,7 +16,11 @@ set propagated [expr {[info exists ::env(SUMMARY_PROPAGATED)] && $::env(SUMMARY_
 if {$propagated} {
     set ::clock_tree_built 1
 }
-read_sdc $::env(PROJECT_DIR)/constraints/felis_ppe_func.sdc
+# The layout closes at the 1.25 GHz grade, whose functional constraints are
+# read unless SUMMARY_SDC names another file
+set sdc [expr {[info exists ::env(SUMMARY_SDC)] && $::env(SUMMARY_SDC) ne "" ?
+    $::env(SUMMARY_SDC) : "$::env(PROJECT_DIR)/constraints/felis_ppe_1g25_func.sdc"}]
+read_sdc $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$propagated} {
     set_propagated_clock [all_clocks]
@@ -46,6 +50,7 @@ proc clock_figures {clock corner delay} {
     return [list $slack $total [llength $paths]]
 }
 
+out "# Constraints: [file tail $sdc], clk_core period [get_property [get_clocks clk_core] period] ps"
 out "# Slack in ps, functional mode, 5% OCV, locked uncertainties, [expr {$propagated ? "propagated clocks" : "ideal clocks"}], placement parasitics"
 out [format "%-10s %-6s %-6s %10s %12s %10s" clock corner check worst total failing]
 foreach clock {clk_core hclk} {
@@ -60,6 +65,82 @@ lassign [clock_figures {path delay} slow max] slack total count
 out [format "%-10s %-6s %-6s %10s %12.1f %10d" max_delay slow setup $slack $total $count]
 report_checks -path_group {path delay} -path_delay max -corner slow -group_path_count 5 \
     -endpoint_path_count 1 -digits 1 > $::env(REPORTS_DIR)/${stem}_crossings.rpt
+
+# ----------------------------------------------------------------------------
+# Setup by stage
+# ----------------------------------------------------------------------------
+
+# Stage of a path, by its capturing register (FELIS-PPE Specification,
+# section 4): ports, memory reads and hclk first, then the stage whose edge
+# loads the endpoint. A path into a memory counts with the memory's inputs.
+proc stage_of {group start end} {
+    if {$group eq "hclk"} { return hclk }
+    if {$group ne "clk_core"} { return other }
+    if {![string match */* $start]} { return port_in }
+    if {![string match */* $end]} { return port_out }
+    set start_cell [file dirname $start]
+    set end_cell   [file dirname $end]
+    if {[string match *u_ram $start_cell]} { return memory_read }
+    if {[string match *u_ram $end_cell]} { return memory_in }
+    foreach {stage patterns} {
+        P0 {u_probe_in.p0_*}
+        P1 {u_probe_in.p1_* *.p1_set*}
+        P2 {u_probe_in.p2_* *.p2_set* u_set_table.select_read* u_set_table.chan_sel_low*}
+        X1 {u_gather.features* u_set_table.*pair_read* u_set_table.pair_delay*}
+        PU {u_pair.* u_set_table.coef_read* u_set_table.*coef_delay* u_set_table.*coef_early*}
+        M1 {u_mac.g_level*}
+        M2 {u_mac.m2_rows*}
+        M3 {u_mac.prediction*}
+        AC {u_window.*}
+    } {
+        foreach pattern $patterns {
+            if {[string match $pattern $end_cell]} { return $stage }
+        }
+    }
+    return control
+}
+
+set stages {P0 P1 P2 X1 PU M1 M2 M3 AC memory_in memory_read port_in port_out control hclk}
+foreach stage $stages {
+    set stage_worst($stage) ""
+    set stage_failing($stage) 0
+    set stage_count($stage) 0
+    set stage_path($stage) ""
+}
+foreach group {clk_core hclk} {
+    foreach path [find_timing_paths -path_group $group -path_delay max -corner slow \
+                      -group_path_count 200000 -endpoint_path_count 1] {
+        set start [get_full_name [get_property $path startpoint]]
+        set end   [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        set stage [stage_of $group $start $end]
+        if {![info exists stage_count($stage)]} {
+            lappend stages $stage
+            set stage_worst($stage) ""
+            set stage_failing($stage) 0
+            set stage_count($stage) 0
+        }
+        incr stage_count($stage)
+        if {$slack < 0} {
+            incr stage_failing($stage)
+        }
+        if {$stage_worst($stage) eq "" || $slack < $stage_worst($stage)} {
+            set stage_worst($stage) $slack
+            set stage_path($stage) "$start -> $end"
+        }
+    }
+}
+out ""
+out "# Setup by stage (slow): worst slack, failing and all endpoints, worst path"
+out [format "%-12s %10s %8s %8s  %s" stage worst failing endpoints path]
+foreach stage $stages {
+    if {$stage_count($stage) == 0} {
+        out [format "%-12s %10s %8d %8d" $stage none 0 0]
+        continue
+    }
+    out [format "%-12s %10.1f %8d %8d  %s" $stage $stage_worst($stage) $stage_failing($stage) \
+        $stage_count($stage) $stage_path($stage)]
+}
 
 # ----------------------------------------------------------------------------
 # Accumulate loop

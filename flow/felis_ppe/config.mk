@@ -25,7 +25,7 @@ export DFF_LIB_FILE               = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_22012
 export ADDER_MAP_FILE             =
 export SYNTH_ARGS                 = -noabc
 export ABC_AREA                   = 0
-export ABC_CLOCK_PERIOD_IN_PS     = 909
+export ABC_CLOCK_PERIOD_IN_PS     = 800
 
 export ADDITIONAL_LEFS            = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS            = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
