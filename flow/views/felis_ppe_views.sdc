@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # Functional clocks with scan_en and scan_mode left free, so that each model
-# carries the arcs of both modes
+# carries the arcs of both modes. The arcs do not depend on the period, so
+# one model serves both grades.
+set grade      1g25
 set mode       func
 set scan_state free
 
