@@ -101,9 +101,8 @@ check-timing-models:
 # Two bad inputs at SS, each of which must fail its own rows and pass the
 # other model's: the late model with the trigger's clock-to-output table
 # 5 ps later, and the late model read for min delays in place of the early
-# one, as the chip read it before there were early models. That copy gets a
-# library name of its own, because the check refuses two libraries of one
-# name.
+# one, which makes hold at the top optimistic. That copy gets a library name
+# of its own, because the check refuses two libraries of one name.
 MODELS_FAULT := $(HANDOFF_DIR)/fault_models
 
 check-timing-models-fault:

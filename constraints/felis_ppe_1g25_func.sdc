@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# felis_ppe_1g25_func.sdcFunctional mode constraints, 1.25 GHz grade
+# felis_ppe_1g25_func.sdc Functional mode constraints, 1.25 GHz grade
 # ----------------------------------------------------------------------------
 
 set grade      1g25

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# felis_ppe_1g25_shift.sdcScan shift mode constraints, 1.25 GHz grade
+# felis_ppe_1g25_shift.sdc Scan shift mode constraints, 1.25 GHz grade
 # ----------------------------------------------------------------------------
 
 set grade      1g25

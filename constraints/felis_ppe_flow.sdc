@@ -14,16 +14,15 @@ set scan_state free
 # Hold margins at input ports
 # ----------------------------------------------------------------------------
 
-# Hold on a path from an input port read up to 21 ps lower extracted than at
-# the placement estimate (runs r5, r9 and r12), where repair works to a margin
-# of 15 ps, and the global-route estimate, which the last repair reads, gave
-# such a path up to 3.4 ps more than the placement estimate (run r14). Each
-# group's minimum input delay is therefore lowered by its own worst drop plus
-# 10 ps, less those 15 ps, so that repair adds data-path delay before
-# routing. The probe ports read higher extracted on their own clock branch
-# in r9 and r12, but up to 24.0 ps lower in r17, so they get 19 ps too.
-# ahb_hsel read higher in every run and gets none. The ECO sets
-# port_hold_margins to 0 and judges by sign-off's delays.
+# Hold on a path from an input port reads up to about 21 ps lower extracted
+# than at the placement estimate, where repair works to a margin of 15 ps,
+# and the global-route estimate, which the last repair reads, can give such
+# a path a few ps more than the placement estimate. Each group's minimum
+# input delay is therefore lowered by its own worst drop plus 10 ps, less
+# those 15 ps, so that repair adds data-path delay before routing. The probe
+# ports get 19 ps as well, because on their own clock branch they can read
+# up to about 24 ps lower. ahb_hsel reads higher extracted and gets none.
+# The ECO sets port_hold_margins to 0 and judges by sign-off's delays.
 if {![info exists port_hold_margins] || $port_hold_margins} {
     set hold_margin_probe        19
     set hold_margin_reset        12

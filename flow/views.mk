@@ -128,7 +128,7 @@ $(VIEWS_MIN_LIBS): $(VIEWS_DIR)/$(DESIGN)_%_min.lib: $(VIEWS_DIR)/$(DESIGN)_%.sp
 	$(call views_session,timing_model,lib_$*_min,$(views_timing) VIEWS_LIBRARY=$(DESIGN)_$*_min VIEWS_DELAY=min)
 
 # The project's constraints count port budgets from the clock tree through
-# a helper of the sign-off installation, which the chip has not got. Each
+# a procedure of the sign-off installation, which the chip has not got. Each
 # hand-off file is read back from the timer with every budget resolved to a
 # number on this database and corner, and sources nothing.
 views_handoff = VIEWS_CORNER=$(VIEWS_CORNER_$*) VIEWS_LABEL=$(VIEWS_LABEL_$*) VIEWS_SPEF=$(abspath $<) \

@@ -73,36 +73,30 @@ export MAX_ROUTING_LAYER          = M7
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY              = 0.62
-# The placer diverged in the east column region (GPL-0307) at the default
-# step of 1.05, with the main overflow still at 0.92
+# At the default step of 1.05 the placer diverges in the east column region
+# (GPL-0307) while the main overflow is still high
 export MAX_PLACE_STEP_COEF        = 1.02
-# Timing-driven placement diverged (GPL-0307) in five of eleven placements
-# of the closure changes: runs r13 and r18, and three retries of r18's
-# netlist at step limits of 1.01 and 1.00 and with revert disabled. Runs
-# r19 and r20 placed without it, and repair after placement then put 6,028
-# buffers on the select, probe and crossbar nets (r17, timing-driven: 3,048),
-# which took the final utilization to 50.81%. Timing-driven placement places
-# its early repair's buffers with their nets. On the head's netlist it
-# diverged again at the default net weight limit, with fewer nets
-# reweighted, a larger step or a higher density, and converged with the
-# limit at 1.5: 3,484 buffers and 49.17% at global route (FELIS-PPE Run
-# Records, run r21).
+# Timing-driven placement places its early repair's buffers with their nets.
+# Without it, repair after placement puts about twice as many buffers on the
+# select, probe and crossbar nets and takes utilization over 50%. The mode
+# diverges (GPL-0307) at the default net weight limit and converges with the
+# limit at 1.5 (FELIS-PPE Run Records, section 21).
 export GPL_TIMING_DRIVEN          = 1
 export GLOBAL_PLACEMENT_ARGS      = -timing_driven_net_weight_max 1.5
-# The routability loop never met its target (weighted congestion 1.04 in
-# nine rounds of run r12, for 1.1% inflation in the end), and its reverts to
-# the early snapshot ended in GPL-0307 once the reset change had gone in.
-# Global route judges congestion instead.
+# The routability loop is off, because it never meets its target here and
+# its reverts to the early snapshot can end in GPL-0307. Global route judges
+# congestion instead.
 export GPL_ROUTABILITY_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL      = $(FLOW_BLOCK_DIR)/place_scan.tcl
 export POST_RESIZE_TCL            = $(FLOW_BLOCK_DIR)/place_repair.tcl
 
-# Extraction after routing read up to 5% more slew than the global route
-# estimate on high-fanout nets, over the 320 ps Liberty limit
+# Extraction after routing reads up to about 5% more slew than the global
+# route estimate on high-fanout nets, which can pass the 320 ps Liberty limit
 export SLEW_MARGIN                = 15
 export CAP_MARGIN                 = 10
 export SETUP_SLACK_MARGIN         = 0
-# Extraction took 7 ps of the 10 ps hold margin on scan shift paths (run r2)
+# Hold is repaired to 15 ps, because extraction takes up to about 7 ps of
+# hold from the scan shift paths
 export HOLD_SLACK_MARGIN          = 15
 export TNS_END_PERCENT            = 100
 

@@ -68,9 +68,9 @@ proc slack_line {label} {
     return [list $setup $hold]
 }
 
-# Margins in ps: the flow's own extraction and sign-off's differ by a few ps
-# (r34: hold at FF +2.09 here, +2.1 at sign-off). The hold target is release
-# 1.3's aim of +8.0 ps at FF with 1 ps to spare.
+# Targets in ps. The hold target is the hold aim of +8.0 ps at FF with 1 ps
+# to spare, because the flow's own extraction and sign-off's can differ
+# slightly.
 set hold_target  [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 9}]
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 2}]
 
@@ -179,10 +179,10 @@ note [format "port registers: latest %.1f ps after the mean (%s), earliest %.1f 
 # ----------------------------------------------------------------------------
 
 # The flow repairs slew on estimates with a margin, and extraction can still
-# put a long net over its load pin's limit (run r20: 325 ps at a D pin whose
-# limit is 320 ps). The driver of each such pin is swapped to the SLVT cell
-# of the same footprint, and the swap is kept where the violation goes and
-# setup and hold stay at their targets or where they were.
+# put a long net a few ps over its load pin's limit. The driver of each such
+# pin is swapped to the SLVT cell of the same footprint, and the swap is kept
+# where the violation goes and setup and hold stay at their targets or where
+# they were.
 proc slew_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators -no_line_splits
@@ -280,17 +280,15 @@ for {set round 0} {$round < 200} {incr round} {
 }
 # Hold misses: the clock buffer that drives the capturing register or
 # memory (in later passes the buffers up to three levels above it) is
-# swapped to SLVT, so that the capture edge comes earlier. Up to run r34
-# only misses from input ports were repaired so. On r34's routed database
-# the three misses under the aim of +8 ps at FF were a set copy to memory
-# M2's address (+2.1 and +4.8 ps: M2's clock buffer hangs on a register-tree
-# buffer 157 um away, 38.6 ps of wire at FF, which the flow's estimate did
-# not see) and one P0 to P1 pair (+6.4 ps). A swap is kept only where the
-# missing endpoint's hold at the fast corner rises by half a picosecond or
-# more (on r34, the buffers above the register tree's second level gave
-# 0.01 ps each), the worst hold does not fall below where it was or the
-# target, setup at the slow corner stays at the target or above, and no
-# port register of clk_core moves beyond the port limit from the mean.
+# swapped to SLVT, so that the capture edge comes earlier. Misses left after
+# the flow's repair come from clock wires that its estimates do not see,
+# such as a long net from the register tree to a memory's clock buffer. A
+# swap is kept only where the missing endpoint's hold at the fast corner
+# rises by half a picosecond or more, the worst hold does not fall below
+# where it was or the target, setup at the slow corner stays at the target
+# or above, and no port register of clk_core moves beyond the port limit
+# from the mean. The floor keeps the buffers high in the register tree,
+# which gain almost nothing for one endpoint, from being swapped.
 proc worst_hold {} {
     return [sta::worst_slack -min -corner fast]
 }

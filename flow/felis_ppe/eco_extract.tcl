@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # Writes the parasitics of ECO_IN to ECO_SPEF. The ECO reads them in a
-# session of its own, because the constraints could not be read in the
-# session that had extracted ("list element in braces followed by ]").
+# session of its own, because the constraints fail to read in a session
+# that has extracted ("list element in braces followed by ]").
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ECO_IN)] 5_1_grt.sdc

@@ -20,8 +20,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Straps. M5 at half the usual pitch: each M2 to M5 via stack has about
-# 46 ohm, and at 5.4 um the dense rows dropped over 4% in a placed estimate.
+# Straps. M5 runs at half the usual pitch, because each M2 to M5 via stack
+# has about 46 ohm and at 5.4 um the dense rows drop over 4%.
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 

@@ -31,9 +31,9 @@ set ::plan_keepout_size 20.0
 
 # Corridor of the monitor from the keep-out's north edge to the die's north
 # edge, centred on the keep-out, in tracks of one vertical layer. M2 is kept
-# open over it too: OpenROAD's global router takes a layer of a block as
-# blocked where the layers on both sides of it are, and found no capacity on
-# the corridor's M3 with M2 and M4 blocked.
+# open over it too, because OpenROAD's global router takes a layer of a block
+# as blocked where the layers on both sides of it are, and then finds no
+# capacity on the corridor's M3.
 set ::plan_corridor_layer  M3
 set ::plan_corridor_tracks 120
 set ::plan_corridor_open   {M2 M3}
