@@ -193,8 +193,8 @@ GROUPS_SPEF ?= $(RESULTS)/6_final.spef
 GROUPS_TREE ?= $(RESULTS)/4_1_cts.odb
 GROUPS_OUT  ?= $(REPORTS)/clock_groups
 
-# Release 1.3's aims: hold buffers in the final database, and those added
-# after the tree
+# Hold buffers in the final database, and those added after the tree, at
+# most (release 1.4's aims)
 GROUPS_MAX_TOTAL ?= 2000
 GROUPS_MAX_ADDED ?= 100
 

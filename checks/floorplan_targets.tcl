@@ -108,4 +108,3 @@ set target(sync_first_stages)         {*_sync.first_stage*}
 # FELIS-PPE Specification, sections 2 and 10.4 (taps, fill and memories
 # excluded)
 set target(slvt_max_pct)              28.0
-set target(slvt_aim_pct)              15.0

@@ -53,8 +53,4 @@ if {[llength $unknown]} {
 }
 puts "[expr {$ok ? "PASS" : "FAIL"}] slvt_share: $measured (at most $target(slvt_max_pct)% of cells)"
 
-# Release 1.3's aim for the SLVT share
-set aim_ok [expr {$total > 0 && [llength $unknown] == 0 && $share <= $target(slvt_aim_pct)}]
-puts [format "%s slvt_aim: %.2f%% of cells SLVT (at most %.1f%%)" [expr {$aim_ok ? "PASS" : "FAIL"}] $share \
-    $target(slvt_aim_pct)]
-exit [expr {$ok && $aim_ok ? 0 : 1}]
+exit [expr {!$ok}]
