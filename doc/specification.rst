@@ -949,3 +949,165 @@ Sign-off hold, FF                            +4.8 ps         +4.6 ps
 The new endpoints and the trigger output are timed by the ECO with the
 flow's extraction, and the other figures are those of sign-off and of the
 own clock check.
+
+13. The 1.25 GHz grade
+======================
+
+13.1 Limits
+-----------
+
+The 1.25 GHz grade is the same block closed at a clk_core period of 800 ps.
+The function, the latency of 9 cycles, the pins, the outline, the keep-out
+and its corridor, the seven ``fakeram_256x128`` memories and the LEF abstract
+stay as they are, so a top level can take either grade without change. One
+layout is closed at 800 ps and signed off twice, against the specification's
+limits at 1.1 GHz and against the grade's limits. The grade's limits differ
+from the specification's in three values, given below.
+
+==============================================  ========  =================
+Limit                                           1.1 GHz   1.25 GHz grade
+==============================================  ========  =================
+clk_core period in ``func``                     909 ps    800 ps
+Crossings and asynchronous inputs, max delay    909 ps    800 ps
+Power of each memory, reading every cycle       3.5 mW    3.98 mW
+==============================================  ========  =================
+
+hclk, the shift mode, the uncertainties, the derates, the port drivers and
+loads, the drop, the layers and the outline goal are those of sections 2, 8
+and 11. The crossing bound has no mode, so the grade's shift constraints bound
+the crossings at 800 ps as well, while the shift periods stay at 10 ns. Each
+grade's constraints set the clk_core period in ``func`` and the crossing bound
+in every mode from the grade's name, and the flow's own constraints are the
+grade's.
+
+13.2 Stage budgets
+------------------
+
+A register-to-register stage has 800 - 27 = 773 ps after the setup
+uncertainty. With the 5% late derate on the data path it may take
+773 / 1.05 = 736 ps, clock-to-output and setup included, when launch and
+capture share their clock path. Where the two registers hang on separate
+branches, the derate on about 250 ps of unshared clock path on each side costs
+about 25 ps more, which leaves about 710 ps. Such a stage is budgeted at
+695 ps, so that 15 ps remain for the skew between the branches. The memory's
+derated clock-to-output of 240 ps leaves 496 ps of the 736 ps for the wire to
+the read registers and their setup, against 600 ps at 1.1 GHz.
+
+The table gives each stage's budget and the worst slack at SS of release 1.3's
+RTL placed with the grade's constraints, ideal clocks and placement
+parasitics (FELIS-PPE Run Records, run r37). A stage over its budget there
+needs a change of logic, because the tree adds the branch derate and
+extraction adds wire.
+
+=====  ===========================================  ========  ============  ===============
+Stage  Launch and capture                           Budget    Placed slack  Over budget by
+=====  ===========================================  ========  ============  ===============
+P0     probe ports, then P0 itself (scan)           735 ps    +606 ps       no
+P1     P0 to P1, set copies to memory addresses     735 ps    +583 ps       no
+P2     P1 to P2 (probe pipeline branches)           735 ps    +551 ps       no
+X1     P2 and select read to the crossbar           695 ps    +11 ps        30 ps
+PU     pair selects and features to products        735 ps    -2 ps         3 ps
+M1     coefficient read to the MAC array            695 ps    +79 ps        no
+M2     carry-save rows, within the MAC array        735 ps    +176 ps       no
+M3     final adder and clamp                        735 ps    +109 ps       no
+AC     prediction to the east column, trigger       695 ps    +5 ps         up to 36 ps
+=====  ===========================================  ========  ============  ===============
+
+The memory reads into their read registers have 425 ps of slack at
+placement. The AC stage's worst path starts at the window's ``open`` register
+inside the east column, and M3 to AC crosses from the MAC array to it.
+
+13.3 Stage logic
+----------------
+
+The three stages over their budget give logic to the stages ahead of them,
+which have slack, and the latency stays exactly 9 cycles. No register moves
+across a stage edge that the bench can see, and no unit changes size.
+
+=====  ====================================================================
+Stage  Change
+=====  ====================================================================
+P2     The low bits of each channel select are decoded to one-hot lines in
+       the select-group read path, and the read registers load the decoded
+       lines, one copy for each count bit of the feature.
+X1     The crossbar's first level is an AND-OR of the one-hot lines in
+       place of a multiplexer on encoded bits. The pair select codes are
+       predecoded in the X1 read path and loaded predecoded.
+PU     Each pair operand is an AND-OR of the predecoded lines. A code of
+       FEATURES or more selects no feature, which gives the zero operand.
+AC     The trigger compare is formed for both states of the window's
+       ``open`` register (energy plus prediction against the budget with
+       the energy not already above it, and the prediction alone against
+       the budget), and ``open`` selects between them at the end. The
+       accumulate loop keeps its AND level and adder.
+=====  ====================================================================
+
+The stages P0 to P2, M1 to M3 and the memory reads keep their logic. The
+accumulate loop, +258 ps at 909 ps in release 1.3, keeps about +150 ps at
+800 ps, and it must keep at least +100 ps on one leaf.
+
+13.4 Ports
+----------
+
+The external port delays stay in picoseconds, because they are wire and
+logic outside the block and do not shrink with the clock. The time left
+inside the block therefore falls by 109 ps on every clk_core port, as the
+table shows.
+
+===============================  ======  ===========  ========  ===========
+Path                             Period  Uncertainty  External  Left inside
+===============================  ======  ===========  ========  ===========
+Probe inputs to P0               800     27           410       363
+``pred_*`` and ``win_*``         800     27           365       408
+``trig_over_budget``             800     27           455       318
+AHB inputs and outputs           2,500   75           1,250     1,175
+===============================  ======  ===========  ========  ===========
+
+All figures are in ps. Port registers must lie within 40 ps of the mean clock
+arrival at the grade, 5% of its period, against 45.45 ps at 1.1 GHz, and the
+aim is 30 ps. The trigger path then keeps at least 288 ps at the aim and
+278 ps at the limit.
+
+13.5 Clock tree
+---------------
+
+The tree of section 10.4 stays. Each memory's clock buffer stands within
+20 um of the memory's clock pin and within 60 um of the cell that drives it,
+both by Manhattan distance between the pins. The buffer's input net is shared
+with sibling leaf buffers, so the aim is a distance and not a wire length.
+A buffer far from its driver puts a long wire on the memory's clock, which the
+placement estimate does not see and which shows as a hold miss at FF into the
+memory's address.
+
+13.6 Power
+----------
+
+Each memory is charged 3.98 mW when read every cycle at 1.25 GHz, 3.5 mW
+scaled by 1.25 / 1.1, so the seven memories take 27.9 mW in place of
+24.5 mW. Power is reported at each grade's own clock. Release 1.3's 57.66 mW
+at 1.1 GHz would be about 65.5 mW at 1.25 GHz, so a power aim belongs to one
+grade: the aim of at most 61.0 mW is judged at 1.1 GHz only.
+
+13.7 Aims
+---------
+
+Release 1.4's aims are measured on its release run. They are listed below
+with the grade that each is judged at.
+
+=======================================================  =================  ============
+Aim                                                      Bound              Judged at
+=======================================================  =================  ============
+Sign-off of both configurations on one build             SIGNOFF PASS       both
+Hold slack at FF, func and shift                         at least +8.0 ps   both
+Port registers from the mean clock arrival               at most 30 ps      both
+Accumulate loop on one leaf                              at least +100 ps   1.25 GHz
+Hold buffers in the final database                       at most 2,000      both
+Hold buffers from global route's repair                  at most 100        both
+Memory clock buffer to its driver, and to the clock pin  60 um and 20 um    both
+SLVT share of the cells                                  at most 28%        both
+Cell area                                                at most 7,200 um2  both
+Power, workload, TT                                      at most 61.0 mW    1.1 GHz
+=======================================================  =================  ============
+
+Hold, port skew, hold buffers and cell area do not depend on the period, so
+they are the same figure at both grades.
