@@ -14,8 +14,12 @@ Specification, section 12), which worked concrete cases through the interface,
 the RTL patch and the ECO script, rows T-1 to T-5 from the review of
 release 1.3's probe pipeline tree (FELIS-PPE Specification, section 10.4),
 which worked hold, setup and skew cases through its first version with the
-ASAP7 libraries' delays. Testbench runs are named by their plusarg,
-and the physical checks are those of the flow and of sign-off.
+ASAP7 libraries' delays, rows T-6 to T-11 from the review of its revised
+version, and rows GR-1 to GR-5 from the first review of the 1.25 GHz grade's
+plan (FELIS-PPE Specification, section 13), which recomputed the grade's
+budgets from the requirements and both limits. Testbench runs are named by
+their plusarg, and the physical checks are those of the flow and of
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -457,3 +461,49 @@ and the physical checks are those of the flow and of sign-off.
      - minor
      - Section 4 gives the valid in the control unit, where it is built.
      - none
+   * - GR-1
+     - With the goals in one shared file, the grade's run would judge the
+       61.0 mW power aim at 1.25 GHz, where release 1.3's 57.66 mW scales to
+       about 65.5 mW. With the goals held apart, a loop aim placed with the
+       1.1 GHz configuration would pass a loop that fails at 800 ps.
+     - medium
+     - Each goal sits with the grade that it is measured at. The power aim
+       is a goal of the 1.1 GHz configuration only, the loop aim is judged
+       by the project's clock check at the grade, and hold, port skew and
+       cell area, which do not depend on the period, are goals of both
+       through their shared settings.
+     - ``goals`` of both configurations, ``check-clock`` at the grade
+   * - GR-2
+     - The crossing bound has no mode in the limits, and the shared
+       constraints set 909 ps in every mode, so the grade's shift mode would
+       carry 909 ps against its limit of 800 ps.
+     - medium
+     - The grade sets the crossing bound in every mode from its name, and
+       the shift periods stay at 10 ns.
+     - sign-off ``sdc`` and ``constrained`` of the grade in shift
+   * - GR-3
+     - A stage has 735 ps only where launch and capture share their clock
+       path. P2 to X1, the coefficient read registers to M1 and M3 to AC hang
+       on separate branches and lose about 25 ps more to the derate.
+     - medium
+     - Section 13.2 budgets such stages at 695 ps and judges the placed
+       trial's slack by stage against it.
+     - placed trial r37, stage table of the placed summary
+   * - GR-4
+     - The plan let port registers lie up to 45 ps off the mean clock
+       arrival, while the grade's limit is 40 ps, so a trigger register
+       42 ps late would pass at 1.1 GHz and fail the grade.
+     - low
+     - At most 40 ps at the grade, with an aim of 30 ps, a goal of both
+       configurations.
+     - sign-off ``clocks`` and ``goals`` of both configurations
+   * - GR-5
+     - A memory's clock buffer is fed from a net shared with sibling leaf
+       buffers, so a cap on that net's routed length would fail a
+       well-placed buffer. Release 1.3's 157 um was a distance to the
+       driver.
+     - low
+     - The aim is the Manhattan distance from each memory's clock buffer to
+       its driver (at most 60 um) and to the memory's clock pin (at most
+       20 um), measured between the pins.
+     - ``clock-groups`` report on the tree and final databases
