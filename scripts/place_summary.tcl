@@ -71,8 +71,9 @@ report_checks -path_group {path delay} -path_delay max -corner slow -group_path_
 # ----------------------------------------------------------------------------
 
 # Stage of a path, by its capturing register (FELIS-PPE Specification,
-# section 4): ports, memory reads and hclk first, then the stage whose edge
-# loads the endpoint. A path into a memory counts with the memory's inputs.
+# section 4): hclk, ports, scan inputs, clock gate enables and memory reads
+# first, then the stage whose edge loads the endpoint. A path into a memory
+# counts with the memory's inputs.
 proc stage_of {group start end} {
     if {$group eq "hclk"} { return hclk }
     if {$group ne "clk_core"} { return other }
@@ -80,6 +81,8 @@ proc stage_of {group start end} {
     if {![string match */* $end]} { return port_out }
     set start_cell [file dirname $start]
     set end_cell   [file dirname $end]
+    if {[file tail $end] eq "SI"} { return scan_in }
+    if {[string match *_gate.u_icg $end_cell]} { return gate_enable }
     if {[string match *u_ram $start_cell]} { return memory_read }
     if {[string match *u_ram $end_cell]} { return memory_in }
     foreach {stage patterns} {
@@ -100,7 +103,7 @@ proc stage_of {group start end} {
     return control
 }
 
-set stages {P0 P1 P2 X1 PU M1 M2 M3 AC memory_in memory_read port_in port_out control hclk}
+set stages {P0 P1 P2 X1 PU M1 M2 M3 AC memory_in memory_read gate_enable port_in port_out scan_in control hclk}
 foreach stage $stages {
     set stage_worst($stage) ""
     set stage_failing($stage) 0
@@ -146,14 +149,16 @@ foreach stage $stages {
 # Accumulate loop
 # ----------------------------------------------------------------------------
 
-# Energy register to itself and to the trigger register, in one cycle
+# Energy and window-open registers to the energy and trigger registers, in
+# one cycle: accumulate, clear and compare
 set energy  [get_cells {u_window.energy*}]
-set trigger [get_cells {*trig_over_budget$*}]
-set loop [find_timing_paths -from $energy -to [concat $energy $trigger] -corner slow -path_delay max]
+set trigger [get_cells {u_window.trig_over_budget* u_window.trig_out*}]
+set loop_start [concat $energy [get_cells {u_window.open*}]]
+set loop [find_timing_paths -from $loop_start -to [concat $energy $trigger] -corner slow -path_delay max]
 out ""
 out [format "%-32s %10s" "accumulate loop (slow, setup)" [get_property [lindex $loop 0] slack]]
 out [format "%-32s %10d" "energy registers" [llength $energy]]
-report_checks -from $energy -to [concat $energy $trigger] -corner slow -path_delay max \
+report_checks -from $loop_start -to [concat $energy $trigger] -corner slow -path_delay max \
     -fields {fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/${stem}_loop.rpt
 
 # ----------------------------------------------------------------------------
