@@ -995,34 +995,44 @@ the read registers and their setup, against 600 ps at 1.1 GHz.
 
 The table gives each stage's budget and the worst slack at SS of release 1.3's
 RTL placed with the grade's constraints, ideal clocks and placement
-parasitics (FELIS-PPE Run Records, run r37). A stage over its budget there
-needs a change of logic, because the tree adds the branch derate and
-extraction adds wire.
+parasitics (FELIS-PPE Run Records, run r37). A placed slack S carries the
+late data derate already, so the path takes (773 - S) / 1.05 ps, and a stage
+budgeted at B needs S of at least 773 - 1.05 B at placement: +1 ps at 735 ps
+and +43 ps at 695 ps. A stage over its budget there needs a change of logic,
+because the tree adds the branch derate and extraction adds wire. PU, M2 and
+M3 launch and capture behind clock gates of their own on separate branches,
+so they are budgeted at 695 ps like the stages that cross regions.
 
-=====  ===========================================  ========  ============  ===============
-Stage  Launch and capture                           Budget    Placed slack  Over budget by
-=====  ===========================================  ========  ============  ===============
-P0     probe ports, then P0 itself (scan)           735 ps    +606 ps       no
-P1     P0 to P1, set copies to memory addresses     735 ps    +583 ps       no
-P2     P1 to P2 (probe pipeline branches)           735 ps    +551 ps       no
-X1     P2 and select read to the crossbar           695 ps    +11 ps        30 ps
-PU     pair selects and features to products        735 ps    -2 ps         3 ps
-M1     coefficient read to the MAC array            695 ps    +79 ps        no
-M2     carry-save rows, within the MAC array        735 ps    +176 ps       no
-M3     final adder and clamp                        735 ps    +109 ps       no
-AC     prediction to the east column, trigger       695 ps    +5 ps         up to 36 ps
-=====  ===========================================  ========  ============  ===============
+=====  ============================================  ======  ======  ======  ===========
+Stage  Launch and capture                            Budget  Slack   Path    Over by
+=====  ============================================  ======  ======  ======  ===========
+P1     P0 to P1, set copies to memory addresses      735     +583    181     no
+P2     P1 to P2 (probe pipeline branches)            735     +575    189     no
+X1     P2 and select read to the crossbar            695     +11     726     31
+PU     pair selects and features to products         695     -2      738     43
+M1     coefficient read to the MAC array             695     +79     661     no
+M2     carry-save rows, between MAC gates            695     +176    568     no
+M3     final adder and clamp, between MAC gates      695     +109    633     no
+AC     window open to the trigger register           735     +5      732     no, 3 left
+AC     M3 prediction to the east column              695     +161    583     no
+=====  ============================================  ======  ======  ======  ===========
 
-The memory reads into their read registers have 425 ps of slack at
-placement. The AC stage's worst path starts at the window's ``open`` register
-inside the east column, and M3 to AC crosses from the MAC array to it.
+All figures are in ps. P0 loads from the probe ports only (section 13.4),
+and its scan shift paths are left out of the table. The memory reads into
+their read registers have +425 ps at placement, the clock gates' enables
++363 ps and the paths into the memories +213 ps. The window clear, from
+``open`` to the energy registers, has +72 ps: ``open`` drives all 48 bits of
+the clear's AND level through a buffer tree, which takes about 250 ps.
 
 13.3 Stage logic
 ----------------
 
-The three stages over their budget give logic to the stages ahead of them,
-which have slack, and the latency stays exactly 9 cycles. No register moves
-across a stage edge that the bench can see, and no unit changes size.
+The two stages over their budget give logic to the stages ahead of them,
+which have slack, and AC reorders its compare and shortens its clear. The
+latency stays exactly 9 cycles, no register moves across a stage edge that
+the outputs can see, every unit keeps its full size and FEATURES stays 24.
+The decoded and predecoded lines and the copies of ``open`` add registers,
+which are counted in FELIS-PPE Run Records with the run that places them.
 
 =====  ====================================================================
 Stage  Change
@@ -1038,13 +1048,19 @@ PU     Each pair operand is an AND-OR of the predecoded lines. A code of
 AC     The trigger compare is formed for both states of the window's
        ``open`` register (energy plus prediction against the budget with
        the energy not already above it, and the prediction alone against
-       the budget), and ``open`` selects between them at the end. The
-       accumulate loop keeps its AND level and adder.
+       the budget), and ``open`` selects between them at the end. ``open``
+       is kept in four copies loaded alike, each driving the clear's AND
+       level for 12 energy bits, so that the clear reaches the adder
+       through no buffer tree. The accumulate loop keeps its AND level and
+       adder.
 =====  ====================================================================
 
 The stages P0 to P2, M1 to M3 and the memory reads keep their logic. The
-accumulate loop, +258 ps at 909 ps in release 1.3, keeps about +150 ps at
-800 ps, and it must keep at least +100 ps on one leaf.
+accumulate loop holds the accumulate, the clear and the compare of one cycle,
+so its slack is the worst of the paths from the energy and ``open``
+registers to the energy and trigger registers. The accumulate path alone,
++258 ps at 909 ps in release 1.3, keeps about +150 ps at 800 ps. The loop
+must keep at least +100 ps on one leaf.
 
 13.4 Ports
 ----------
@@ -1067,6 +1083,16 @@ All figures are in ps. Port registers must lie within 40 ps of the mean clock
 arrival at the grade, 5% of its period, against 45.45 ps at 1.1 GHz, and the
 aim is 30 ps. The trigger path then keeps at least 288 ps at the aim and
 278 ps at the limit.
+
+The constraints count the port delays from the late arrival of the register
+nearest the mean, which lay 23 ps after the mean at SS in release 1.3. An
+input loses that time and an output gains it, and the capturing register's
+early derate costs an input about 15 ps more. The probe inputs therefore
+keep about 325 ps at the mean, 295 ps with P0's earliest register at the
+aim and 285 ps at the limit. Release 1.3's probe path, with its hold buffers
+and wire, leaves about +33 ps of setup at 800 ps. Each hold buffer on a probe
+input costs 30 to 45 ps at SS, so the probe inputs' hold margin in the flow
+must not add buffers there that hold at FF does not need.
 
 13.5 Clock tree
 ---------------
