@@ -334,18 +334,22 @@ include checks/sim.mk
 include checks/handoff.mk
 include checks/abstract.mk
 
-FINAL_DB       := $(RESULTS)/6_final.odb
-SIGNOFF_OUT    := $(BUILD_DIR)/signoff/$(DESIGN)
-SIGNOFF_STEPS  := final views check-abstract check-abstract-fault signoff-run final-floorplan final-vt check-clock \
-                  check-clock-faults check-faults check-scan-shift check-scan-shift-fault \
-                  check-reset-x check-reset-x-fault check-handoff-timing check-handoff-timing-fault \
-                  check-timing-models check-timing-models-fault clock-groups power-groups
-FINAL_FAULTS   := $(BUILD_DIR)/checks/final
+FINAL_DB         := $(RESULTS)/6_final.odb
+SIGNOFF_OUT      := $(BUILD_DIR)/signoff/$(DESIGN)
+SIGNOFF_OUT_1G25 := $(BUILD_DIR)/signoff/$(DESIGN)_1g25
+SIGNOFF_STEPS    := final views check-abstract check-abstract-fault signoff-run signoff-run-1g25 final-floorplan \
+                    final-vt check-clock check-clock-faults check-faults check-scan-shift check-scan-shift-fault \
+                    check-reset-x check-reset-x-fault check-handoff-timing check-handoff-timing-fault \
+                    check-timing-models check-timing-models-fault clock-groups power-groups
+FINAL_FAULTS     := $(BUILD_DIR)/checks/final
 
-.PHONY: signoff signoff-run final-floorplan final-vt
+.PHONY: signoff signoff-run signoff-run-1g25 final-floorplan final-vt
 
 signoff-run: bench-cases
 	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)
+
+signoff-run-1g25: bench-cases
+	signoff run $(SIGNOFF_CFG_1G25) --out $(SIGNOFF_OUT_1G25)
 
 final-floorplan:
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(FINAL_DB)
@@ -354,6 +358,7 @@ final-vt:
 	$(MAKE) --no-print-directory check-vt VT_ODB=$(FINAL_DB)
 
 # From a clean checkout: every stage to GDS, the views, the whole sign-off
-# run and the project's own checks, one step after another
+# run of both configurations and the project's own checks, one step after
+# another
 signoff:
 	$(call run_phases,signoff,$(SIGNOFF_STEPS))
