@@ -18,7 +18,6 @@ VIEWS_SCRIPTS     := flow/views
 # The constraints of another checkout can be named for the views of an
 # earlier run
 VIEWS_SDC_DIR     ?= constraints
-VIEWS_CONSTRAINTS := $(addprefix $(VIEWS_SDC_DIR)/,felis_ppe_func.sdc felis_ppe_shift.sdc felis_ppe.sdc)
 
 # Flow corner and sign-off corner of each file suffix
 VIEWS_CORNER_ss   := slow
@@ -26,8 +25,9 @@ VIEWS_CORNER_ff   := fast
 VIEWS_LABEL_ss    := SS
 VIEWS_LABEL_ff    := FF
 
-# Hand-off SDC of each mode at each corner
-VIEWS_MODES       := func shift
+# Hand-off SDC of each mode at each corner, at 1.1 GHz and at the 1.25 GHz
+# grade. Each name is that of a mode file in the constraints.
+VIEWS_MODES       := func shift 1g25_func 1g25_shift
 VIEWS_SDC_FILES   := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode)_ss.sdc $(VIEWS_DIR)/$(DESIGN)_$(mode)_ff.sdc)
 
 # Early timing models, which the top reads for min delays only
@@ -132,12 +132,14 @@ $(VIEWS_MIN_LIBS): $(VIEWS_DIR)/$(DESIGN)_%_min.lib: $(VIEWS_DIR)/$(DESIGN)_%.sp
 # hand-off file is read back from the timer with every budget resolved to a
 # number on this database and corner, and sources nothing.
 views_handoff = VIEWS_CORNER=$(VIEWS_CORNER_$*) VIEWS_LABEL=$(VIEWS_LABEL_$*) VIEWS_SPEF=$(abspath $<) \
-                VIEWS_MODE=$(1) VIEWS_MODE_SDC=$(abspath $(VIEWS_SDC_DIR)/$(DESIGN)_$(1).sdc) VIEWS_RULE=views-sdc
+                VIEWS_MODE=$(lastword $(subst _, ,$(1))) VIEWS_MODE_SDC=$(abspath $(VIEWS_SDC_DIR)/$(DESIGN)_$(1).sdc) \
+                VIEWS_RULE=views-sdc
 
-$(VIEWS_DIR)/$(DESIGN)_func_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_ODB) $(VIEWS_SCRIPTS)/handoff_sdc.tcl \
-        $(VIEWS_SCRIPTS)/libraries.tcl $(VIEWS_CONSTRAINTS) $(VIEWS_SOURCE)
-	$(call views_session,handoff_sdc,sdc_func_$*,$(call views_handoff,func))
+# One rule for each name of VIEWS_MODES, with the corner as its stem
+define views_sdc_rule
+$$(VIEWS_DIR)/$$(DESIGN)_$(1)_%.sdc: $$(VIEWS_DIR)/$$(DESIGN)_%.spef $$(VIEWS_ODB) $$(VIEWS_SCRIPTS)/handoff_sdc.tcl \
+        $$(VIEWS_SCRIPTS)/libraries.tcl $$(VIEWS_SDC_DIR)/$$(DESIGN)_$(1).sdc $$(VIEWS_SDC_DIR)/$$(DESIGN).sdc $$(VIEWS_SOURCE)
+	$$(call views_session,handoff_sdc,sdc_$(1)_$$*,$$(call views_handoff,$(1)))
+endef
 
-$(VIEWS_DIR)/$(DESIGN)_shift_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_ODB) $(VIEWS_SCRIPTS)/handoff_sdc.tcl \
-        $(VIEWS_SCRIPTS)/libraries.tcl $(VIEWS_CONSTRAINTS) $(VIEWS_SOURCE)
-	$(call views_session,handoff_sdc,sdc_shift_$*,$(call views_handoff,shift))
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc_rule,$(mode))))
