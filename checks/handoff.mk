@@ -2,11 +2,12 @@
 # handoff.mk             Checks of the hand-off timing views
 # ----------------------------------------------------------------------------
 
-STA             ?= sta
-HANDOFF_VIEWS   ?= $(VIEWS_DIR)
-HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
-HANDOFF_DIR     ?= $(CHECKS_DIR)/handoff
-HANDOFF_RUN      = $(STA) -threads 4 -no_splash -exit
+STA                  ?= sta
+HANDOFF_VIEWS        ?= $(VIEWS_DIR)
+HANDOFF_SIGNOFF      ?= $(SIGNOFF_OUT)
+HANDOFF_SIGNOFF_1G25 ?= $(SIGNOFF_OUT_1G25)
+HANDOFF_DIR          ?= $(CHECKS_DIR)/handoff
+HANDOFF_RUN           = $(STA) -threads 4 -no_splash -exit
 
 .PHONY: check-handoff-timing check-handoff-timing-fault check-timing-models check-timing-models-fault
 
@@ -14,39 +15,47 @@ HANDOFF_RUN      = $(STA) -threads 4 -no_splash -exit
 # Hand-off constraints
 # ----------------------------------------------------------------------------
 
-# One plain session for each mode and corner, on the hand-off netlist, SPEF
-# and SDC, against the sign-off run's worst slacks and endpoint slacks
-handoff_timing = HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(3)" \
+# One plain session for each grade, mode and corner, on the hand-off netlist,
+# SPEF and SDC, against the worst slacks and endpoint slacks of the sign-off
+# run of that grade's configuration
+handoff_timing = HANDOFF_GRADE=$(6) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(3)" \
     HANDOFF_NETLIST=$(HANDOFF_VIEWS)/$(DESIGN).v HANDOFF_SPEF=$(HANDOFF_VIEWS)/$(DESIGN)_$(4).spef \
-    HANDOFF_SDC=$(5) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) $(HANDOFF_RUN) checks/handoff_timing.tcl
+    HANDOFF_SDC=$(5) HANDOFF_SIGNOFF=$(7) $(HANDOFF_RUN) checks/handoff_timing.tcl
 
 # Table for a run record
-handoff_format = '%-6s  %-6s  %9s  %9s  %9s  %9s  %10s  %10s  %9s\n'
-handoff_rule   = printf $(handoff_format) ====== ====== ========= ========= ========= ========= \
+handoff_format = '%-5s  %-6s  %-6s  %9s  %9s  %9s  %9s  %10s  %10s  %9s\n'
+handoff_rule   = printf $(handoff_format) ===== ====== ====== ========= ========= ========= ========= \
                      ========== ========== =========
-handoff_header = printf $(handoff_format) Mode Corner "Setup ps" Sign-off "Hold ps" Sign-off \
+handoff_header = printf $(handoff_format) Grade Mode Corner "Setup ps" Sign-off "Hold ps" Sign-off \
                      "Setup ends" "Hold ends" "Diff ps"
 
 check-handoff-timing:
 	@mkdir -p $(HANDOFF_DIR)
 	@failed=0; rows=$(HANDOFF_DIR)/timing_rows.txt; : > $$rows; \
-	for mode in func shift; do \
-	    for corner in ss ff; do \
-	        case $$corner in ss) libs="$(call CORNER_LIBS,SLOW)" ;; *) libs="$(call CORNER_LIBS,FAST)" ;; esac; \
-	        label=$$(echo $$corner | tr a-z A-Z); \
-	        log=$(HANDOFF_DIR)/timing_$${mode}_$$corner.log; \
-	        $(call handoff_timing,$$mode,$$label,$$libs,$$corner,$(HANDOFF_VIEWS)/$(DESIGN)_$${mode}_$$corner.sdc) \
-	            > $$log 2>&1 || failed=1; \
-	        grep -E '^(PASS|FAIL|RESULT|       )' $$log; \
-	        grep -q '^RESULT PASS' $$log || failed=1; \
-	        sed -n 's/^ROW //p' $$log >> $$rows; \
+	for grade in 1g1 1g25; do \
+	    case $$grade in \
+	        1g1) prefix=$(DESIGN); run=$(HANDOFF_SIGNOFF) ;; \
+	        *)   prefix=$(DESIGN)_$$grade; run=$(HANDOFF_SIGNOFF_1G25) ;; \
+	    esac; \
+	    for mode in func shift; do \
+	        for corner in ss ff; do \
+	            case $$corner in ss) libs="$(call CORNER_LIBS,SLOW)" ;; *) libs="$(call CORNER_LIBS,FAST)" ;; esac; \
+	            label=$$(echo $$corner | tr a-z A-Z); \
+	            log=$(HANDOFF_DIR)/timing_$${grade}_$${mode}_$$corner.log; \
+	            $(call handoff_timing,$$mode,$$label,$$libs,$$corner,$(HANDOFF_VIEWS)/$${prefix}_$${mode}_$$corner.sdc,$$grade,$$run) \
+	                > $$log 2>&1 || failed=1; \
+	            grep -E '^(PASS|FAIL|RESULT|       )' $$log; \
+	            grep -q '^RESULT PASS' $$log || failed=1; \
+	            sed -n 's/^ROW //p' $$log >> $$rows; \
+	        done; \
 	    done; \
 	done; \
 	echo; $(handoff_rule); $(handoff_header); $(handoff_rule); cat $$rows; $(handoff_rule); \
 	exit $$failed
 
 # The trigger's -max output budget is dropped from a copy of the func SS
-# file. The clean file must pass on the setup endpoints, and the copy fail.
+# file at 1.1 GHz. The clean file must pass on the setup endpoints, and the
+# copy fail.
 HANDOFF_FAULT := $(HANDOFF_DIR)/fault_trigger_budget
 
 check-handoff-timing-fault:
@@ -56,14 +65,14 @@ check-handoff-timing-fault:
 	awk '/^set_output_delay .* -max .*\[get_ports \{trig_over_budget\}\]$$/ { dropped++; next } { print } \
 	    END { exit dropped != 1 }' $$sdc > $$planted \
 	    || { echo "FAIL fault trigger_budget: not planted, no single -max output delay of trig_over_budget in $$sdc"; exit 1; }; \
-	$(call handoff_timing,func,SS,$$libs,ss,$$sdc) > $(HANDOFF_FAULT)/clean.log 2>&1; \
-	$(call handoff_timing,func,SS,$$libs,ss,$$planted) > $(HANDOFF_FAULT)/check.log 2>&1; \
+	$(call handoff_timing,func,SS,$$libs,ss,$$sdc,1g1,$(HANDOFF_SIGNOFF)) > $(HANDOFF_FAULT)/clean.log 2>&1; \
+	$(call handoff_timing,func,SS,$$libs,ss,$$planted,1g1,$(HANDOFF_SIGNOFF)) > $(HANDOFF_FAULT)/check.log 2>&1; \
 	status=$$?; \
 	grep -E '^(FAIL|RESULT|       )' $(HANDOFF_FAULT)/check.log; \
-	clean=$$(grep '^[A-Z]* setup_endpoints_func_SS:' $(HANDOFF_FAULT)/clean.log); \
-	if [ $$status -ne 0 ] && grep -q '^FAIL setup_endpoints_func_SS:' $(HANDOFF_FAULT)/check.log \
+	clean=$$(grep '^[A-Z]* setup_endpoints_1g1_func_SS:' $(HANDOFF_FAULT)/clean.log); \
+	if [ $$status -ne 0 ] && grep -q '^FAIL setup_endpoints_1g1_func_SS:' $(HANDOFF_FAULT)/check.log \
 	        && echo "$$clean" | grep -q '^PASS'; then \
-	    echo "PASS fault trigger_budget: check-handoff-timing fails on the setup endpoints of func SS"; \
+	    echo "PASS fault trigger_budget: check-handoff-timing fails on the setup endpoints of func SS at 1.1 GHz"; \
 	else \
 	    echo "FAIL fault trigger_budget: exited $$status, clean '$$clean', see $(HANDOFF_FAULT)"; \
 	    exit 1; \

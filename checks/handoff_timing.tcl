@@ -2,25 +2,27 @@
 # handoff_timing.tcl     Hand-off SDC against the sign-off slacks
 # ----------------------------------------------------------------------------
 
-# Environment: HANDOFF_MODE (func or shift) and HANDOFF_CORNER (SS or FF);
-# HANDOFF_LIBS, that corner's Liberty files with the memory's; HANDOFF_NETLIST,
-# HANDOFF_SPEF and HANDOFF_SDC, the hand-off views of that mode and corner;
-# HANDOFF_SIGNOFF, the sign-off output folder of the same database.
+# Environment: HANDOFF_GRADE (1g1 or 1g25), HANDOFF_MODE (func or shift)
+# and HANDOFF_CORNER (SS or FF); HANDOFF_LIBS, that corner's Liberty files
+# with the memory's; HANDOFF_NETLIST, HANDOFF_SPEF and HANDOFF_SDC, the
+# hand-off views of that grade, mode and corner; HANDOFF_SIGNOFF, the output
+# folder of the grade's sign-off run on the same database.
 
 # Largest difference from sign-off, in ps
 set tolerance 1.0
 
 source [file join [file dirname [info script]] verdict.tcl]
 
-foreach name {HANDOFF_MODE HANDOFF_CORNER HANDOFF_LIBS HANDOFF_NETLIST HANDOFF_SPEF HANDOFF_SDC HANDOFF_SIGNOFF} {
+foreach name {HANDOFF_GRADE HANDOFF_MODE HANDOFF_CORNER HANDOFF_LIBS HANDOFF_NETLIST HANDOFF_SPEF HANDOFF_SDC HANDOFF_SIGNOFF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         verdict handoff_timing 0 "not run, $name is not set"
         finish
     }
 }
+set grade  $::env(HANDOFF_GRADE)
 set mode   $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
-set label  ${mode}_$corner
+set label  ${grade}_${mode}_$corner
 foreach file [concat $::env(HANDOFF_LIBS) [list $::env(HANDOFF_NETLIST) $::env(HANDOFF_SPEF) $::env(HANDOFF_SDC)]] {
     if {![file readable $file]} {
         verdict handoff_timing_$label 0 "not run, $file is missing"
@@ -91,7 +93,7 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 set_cmd_units -time ps -capacitance fF
 
-puts "mode $mode, corner $corner"
+puts "grade $grade, mode $mode, corner $corner"
 puts "netlist $::env(HANDOFF_NETLIST)"
 puts "parasitics $::env(HANDOFF_SPEF)"
 puts "constraints $::env(HANDOFF_SDC)"
@@ -152,7 +154,7 @@ foreach {side figure} {max setup min hold} {
     set endpoint_largest($side) $largest
 }
 
-puts [format "ROW %-6s  %-6s  %9.3f  %9.3f  %9.3f  %9.3f  %10d  %10d  %9.3f" $mode $corner \
+puts [format "ROW %-5s  %-6s  %-6s  %9.3f  %9.3f  %9.3f  %9.3f  %10d  %10d  %9.3f" $grade $mode $corner \
     $worst(max) $signoff_worst(max) $worst(min) $signoff_worst(min) $endpoints(max) $endpoints(min) \
     [expr {max($endpoint_largest(max), $endpoint_largest(min))}]]
 finish
