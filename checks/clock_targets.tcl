@@ -20,8 +20,11 @@ set clock_target(memory_master)              fakeram_256x128
 set clock_target(loop_registers)             {u_window.energy*}
 set clock_target(loop_trigger)               {u_window.trig_over_budget*}
 
-# Release 1.3's aim for the accumulate loop
-set clock_target(loop_slack_aim_ps)          200
+# Release 1.4's aim for the accumulate loop at SS, judged when clk_core runs
+# at the 1.25 GHz grade's period. Both grades time one layout, so at 1.1 GHz
+# the loop has 109 ps more, and there it is held to positive slack only.
+set clock_target(loop_slack_aim_ps)          100
+set clock_target(loop_slack_aim_period_ps)   800
 
 # FELIS-PPE Specification, section 10.4: the registers of each probe
 # pipeline stage hang on that stage's branch

@@ -2,9 +2,10 @@
 # clock_tree.tcl         Clock insertion, skew and the accumulate loop
 # ----------------------------------------------------------------------------
 
-# Environment: CLOCK_ODB, a database with a built tree; CLOCK_CORNER, slow
-# or fast; CLOCK_LIBS, that corner's Liberty files; CLOCK_SPEF (optional),
-# its parasitics, else placement estimates. Run from the project folder.
+# Environment: CLOCK_ODB, a database with a built tree; CLOCK_SDC, the func
+# constraints of a grade; CLOCK_CORNER, slow or fast; CLOCK_LIBS, that
+# corner's Liberty files; CLOCK_SPEF (optional), its parasitics, else
+# placement estimates. Run from the project folder.
 
 source [file join [file dirname [info script]] clock_targets.tcl]
 
@@ -20,6 +21,11 @@ if {![info exists ::env(CLOCK_LIBS)] || [llength $::env(CLOCK_LIBS)] == 0} {
     exit 1
 }
 
+if {![info exists ::env(CLOCK_SDC)] || ![file exists $::env(CLOCK_SDC)]} {
+    verdict clock_tree 0 "not measured, no constraints in CLOCK_SDC"
+    exit 1
+}
+
 # One corner in the session
 define_corners $corner
 foreach library $::env(CLOCK_LIBS) {
@@ -29,7 +35,7 @@ read_db $::env(CLOCK_ODB)
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc constraints/felis_ppe_func.sdc
+read_sdc $::env(CLOCK_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
@@ -39,7 +45,8 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     set parasitics "placement estimate"
 }
 set_propagated_clock [all_clocks]
-puts "corner $corner, $parasitics, [$block getName]"
+set period [get_property [get_clocks clk_core] period]
+puts "corner $corner, $parasitics, [$block getName], [file tail $::env(CLOCK_SDC)], clk_core at $period ps"
 
 # ----------------------------------------------------------------------------
 # Insertion delay and skew by clock
@@ -211,9 +218,11 @@ if {$corner eq "slow"} {
         verdict loop_slack 0 "no timed path from the energy registers"
     } else {
         set slack [get_property [lindex $paths 0] slack]
-        verdict loop_slack [expr {$slack >= 0}] [format "worst %.1f ps at SS, setup" $slack]
-        verdict loop_slack_aim [expr {$slack >= $clock_target(loop_slack_aim_ps)}] \
-            [format "worst %.1f ps at SS (at least %.0f)" $slack $clock_target(loop_slack_aim_ps)]
+        verdict loop_slack [expr {$slack >= 0}] [format "worst %.1f ps at SS, setup, clk_core at %.0f ps" $slack $period]
+        if {abs($period - $clock_target(loop_slack_aim_period_ps)) < 0.5} {
+            verdict loop_slack_aim [expr {$slack >= $clock_target(loop_slack_aim_ps)}] \
+                [format "worst %.1f ps at SS (at least %.0f)" $slack $clock_target(loop_slack_aim_ps)]
+        }
         report_checks -from $energy -to [concat $energy $trigger] -path_delay max \
             -fields {fanout cap slew} -digits 1
     }
