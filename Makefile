@@ -215,15 +215,22 @@ clock-groups:
 	@for file in tree_slow final_slow final_fast; do sed -n '/^# /,$$p' $(GROUPS_OUT)/$$file.txt; done
 	@! grep -q '^FAIL' $(GROUPS_OUT)/final_slow.txt $(GROUPS_OUT)/final_fast.txt
 
-# Power by group from the sign-off run's power table of the final database
-POWER_RUN ?= $(SIGNOFF_OUT)
+# Power by group from the power table of the final database in each
+# configuration's sign-off run, which takes power at its own clock
+POWER_RUN      ?= $(SIGNOFF_OUT)
+POWER_RUN_1G25 ?= $(SIGNOFF_OUT_1G25)
 
 power-groups:
-	@mkdir -p $(REPORTS)
-	POWER_ODB=$(POWER_RUN)/layout/final.odb POWER_TSV=$(POWER_RUN)/power/instances.tsv \
-	POWER_OUT=$(REPORTS)/power_groups.txt $(OPENROAD) -exit -no_init -no_splash scripts/power_groups.tcl \
-	    > $(LOGS)/power_groups.log 2>&1 || { tail $(LOGS)/power_groups.log; exit 1; }
-	@cat $(REPORTS)/power_groups.txt
+	@mkdir -p $(REPORTS) $(LOGS)
+	@failed=0; \
+	for grade in 1g1 1g25; do \
+	    case $$grade in 1g1) run=$(POWER_RUN) ;; *) run=$(POWER_RUN_1G25) ;; esac; \
+	    log=$(LOGS)/power_groups_$$grade.log; report=$(REPORTS)/power_groups_$$grade.txt; \
+	    POWER_ODB=$$run/layout/final.odb POWER_TSV=$$run/power/instances.tsv POWER_OUT=$$report \
+	        $(OPENROAD) -exit -no_init -no_splash scripts/power_groups.tcl > $$log 2>&1 \
+	        && cat $$report || { tail $$log; failed=1; }; \
+	done; \
+	exit $$failed
 
 # Outline from the synthesized netlist with scan flops
 outline:

@@ -126,7 +126,7 @@ proc out {line} {
     puts $line
     puts $out $line
 }
-out "# Power by group, mW, from [file tail $::env(POWER_TSV)] ($rows instances, cells without power left out) on [file tail $::env(POWER_ODB)]"
+out "# Power by group, mW, from [file join {*}[lrange [file split $::env(POWER_TSV)] end-2 end]] ($rows instances, cells without power left out) on [file tail $::env(POWER_ODB)]"
 out [format "%-16s %7s %10s %10s %10s %10s" group cells internal switching leakage total]
 set totals {0.0 0.0 0.0}
 foreach group $groups {
