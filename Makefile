@@ -176,10 +176,13 @@ image:
 	    $(OPENROAD) -exit -no_init -no_splash scripts/layout_boxes.tcl > $(LOGS)/layout_boxes.log 2>&1
 	$(PYTHON_EXE) scripts/layout_image.py $(REPORTS)/layout_boxes.txt $(IMAGE_PNG)
 
-# Output port and cross-region stage timing of the routed database
+# Output port and cross-region stage timing of the routed database, at the
+# 1.25 GHz grade unless REVIEW_SDC names the other grade's func constraints
+REVIEW_SDC ?= constraints/felis_ppe_1g25_func.sdc
+
 review:
 	@mkdir -p $(REPORTS)
-	REVIEW_ODB=$(RESULTS)/6_final.odb REVIEW_SPEF=$(RESULTS)/6_final.spef \
+	REVIEW_ODB=$(RESULTS)/6_final.odb REVIEW_SPEF=$(RESULTS)/6_final.spef REVIEW_SDC=$(REVIEW_SDC) \
 	REVIEW_LIBS="$(call CORNER_LIBS,SLOW)" $(OPENROAD) -exit -no_init -no_splash -threads 4 \
 	    scripts/review_timing.tcl > $(LOGS)/review_timing.log 2>&1
 	sed -n '/^# Worst setup slack/,$$p' $(LOGS)/review_timing.log | grep -v '^\[WARNING' | tee $(REPORTS)/review_timing.txt

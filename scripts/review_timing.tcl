@@ -2,8 +2,13 @@
 # review_timing.tcl      Output port and cross-region stage timing
 # ----------------------------------------------------------------------------
 
-# Environment: REVIEW_ODB, REVIEW_SPEF, REVIEW_LIBS (slow corner Liberty).
-# Run from the project folder.
+# Environment: REVIEW_ODB, REVIEW_SPEF, REVIEW_LIBS (slow corner Liberty),
+# REVIEW_SDC (func constraints of a grade). Run from the project folder.
+
+if {![info exists ::env(REVIEW_SDC)] || ![file exists $::env(REVIEW_SDC)]} {
+    puts "FAIL no constraints in REVIEW_SDC"
+    exit 1
+}
 
 define_corners slow
 foreach library $::env(REVIEW_LIBS) {
@@ -11,7 +16,7 @@ foreach library $::env(REVIEW_LIBS) {
 }
 read_db $::env(REVIEW_ODB)
 set ::clock_tree_built 1
-read_sdc constraints/felis_ppe_func.sdc
+read_sdc $::env(REVIEW_SDC)
 read_spef $::env(REVIEW_SPEF)
 set_propagated_clock [all_clocks]
 
@@ -27,6 +32,7 @@ proc worst {label args} {
 }
 
 puts "# Worst setup slack at SS, func, extracted parasitics, propagated clocks"
+puts [format "# Constraints: %s, clk_core period %.0f ps" [file tail $::env(REVIEW_SDC)] [get_property [get_clocks clk_core] period]]
 
 # Output ports
 worst "pred_value to port (365 ps outside)"    -to [get_ports pred_*]
