@@ -176,10 +176,13 @@ image:
 	    $(OPENROAD) -exit -no_init -no_splash scripts/layout_boxes.tcl > $(LOGS)/layout_boxes.log 2>&1
 	$(PYTHON_EXE) scripts/layout_image.py $(REPORTS)/layout_boxes.txt $(IMAGE_PNG)
 
-# Output port and cross-region stage timing of the routed database
+# Output port and cross-region stage timing of the routed database, at the
+# 1.25 GHz grade unless REVIEW_SDC names the other grade's func constraints
+REVIEW_SDC ?= constraints/felis_ppe_1g25_func.sdc
+
 review:
 	@mkdir -p $(REPORTS)
-	REVIEW_ODB=$(RESULTS)/6_final.odb REVIEW_SPEF=$(RESULTS)/6_final.spef \
+	REVIEW_ODB=$(RESULTS)/6_final.odb REVIEW_SPEF=$(RESULTS)/6_final.spef REVIEW_SDC=$(REVIEW_SDC) \
 	REVIEW_LIBS="$(call CORNER_LIBS,SLOW)" $(OPENROAD) -exit -no_init -no_splash -threads 4 \
 	    scripts/review_timing.tcl > $(LOGS)/review_timing.log 2>&1
 	sed -n '/^# Worst setup slack/,$$p' $(LOGS)/review_timing.log | grep -v '^\[WARNING' | tee $(REPORTS)/review_timing.txt
@@ -215,15 +218,22 @@ clock-groups:
 	@for file in tree_slow final_slow final_fast; do sed -n '/^# /,$$p' $(GROUPS_OUT)/$$file.txt; done
 	@! grep -q '^FAIL' $(GROUPS_OUT)/final_slow.txt $(GROUPS_OUT)/final_fast.txt
 
-# Power by group from the sign-off run's power table of the final database
-POWER_RUN ?= $(SIGNOFF_OUT)
+# Power by group from the power table of the final database in each
+# configuration's sign-off run, which takes power at its own clock
+POWER_RUN      ?= $(SIGNOFF_OUT)
+POWER_RUN_1G25 ?= $(SIGNOFF_OUT_1G25)
 
 power-groups:
-	@mkdir -p $(REPORTS)
-	POWER_ODB=$(POWER_RUN)/layout/final.odb POWER_TSV=$(POWER_RUN)/power/instances.tsv \
-	POWER_OUT=$(REPORTS)/power_groups.txt $(OPENROAD) -exit -no_init -no_splash scripts/power_groups.tcl \
-	    > $(LOGS)/power_groups.log 2>&1 || { tail $(LOGS)/power_groups.log; exit 1; }
-	@cat $(REPORTS)/power_groups.txt
+	@mkdir -p $(REPORTS) $(LOGS)
+	@failed=0; \
+	for grade in 1g1 1g25; do \
+	    case $$grade in 1g1) run=$(POWER_RUN) ;; *) run=$(POWER_RUN_1G25) ;; esac; \
+	    log=$(LOGS)/power_groups_$$grade.log; report=$(REPORTS)/power_groups_$$grade.txt; \
+	    POWER_ODB=$$run/layout/final.odb POWER_TSV=$$run/power/instances.tsv POWER_OUT=$$report \
+	        $(OPENROAD) -exit -no_init -no_splash scripts/power_groups.tcl > $$log 2>&1 \
+	        && cat $$report || { tail $$log; failed=1; }; \
+	done; \
+	exit $$failed
 
 # Outline from the synthesized netlist with scan flops
 outline:
@@ -334,18 +344,22 @@ include checks/sim.mk
 include checks/handoff.mk
 include checks/abstract.mk
 
-FINAL_DB       := $(RESULTS)/6_final.odb
-SIGNOFF_OUT    := $(BUILD_DIR)/signoff/$(DESIGN)
-SIGNOFF_STEPS  := final views check-abstract check-abstract-fault signoff-run final-floorplan final-vt check-clock \
-                  check-clock-faults check-faults check-scan-shift check-scan-shift-fault \
-                  check-reset-x check-reset-x-fault check-handoff-timing check-handoff-timing-fault \
-                  check-timing-models check-timing-models-fault clock-groups power-groups
-FINAL_FAULTS   := $(BUILD_DIR)/checks/final
+FINAL_DB         := $(RESULTS)/6_final.odb
+SIGNOFF_OUT      := $(BUILD_DIR)/signoff/$(DESIGN)
+SIGNOFF_OUT_1G25 := $(BUILD_DIR)/signoff/$(DESIGN)_1g25
+SIGNOFF_STEPS    := final views check-abstract check-abstract-fault signoff-run signoff-run-1g25 final-floorplan \
+                    final-vt check-clock check-clock-faults check-faults check-scan-shift check-scan-shift-fault \
+                    check-reset-x check-reset-x-fault check-handoff-timing check-handoff-timing-fault \
+                    check-timing-models check-timing-models-fault clock-groups power-groups
+FINAL_FAULTS     := $(BUILD_DIR)/checks/final
 
-.PHONY: signoff signoff-run final-floorplan final-vt
+.PHONY: signoff signoff-run signoff-run-1g25 final-floorplan final-vt
 
 signoff-run: bench-cases
 	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)
+
+signoff-run-1g25: bench-cases
+	signoff run $(SIGNOFF_CFG_1G25) --out $(SIGNOFF_OUT_1G25)
 
 final-floorplan:
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(FINAL_DB)
@@ -354,6 +368,7 @@ final-vt:
 	$(MAKE) --no-print-directory check-vt VT_ODB=$(FINAL_DB)
 
 # From a clean checkout: every stage to GDS, the views, the whole sign-off
-# run and the project's own checks, one step after another
+# run of both configurations and the project's own checks, one step after
+# another
 signoff:
 	$(call run_phases,signoff,$(SIGNOFF_STEPS))
