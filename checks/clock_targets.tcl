@@ -18,7 +18,8 @@ set clock_target(memory_window_ps)           45
 # FELIS-PPE Specification, sections 7 and 10.4
 set clock_target(memory_master)              fakeram_256x128
 set clock_target(loop_registers)             {u_window.energy*}
-set clock_target(loop_trigger)               {u_window.trig_over_budget*}
+set clock_target(loop_clear)                 {u_window.open*}
+set clock_target(loop_trigger)               {u_window.trig_over_budget* u_window.trig_out*}
 
 # Release 1.4's aim for the accumulate loop at SS, judged when clk_core runs
 # at the 1.25 GHz grade's period. Both grades time one layout, so at 1.1 GHz

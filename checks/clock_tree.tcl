@@ -212,8 +212,10 @@ foreach {stage patterns} $clock_target(probe_stages) {
 }
 
 if {$corner eq "slow"} {
+    # Accumulate, clear and compare in one cycle
     set trigger [get_cells $clock_target(loop_trigger)]
-    set paths [find_timing_paths -from $energy -to [concat $energy $trigger] -path_delay max]
+    set sources [concat $energy [get_cells $clock_target(loop_clear)]]
+    set paths [find_timing_paths -from $sources -to [concat $energy $trigger] -path_delay max]
     if {[llength $paths] == 0} {
         verdict loop_slack 0 "no timed path from the energy registers"
     } else {
@@ -223,7 +225,7 @@ if {$corner eq "slow"} {
             verdict loop_slack_aim [expr {$slack >= $clock_target(loop_slack_aim_ps)}] \
                 [format "worst %.1f ps at SS (at least %.0f)" $slack $clock_target(loop_slack_aim_ps)]
         }
-        report_checks -from $energy -to [concat $energy $trigger] -path_delay max \
+        report_checks -from $sources -to [concat $energy $trigger] -path_delay max \
             -fields {fanout cap slew} -digits 1
     }
 }
