@@ -25,7 +25,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$propagated} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+# A database after global route can be read with its routes' parasitics
+set parasitics [expr {[info exists ::env(SUMMARY_PARASITICS)] ? $::env(SUMMARY_PARASITICS) : "placement"}]
+if {$parasitics eq "global_routing"} {
+    read_guides $::env(RESULTS_DIR)/route.guide
+}
+estimate_parasitics -$parasitics
 
 set channel [open $::env(REPORTS_DIR)/${stem}_summary.txt w]
 proc out {line} {
@@ -51,7 +56,7 @@ proc clock_figures {clock corner delay} {
 }
 
 out "# Constraints: [file tail $sdc], clk_core period [get_property [get_clocks clk_core] period] ps"
-out "# Slack in ps, functional mode, 5% OCV, locked uncertainties, [expr {$propagated ? "propagated clocks" : "ideal clocks"}], placement parasitics"
+out "# Slack in ps, functional mode, 5% OCV, locked uncertainties, [expr {$propagated ? "propagated clocks" : "ideal clocks"}], $parasitics parasitics"
 out [format "%-10s %-6s %-6s %10s %12s %10s" clock corner check worst total failing]
 foreach clock {clk_core hclk} {
     foreach {corner delay check} {slow max setup fast min hold slow min hold} {

@@ -71,13 +71,6 @@ names  = ["ahb_htrans[0]"]
 reason = "a slave without burst support tells a transfer by HTRANS[1] alone; SEQ and NONSEQ, IDLE and BUSY are served alike"
 
 # ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
-[power]
-workload = "test=workload,seed=1"
-
-# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 

@@ -17,6 +17,13 @@ name = "shift"
 sdc  = ["constraints/felis_ppe_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload,seed=1"
+
+# ----------------------------------------------------------------------------
 # Goals of this grade
 # ----------------------------------------------------------------------------
 

@@ -19,3 +19,18 @@ sdc  = ["constraints/felis_ppe_1g25_shift.sdc"]
 # The accumulate loop's aim at 800 ps is judged by the project's clock
 # check at this grade (checks/clock_targets.tcl); sign-off gives no figure
 # for one path
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload's activity at the grade's own clock. The bench takes the
+# first period_ns it is given, ahead of the design's 909 ps.
+[[extra_bench]]
+top       = "ppe_tb"
+files     = ["tb/ppe_tb_pkg.sv", "tb/ppe_tb.sv"]
+plusargs  = ["+test=workload +seed=1 +period_ns=0.8"]
+timescale = "1ns/1ps"
+
+[power]
+workload = "test=workload,seed=1,period_ns=0.8"
