@@ -25,12 +25,17 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$propagated} {
     set_propagated_clock [all_clocks]
 }
-# A database after global route can be read with its routes' parasitics
+# A database after global route can be read with its routes' parasitics,
+# and a routed one with its extracted SPEF
 set parasitics [expr {[info exists ::env(SUMMARY_PARASITICS)] ? $::env(SUMMARY_PARASITICS) : "placement"}]
-if {$parasitics eq "global_routing"} {
-    read_guides $::env(RESULTS_DIR)/route.guide
+if {$parasitics eq "extracted"} {
+    read_spef $::env(SUMMARY_SPEF)
+} else {
+    if {$parasitics eq "global_routing"} {
+        read_guides $::env(RESULTS_DIR)/route.guide
+    }
+    estimate_parasitics -$parasitics
 }
-estimate_parasitics -$parasitics
 
 set channel [open $::env(REPORTS_DIR)/${stem}_summary.txt w]
 proc out {line} {
