@@ -15,9 +15,12 @@ the RTL patch and the ECO script, rows T-1 to T-5 from the review of
 release 1.3's probe pipeline tree (FELIS-PPE Specification, section 10.4),
 which worked hold, setup and skew cases through its first version with the
 ASAP7 libraries' delays, rows T-6 to T-11 from the review of its revised
-version, and rows GR-1 to GR-5 from the first review of the 1.25 GHz grade's
-plan (FELIS-PPE Specification, section 13), which recomputed the grade's
-budgets from the requirements and both limits. Testbench runs are named by
+version, rows GR-1 to GR-5 from the first review of the 1.25 GHz grade's plan
+(FELIS-PPE Specification, section 13), which recomputed the grade's budgets
+from the requirements and both limits, and rows G-1 to G-6 from the review of
+the changed plan, which worked a stage's worst path, the probe and trigger
+ports, hold at FF, the loop and scan shift through it with the placed
+trial's figures. Testbench runs are named by
 their plusarg, and the physical checks are those of the flow and of
 sign-off.
 
@@ -466,7 +469,7 @@ sign-off.
        61.0 mW power aim at 1.25 GHz, where release 1.3's 57.66 mW scales to
        about 65.5 mW. With the goals held apart, a loop aim placed with the
        1.1 GHz configuration would pass a loop that fails at 800 ps.
-     - medium
+     - moderate
      - Each goal sits with the grade that it is measured at. The power aim
        is a goal of the 1.1 GHz configuration only, the loop aim is judged
        by the project's clock check at the grade, and hold, port skew and
@@ -477,7 +480,7 @@ sign-off.
      - The crossing bound has no mode in the limits, and the shared
        constraints set 909 ps in every mode, so the grade's shift mode would
        carry 909 ps against its limit of 800 ps.
-     - medium
+     - moderate
      - The grade sets the crossing bound in every mode from its name, and
        the shift periods stay at 10 ns.
      - sign-off ``sdc`` and ``constrained`` of the grade in shift
@@ -485,7 +488,7 @@ sign-off.
      - A stage has 735 ps only where launch and capture share their clock
        path. P2 to X1, the coefficient read registers to M1 and M3 to AC hang
        on separate branches and lose about 25 ps more to the derate.
-     - medium
+     - moderate
      - Section 13.2 budgets such stages at 695 ps and judges the placed
        trial's slack by stage against it.
      - placed trial r37, stage table of the placed summary
@@ -493,7 +496,7 @@ sign-off.
      - The plan let port registers lie up to 45 ps off the mean clock
        arrival, while the grade's limit is 40 ps, so a trigger register
        42 ps late would pass at 1.1 GHz and fail the grade.
-     - low
+     - minor
      - At most 40 ps at the grade, with an aim of 30 ps, a goal of both
        configurations.
      - sign-off ``clocks`` and ``goals`` of both configurations
@@ -502,8 +505,60 @@ sign-off.
        buffers, so a cap on that net's routed length would fail a
        well-placed buffer. Release 1.3's 157 um was a distance to the
        driver.
-     - low
+     - minor
      - The aim is the Manhattan distance from each memory's clock buffer to
        its driver (at most 60 um) and to the memory's clock pin (at most
        20 um), measured between the pins.
      - ``clock-groups`` report on the tree and final databases
+   * - G-1
+     - The loop figure counted only the paths from the energy registers,
+       while the window clear from ``open`` is part of the same cycle. At
+       placement the clear had +71.7 ps against +162.8 ps for the energy
+       paths, because ``open`` reaches the 48 AND gates through about
+       250 ps of buffers.
+     - moderate
+     - The placed summary and the clock check count the clear and the masked
+       trigger in the loop. ``open`` is kept in four copies, each driving
+       12 bits of the clear (section 13.3).
+     - run r37's placed summary, ``check-clock`` at the grade
+   * - G-2
+     - PU launches behind the set table's pair gate and captures behind the
+       pair unit's gate on another branch, so it needs the 695 ps budget,
+       not 735 ps, and was 43 ps over rather than 3 ps. M2 and M3 also run
+       between gates of their own.
+     - moderate
+     - Section 13.2 budgets PU, M2 and M3 at 695 ps. The pair selects are
+       predecoded in X1 (section 13.3).
+     - run r37's stage table, the placed trial of the changed RTL
+   * - G-3
+     - The clock check read the 1.1 GHz constraints and held release 1.3's
+       200 ps loop aim, which is 9 ps looser than +100 ps at 800 ps.
+     - minor
+     - The clock check runs at both grades, and the 100 ps aim is judged at
+       800 ps.
+     - ``check-clock`` at both grades
+   * - G-4
+     - Section 13.4 gave no figure for the probe inputs. The constraints
+       count from the reference register's late arrival, 23 ps after the
+       mean, so the probe path keeps only about +33 ps at 800 ps.
+     - minor
+     - Section 13.4 gives the probe inputs' figure and warns against hold
+       buffers on them that FF does not need.
+     - sign-off ``slack`` of the grade, hand-off timing at the grade
+   * - G-5
+     - Section 13.3 said that no unit changes size, while the decoded
+       selects add several hundred registers, with their area, power and
+       scan length.
+     - minor
+     - Section 13.3 states that every unit keeps its full size and that
+       registers are added; the run records count them with the run that
+       places them.
+     - the placed trial of the changed RTL
+   * - G-6
+     - The stage table's P0 and P2 rows were scan shift paths, and rows for
+       the probe inputs, the memory reads and the clock-gate enables were
+       missing.
+     - minor
+     - The placed summary gives scan inputs, gate enables, memory paths and
+       ports rows of their own, and the table in section 13.2 follows it.
+     - run r37's placed summary
