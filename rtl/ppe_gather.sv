@@ -22,10 +22,13 @@ module ppe_gather
   assign channel = p2_count;
   assign select  = chan_sel;
 
-  // Selectors, one for each count bit, each on its own copy of the low
-  // select bits
-  logic [FEATURES-1:0][COUNT_W-1:0][1:0] select_low;
-  logic [COUNT_W-1:0][CHANNELS-1:0]      channel_bit;
+  // Selectors, one for each count bit. The low select bits come as one-hot
+  // lines, a copy for each count bit, so the first level is an AND-OR over
+  // groups of LOW_LINES channels and the encoded high bits pick the group.
+  localparam int GROUPS = CHANNELS / LOW_LINES;
+
+  logic [FEATURES-1:0][COUNT_W-1:0][LOW_LINES-1:0] select_low;
+  logic [COUNT_W-1:0][CHANNELS-1:0]                channel_bit;
 
   assign select_low = chan_sel_low;
 
@@ -37,10 +40,13 @@ module ppe_gather
 
   for (genvar i = 0; i < FEATURES; i++) begin : g_select
     for (genvar b = 0; b < COUNT_W; b++) begin : g_bit
-      logic [CHAN_SEL_W-1:0] index;
+      logic [GROUPS-1:0] group_bit;
 
-      assign index          = {select[i][CHAN_SEL_W-1:2], select_low[i][b]};
-      assign gathered[i][b] = channel_bit[b][index];
+      for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        assign group_bit[g] = |(select_low[i][b] & channel_bit[b][LOW_LINES*g +: LOW_LINES]);
+      end
+
+      assign gathered[i][b] = group_bit[select[i][CHAN_SEL_W-1:LOW_SEL_W]];
     end
   end
 

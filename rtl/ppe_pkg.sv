@@ -28,10 +28,14 @@ package ppe_pkg;
   localparam int ENERGY_W       = 48;
   localparam int WIN_LEN_W      = 16;
 
+  // One-hot select lines
+  localparam int LOW_SEL_W      = 2;
+  localparam int LOW_LINES      = 2 ** LOW_SEL_W;
+
   // Buses between units
   localparam int FEATURE_BITS   = FEATURES * COUNT_W;
   localparam int CHAN_SEL_BITS  = FEATURES * CHAN_SEL_W;
-  localparam int CHAN_LOW_BITS  = FEATURES * COUNT_W * 2;
+  localparam int CHAN_LOW_BITS  = FEATURES * COUNT_W * LOW_LINES;
   localparam int PAIR_SEL_BITS  = 2 * PAIRS * PAIR_SEL_W;
   localparam int PRODUCT_BITS   = PAIRS * PRODUCT_W;
   localparam int COEF_BITS      = FEATURES * COEF_W;
@@ -55,6 +59,19 @@ package ppe_pkg;
   localparam int EARLY_MACROS   = (COEF_BASE + WORD_W - 1) / WORD_W;
   localparam int SEL_END        = SEL_MACROS * WORD_W;
   localparam int PAIR_END       = EARLY_MACROS * WORD_W;
+
+  // --------------------------------------------------------------------------
+  // Select decode
+  // --------------------------------------------------------------------------
+
+  // One-hot lines of the low select bits
+  function automatic logic [LOW_LINES-1:0] low_lines(logic [LOW_SEL_W-1:0] code);
+    logic [LOW_LINES-1:0] lines;
+    for (int line = 0; line < LOW_LINES; line++) begin
+      lines[line] = code == LOW_SEL_W'(line);
+    end
+    return lines;
+  endfunction
 
   // --------------------------------------------------------------------------
   // MAC tree

@@ -109,15 +109,16 @@ module ppe_set_table
 
   assign chan_sel = select_read[CHAN_BASE+CHAN_SEL_BITS-1:CHAN_BASE];
 
-  // The two low bits of a channel select drive nearly every gate of its
-  // 128-way selector (513 and 130 loads). Each count bit of a feature gets
-  // its own copy of them, loaded with the select register and kept apart in
-  // synthesis, which would otherwise merge the copies back into one.
+  // The low bits of a channel select are decoded in the memory read path,
+  // which has time to spare, so that the gather starts on one-hot lines. Each
+  // line still drives a gate in every group of its selector, so each count
+  // bit of a feature gets its own copy of the lines, kept apart in synthesis,
+  // which would otherwise merge the copies back into one.
   for (genvar i = 0; i < FEATURES; i++) begin : g_select_low
     for (genvar b = 0; b < COUNT_W; b++) begin : g_bit
       (* keep *)
       always_ff @(posedge select_clk) begin
-        chan_sel_low[2*(COUNT_W*i+b) +: 2] <= read_bus[CHAN_BASE+CHAN_SEL_W*i +: 2];
+        chan_sel_low[LOW_LINES*(COUNT_W*i+b) +: LOW_LINES] <= low_lines(read_bus[CHAN_BASE+CHAN_SEL_W*i +: LOW_SEL_W]);
       end
     end
   end
