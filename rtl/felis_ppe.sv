@@ -81,7 +81,8 @@ module felis_ppe
   logic [PROBE_W-1:0]        p2_count;
   logic [CHAN_SEL_BITS-1:0]  chan_sel;
   logic [CHAN_LOW_BITS-1:0]  chan_sel_low;
-  logic [PAIR_SEL_BITS-1:0]  pair_sel;
+  logic [PAIR_LOW_BITS-1:0]  pair_delay_low;
+  logic [PAIR_HIGH_BITS-1:0] pair_delay_high;
   logic [COEF_BITS-1:0]      coef;
   logic [PAIR_COEF_BITS-1:0] pair_coef;
   logic [COEF_W-1:0]         bias;
@@ -204,23 +205,24 @@ module felis_ppe
   );
 
   ppe_set_table u_set_table (
-    .clk_core    (clk_core),
-    .scan_mode   (scan_mode),
-    .p0_set      (p0_set),
-    .p0_valid    (stage_valid[0]),
-    .p1_valid    (stage_valid[1]),
-    .p2_valid    (stage_valid[2]),
-    .x1_valid    (stage_valid[3]),
-    .table_write (table_write),
-    .table_macro (table_macro),
-    .table_index (table_index),
-    .table_data  (table_data),
-    .chan_sel    (chan_sel),
-    .chan_sel_low (chan_sel_low),
-    .pair_sel    (pair_sel),
-    .coef        (coef),
-    .pair_coef   (pair_coef),
-    .bias        (bias)
+    .clk_core        (clk_core),
+    .scan_mode       (scan_mode),
+    .p0_set          (p0_set),
+    .p0_valid        (stage_valid[0]),
+    .p1_valid        (stage_valid[1]),
+    .p2_valid        (stage_valid[2]),
+    .x1_valid        (stage_valid[3]),
+    .table_write     (table_write),
+    .table_macro     (table_macro),
+    .table_index     (table_index),
+    .table_data      (table_data),
+    .chan_sel        (chan_sel),
+    .chan_sel_low    (chan_sel_low),
+    .pair_delay_low  (pair_delay_low),
+    .pair_delay_high (pair_delay_high),
+    .coef            (coef),
+    .pair_coef       (pair_coef),
+    .bias            (bias)
   );
 
   ppe_gather u_gather (
@@ -234,13 +236,14 @@ module felis_ppe
   );
 
   ppe_pair u_pair (
-    .clk_core    (clk_core),
-    .scan_mode   (scan_mode),
-    .x1_valid    (stage_valid[3]),
-    .features    (features),
-    .pair_sel    (pair_sel),
-    .products    (products),
-    .pu_features (pu_features)
+    .clk_core      (clk_core),
+    .scan_mode     (scan_mode),
+    .x1_valid      (stage_valid[3]),
+    .features      (features),
+    .pair_sel_low  (pair_delay_low),
+    .pair_sel_high (pair_delay_high),
+    .products      (products),
+    .pu_features   (pu_features)
   );
 
   ppe_mac u_mac (

@@ -28,15 +28,19 @@ package ppe_pkg;
   localparam int ENERGY_W       = 48;
   localparam int WIN_LEN_W      = 16;
 
-  // One-hot select lines
-  localparam int LOW_SEL_W      = 2;
-  localparam int LOW_LINES      = 2 ** LOW_SEL_W;
+  // One-hot select lines. Only the high pair-select codes that name a
+  // feature get a line.
+  localparam int LOW_SEL_W       = 2;
+  localparam int LOW_LINES       = 2 ** LOW_SEL_W;
+  localparam int PAIR_HIGH_LINES = (FEATURES + LOW_LINES - 1) / LOW_LINES;
 
   // Buses between units
   localparam int FEATURE_BITS   = FEATURES * COUNT_W;
   localparam int CHAN_SEL_BITS  = FEATURES * CHAN_SEL_W;
   localparam int CHAN_LOW_BITS  = FEATURES * COUNT_W * LOW_LINES;
   localparam int PAIR_SEL_BITS  = 2 * PAIRS * PAIR_SEL_W;
+  localparam int PAIR_LOW_BITS  = 2 * PAIRS * LOW_LINES;
+  localparam int PAIR_HIGH_BITS = 2 * PAIRS * PAIR_HIGH_LINES;
   localparam int PRODUCT_BITS   = PAIRS * PRODUCT_W;
   localparam int COEF_BITS      = FEATURES * COEF_W;
   localparam int PAIR_COEF_BITS = PAIRS * COEF_W;

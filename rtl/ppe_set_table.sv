@@ -18,7 +18,8 @@ module ppe_set_table
   input  logic [WORD_W-1:0]         table_data,
   output logic [CHAN_SEL_BITS-1:0]  chan_sel,
   output logic [CHAN_LOW_BITS-1:0]  chan_sel_low,
-  output logic [PAIR_SEL_BITS-1:0]  pair_sel,
+  output logic [PAIR_LOW_BITS-1:0]  pair_delay_low,
+  output logic [PAIR_HIGH_BITS-1:0] pair_delay_high,
   output logic [COEF_BITS-1:0]      coef,
   output logic [PAIR_COEF_BITS-1:0] pair_coef,
   output logic [COEF_W-1:0]         bias
@@ -31,17 +32,19 @@ module ppe_set_table
 
   // The last memory word is wider than the entry, and its top bits are never read.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [MACROS*WORD_W-1:0]          read_bus;
+  logic [MACROS*WORD_W-1:0]                read_bus;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0]                        read_valid;
-  logic [SEL_END-1:0]                select_read;
-  logic [EARLY_PAIR_END-1:PSEL_BASE] pair_delay;
-  logic [ENTRY_BITS-1:PAIR_END]      coef_read;
-  logic [COEF_BASE-1:PSEL_BASE]      pair_entry;
-  logic [ENTRY_BITS-1:COEF_BASE]     coef_entry;
-  logic                              select_clk;
-  logic                              pair_clk;
-  logic                              coef_clk;
+  logic [2:0]                              read_valid;
+  logic [SEL_END-1:0]                      select_read;
+  logic [COEF_BASE-1:PSEL_BASE]            pair_code_bits;
+  logic [2*PAIRS-1:0][PAIR_SEL_W-1:0]      pair_code;
+  logic [2*PAIRS-1:0][LOW_LINES-1:0]       pair_low_next;
+  logic [2*PAIRS-1:0][PAIR_HIGH_LINES-1:0] pair_high_next;
+  logic [ENTRY_BITS-1:PAIR_END]            coef_read;
+  logic [ENTRY_BITS-1:COEF_BASE]           coef_entry;
+  logic                                    select_clk;
+  logic                                    pair_clk;
+  logic                                    coef_clk;
 
   assign read_valid = {p2_valid, p1_valid, p0_valid};
 
@@ -124,7 +127,7 @@ module ppe_set_table
   end
 
   // --------------------------------------------------------------------------
-  // Pair group and delayed pair selects, registered in X1
+  // Pair selects, decoded and registered in X1
   // --------------------------------------------------------------------------
 
   ppe_clock_gate u_pair_gate (
@@ -134,36 +137,46 @@ module ppe_set_table
     .gated_clk (pair_clk)
   );
 
-  always_ff @(posedge pair_clk) begin
-    pair_delay <= select_read[EARLY_PAIR_END-1:PSEL_BASE];
+  // Codes read with the channel selects come from their read registers, the
+  // rest straight from the pair group's memories. Each code is registered as
+  // one-hot low and high lines, so that the operand select in PU needs no
+  // decode, and a code from FEATURES up leaves every high line low.
+  assign pair_code_bits[EARLY_PAIR_END-1:PSEL_BASE] = select_read[EARLY_PAIR_END-1:PSEL_BASE];
+
+  if (SEL_END < COEF_BASE) begin : g_pair_codes_read
+    assign pair_code_bits[COEF_BASE-1:SEL_END] = read_bus[COEF_BASE-1:SEL_END];
   end
 
-  assign pair_entry[EARLY_PAIR_END-1:PSEL_BASE] = pair_delay;
+  assign pair_code = pair_code_bits;
 
-  if (SEL_END < PAIR_END) begin : g_pair_group
-    logic [PAIR_END-1:SEL_END] pair_read;
+  for (genvar k = 0; k < 2 * PAIRS; k++) begin : g_pair_code
+    assign pair_low_next[k] = low_lines(pair_code[k][LOW_SEL_W-1:0]);
+
+    for (genvar h = 0; h < PAIR_HIGH_LINES; h++) begin : g_high
+      assign pair_high_next[k][h] = pair_code[k][PAIR_SEL_W-1:LOW_SEL_W] == (PAIR_SEL_W - LOW_SEL_W)'(h);
+    end
+  end
+
+  always_ff @(posedge pair_clk) begin
+    pair_delay_low  <= pair_low_next;
+    pair_delay_high <= pair_high_next;
+  end
+
+  // Coefficients read with the pair selects, delayed into PU
+  if (LATE_COEF_BASE < PAIR_END) begin : g_pair_group
+    logic [PAIR_END-1:LATE_COEF_BASE] pair_read;
+    logic [PAIR_END-1:LATE_COEF_BASE] coef_delay;
 
     always_ff @(posedge pair_clk) begin
-      pair_read <= read_bus[PAIR_END-1:SEL_END];
+      pair_read <= read_bus[PAIR_END-1:LATE_COEF_BASE];
     end
 
-    if (SEL_END < COEF_BASE) begin : g_selects
-      assign pair_entry[COEF_BASE-1:SEL_END] = pair_read[COEF_BASE-1:SEL_END];
+    always_ff @(posedge coef_clk) begin
+      coef_delay <= pair_read;
     end
 
-    // Coefficients in the pair group, delayed into PU
-    if (LATE_COEF_BASE < PAIR_END) begin : g_coef_delay
-      logic [PAIR_END-1:LATE_COEF_BASE] coef_delay;
-
-      always_ff @(posedge coef_clk) begin
-        coef_delay <= pair_read[PAIR_END-1:LATE_COEF_BASE];
-      end
-
-      assign coef_entry[PAIR_END-1:LATE_COEF_BASE] = coef_delay;
-    end
+    assign coef_entry[PAIR_END-1:LATE_COEF_BASE] = coef_delay;
   end
-
-  assign pair_sel = pair_entry;
 
   // --------------------------------------------------------------------------
   // Coefficient group, registered in PU
