@@ -32,9 +32,12 @@ module ppe_window
   logic [ENERGY_W-1:0]  compare_carry;
   logic [ENERGY_W-1:0]  sum_carries;
   logic [CARRY_W-1:0]   compare_carries;
-  logic [CARRY_W-1:0]   base_carries;
+  logic [CARRY_W-1:0]   energy_carries;
+  logic [CARRY_W-1:0]   prediction_carries;
   logic                 sum_over;
-  logic                 base_over;
+  logic                 energy_over;
+  logic                 prediction_over;
+  logic                 over_budget;
   logic                 window_close;
   logic                 accumulate_clk;
   logic                 window_clk;
@@ -51,15 +54,23 @@ module ppe_window
   assign sum_carries = ENERGY_W'(prefix_carries({1'b0, base}, {1'b0, addend}));
   assign energy_sum  = base ^ addend ^ sum_carries;
 
-  // base + prediction > budget, as the carry out of base + prediction + ~budget
-  assign compare_sum     = base ^ addend ^ ~budget;
-  assign compare_carry   = (base & addend) | (base & ~budget) | (addend & ~budget);
+  // The trigger compare is formed for both values of open and picked by open
+  // at the end, which keeps open's fan-out to the feedback operand off the
+  // trigger path. A closed window has a base of zero, which is never above
+  // the budget, so only prediction > budget counts then.
+  assign compare_sum     = energy ^ addend ^ ~budget;
+  assign compare_carry   = (energy & addend) | (energy & ~budget) | (addend & ~budget);
   assign compare_carries = prefix_carries({1'b0, compare_sum}, {compare_carry, 1'b0});
   assign sum_over        = compare_carry[ENERGY_W-1] ^ compare_carries[ENERGY_W];
 
-  // base > budget, as the carry out of base + ~budget
-  assign base_carries = prefix_carries({1'b0, base}, {1'b0, ~budget});
-  assign base_over    = base_carries[ENERGY_W];
+  // energy > budget and prediction > budget, as the carries out of
+  // energy + ~budget and prediction + ~budget
+  assign energy_carries     = prefix_carries({1'b0, energy}, {1'b0, ~budget});
+  assign energy_over        = energy_carries[ENERGY_W];
+  assign prediction_carries = prefix_carries({1'b0, addend}, {1'b0, ~budget});
+  assign prediction_over    = prediction_carries[ENERGY_W];
+
+  assign over_budget = open ? sum_over & ~energy_over : prediction_over;
 
   assign window_close = count == win_len_m1;
 
@@ -125,8 +136,8 @@ module ppe_window
     end else begin
       pred_valid       <= m3_valid;
       win_valid        <= m3_valid & window_close;
-      trig_over_budget <= m3_valid & sum_over & ~base_over;
-      trig_out         <= m3_valid & sum_over & ~base_over & ~trig_mask;
+      trig_over_budget <= m3_valid & over_budget;
+      trig_out         <= m3_valid & over_budget & ~trig_mask;
     end
   end
 
