@@ -104,10 +104,11 @@ At 24 features the last 16 bits of the seventh memory word (entry bits 880 to
 895) are written and never read. The crossbar has FEATURES selectors, the pair
 unit PAIRS multipliers, and the memory row of the floorplan MACROS memories.
 Each selector is built as four one-bit slices, one for each count bit, and
-each slice takes the two low bits of its channel select from a copy of its
-own, loaded with the select register. Those two bits drive nearly every gate
-of a 128-way selector (513 and 130 loads with one copy), and at 24 features
-the copies add 144 flip-flops.
+each slice takes the two low bits of its channel select as four one-hot
+lines, decoded ahead of the select register and loaded into a copy of its
+own. The slice's first level is then an AND-OR over groups of four channels,
+in which each line drives 32 gates, where the encoded low bit drove 513 with
+one copy. At 24 features the decoded copies hold 384 flip-flops.
 
 4. Pipeline
 ===========
@@ -226,10 +227,13 @@ unknown in the memory model, therefore never reaches the datapath.
 
 A field that shares a memory with an earlier group is read early and delayed in
 flip-flops until its stage. At 24 features the pair selects in M1 (entry bits
-168 to 255, 88 bits) and the coefficients in M2 (bits 288 to 383, 96 bits) wait
-one cycle each, 184 flip-flops in all. Reading all seven memories at edge c + 2
-would cost 120 flip-flops for the pair selects and 2 x 592 for the coefficients
-and bias, 1,304 in all.
+168 to 255) and the coefficients in M2 (bits 288 to 383, 96 bits) wait one
+cycle each. Every pair select is loaded at edge c + 4 predecoded, as four
+lines for its two low bits and six for its high bits, so the 24 selects take
+240 flip-flops and the operand select in PU is an AND-OR of those lines. A
+select of FEATURES or more sets no high line and selects zero. Reading all
+seven memories at edge c + 2 would cost 2 x 592 flip-flops more for the
+coefficients and bias.
 
 The table is written one 128-bit memory word at a time, and only in the IDLE
 state (section 9). No sample is in flight then, so a write never meets a read

@@ -22,9 +22,13 @@ module ppe_window
   output logic                 trig_out
 );
 
+  localparam int CLEAR_COPIES = 4;
+  localparam int CLEAR_SLICE  = ENERGY_W / CLEAR_COPIES;
+
   logic [ENERGY_W-1:0]  energy;
   logic [WIN_LEN_W-1:0] count;
   logic                 open;
+  logic [CLEAR_COPIES-1:0] open_copy;
   logic [ENERGY_W-1:0]  base;
   logic [ENERGY_W-1:0]  addend;
   logic [ENERGY_W-1:0]  energy_sum;
@@ -48,7 +52,10 @@ module ppe_window
 
   // The window clear zeroes the feedback operand ahead of the adder, so the
   // loop holds one AND level and the adder, with no mux after it.
-  assign base   = energy & {ENERGY_W{open}};
+  for (genvar k = 0; k < CLEAR_COPIES; k++) begin : g_clear
+    assign base[k*CLEAR_SLICE +: CLEAR_SLICE] = energy[k*CLEAR_SLICE +: CLEAR_SLICE] & {CLEAR_SLICE{open_copy[k]}};
+  end
+
   assign addend = ENERGY_W'(prediction);
 
   assign sum_carries = ENERGY_W'(prefix_carries({1'b0, base}, {1'b0, addend}));
@@ -122,6 +129,20 @@ module ppe_window
       end else begin
         count <= count + 1'b1;
         open  <= 1'b1;
+      end
+    end
+  end
+
+  // Copies of open for the clear, each driving 12 bits of the feedback
+  // operand, so that the clear reaches the adder without a buffer tree. They
+  // are kept apart in synthesis, which would otherwise merge them into one.
+  for (genvar k = 0; k < CLEAR_COPIES; k++) begin : g_open_copy
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (core_reset | window_start) begin
+        open_copy[k] <= 1'b0;
+      end else if (m3_valid) begin
+        open_copy[k] <= ~window_close;
       end
     end
   end
