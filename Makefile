@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR ?= /tmp
 
-.PHONY: all prune synth floorplan global-place place cts grt route eco final ci-place ci-checks report ir image review clock-groups power-groups outline clean
+.PHONY: all prune synth floorplan global-place place cts grt route eco final ci-place ci-checks report ir image review clock-groups clock-groups-fault power-groups outline clean
 
 all: place
 
@@ -215,6 +215,36 @@ clock-groups:
 	@for file in tree_slow final_slow final_fast; do sed -n '/^# /,$$p' $(GROUPS_OUT)/$$file.txt; done
 	@! grep -q '^FAIL' $(GROUPS_OUT)/final_slow.txt $(GROUPS_OUT)/final_fast.txt
 
+# A copy of the tree's database with one memory's clock buffer moved 100 um
+# (checks/faults.tcl) must fail the memory clock buffers of clock_groups.tcl
+# with a line that the database itself does not give
+GROUPS_FAULT := $(GROUPS_OUT)/fault_memory_buffer_far
+
+clock-groups-fault:
+	@mkdir -p $(GROUPS_FAULT)
+	@FAULT=memory_buffer_far FAULT_IN=$(GROUPS_TREE) FAULT_OUT=$(GROUPS_FAULT)/tree.odb \
+	    $(OPENROAD) -exit -no_init -no_splash checks/faults.tcl > $(GROUPS_FAULT)/plant.log 2>&1 \
+	    || { echo "FAIL fault memory_buffer_far: not planted, see $(GROUPS_FAULT)/plant.log"; exit 1; }
+	@libs="$(call CORNER_LIBS,SLOW)"; \
+	for run in clean fault; do \
+	    case $$run in clean) odb=$(GROUPS_TREE) ;; *) odb=$(GROUPS_FAULT)/tree.odb ;; esac; \
+	    GROUPS_ODB=$$odb GROUPS_SPEF= GROUPS_CORNER=slow GROUPS_LIBS="$$libs" GROUPS_BEFORE= GROUPS_NAMES= \
+	        GROUPS_MAX_TOTAL= GROUPS_MAX_ADDED= \
+	        $(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/clock_groups.tcl > $(GROUPS_FAULT)/$$run.txt 2>&1; \
+	    echo $$? > $(GROUPS_FAULT)/$$run.status; \
+	done; \
+	rm -f $(GROUPS_FAULT)/tree.odb; \
+	grep -q '^# Memory clock buffers' $(GROUPS_FAULT)/clean.txt \
+	    || { echo "FAIL fault memory_buffer_far: no memory table on $(GROUPS_TREE), see $(GROUPS_FAULT)/clean.txt"; exit 1; }; \
+	grep '^FAIL memory_clock_buffers:' $(GROUPS_FAULT)/clean.txt > $(GROUPS_FAULT)/clean_fails.txt; \
+	new=$$(grep '^FAIL memory_clock_buffers:' $(GROUPS_FAULT)/fault.txt | grep -vxF -f $(GROUPS_FAULT)/clean_fails.txt); \
+	if [ "$$(cat $(GROUPS_FAULT)/fault.status)" -ne 0 ] && [ -n "$$new" ]; then \
+	    echo "PASS fault memory_buffer_far: $$(grep '^moved' $(GROUPS_FAULT)/plant.log)"; echo "$$new"; \
+	else \
+	    echo "FAIL fault memory_buffer_far: exited $$(cat $(GROUPS_FAULT)/fault.status) without a new memory_clock_buffers failure, see $(GROUPS_FAULT)/fault.txt"; \
+	    exit 1; \
+	fi
+
 # Power by group from the sign-off run's power table of the final database
 POWER_RUN ?= $(SIGNOFF_OUT)
 
@@ -339,7 +369,7 @@ SIGNOFF_OUT    := $(BUILD_DIR)/signoff/$(DESIGN)
 SIGNOFF_STEPS  := final views check-abstract check-abstract-fault signoff-run final-floorplan final-vt check-clock \
                   check-clock-faults check-faults check-scan-shift check-scan-shift-fault \
                   check-reset-x check-reset-x-fault check-handoff-timing check-handoff-timing-fault \
-                  check-timing-models check-timing-models-fault clock-groups power-groups
+                  check-timing-models check-timing-models-fault clock-groups clock-groups-fault power-groups
 FINAL_FAULTS   := $(BUILD_DIR)/checks/final
 
 .PHONY: signoff signoff-run final-floorplan final-vt

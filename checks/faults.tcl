@@ -445,6 +445,30 @@ switch $::env(FAULT) {
         }
     }
 
+    memory_buffer_far {
+        # The first memory's clock buffer moved 100 um along x, towards the
+        # middle of the die
+        set memory ""
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set memory $inst
+                break
+            }
+        }
+        if {$memory eq "" || [[$memory findITerm clk] getNet] eq "NULL"
+                || [[[$memory findITerm clk] getNet] getFirstOutput] eq "NULL"} {
+            error "no memory with a clock buffer"
+        }
+        set buffer [[[[$memory findITerm clk] getNet] getFirstOutput] getInst]
+        lassign [$buffer getLocation] x y
+        set step [expr {100 * $units}]
+        if {$x > [$die xMin] + [$die dx] / 2} {
+            set step [expr {-$step}]
+        }
+        $buffer setLocation [expr {$x + $step}] $y
+        puts "moved [$buffer getName] of [$memory getName] by [expr {$step / $units}] um"
+    }
+
     default {
         error "unknown fault $::env(FAULT)"
     }

@@ -8,10 +8,10 @@
 # with the names of the hold buffers of an earlier stage's database, one a
 # line, against which the buffers added since are counted; GROUPS_NAMES
 # (optional), a file to which the names of this database's hold buffers are
-# written. Run from the project folder, one corner a session. It prints two
-# tables: the mean late clock arrival of each register group against the
-# mean of every clk_core register, and the hold buffers by the path that
-# they delay.
+# written. Run from the project folder, one corner a session. It prints
+# three tables: the mean late clock arrival of each register group against
+# the mean of every clk_core register, the place of each memory's clock
+# buffer, and the hold buffers by the path that they delay.
 
 proc need {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -129,6 +129,7 @@ proc arrival_group {name} {
 
 set sums [dict create]
 set all {}
+set memory_arrivals [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] && ![$master isBlock]} {
@@ -159,7 +160,9 @@ foreach inst [$block getInsts] {
     if {$arrival eq ""} {
         continue
     }
-    if {![$master isBlock]} {
+    if {[$master isBlock]} {
+        dict set memory_arrivals $name $arrival
+    } else {
         lappend all $arrival
     }
     dict lappend sums $group $arrival
@@ -186,6 +189,100 @@ foreach group {P0 "P1 count" "P2 count" "P1, P2 set copies" "P2 select read" X1 
 }
 puts [format "%-26s %6d %8.1f %8.1f %8.1f" "all clk_core registers" [llength $all] \
     [tcl::mathfunc::min {*}$all] $mean [tcl::mathfunc::max {*}$all]]
+
+# ----------------------------------------------------------------------------
+# Memory clock buffers
+# ----------------------------------------------------------------------------
+
+# Release 1.4's aims for each memory's clock buffer, as Manhattan distances
+# between pin centres: from the output of the cell that drives the buffer to
+# the buffer's input, and from the buffer's output to the memory's clock
+# pin. The feed net is shared with leaf buffers, so its routed length says
+# nothing about where the buffer stands.
+set memory_driver_limit 60.0
+set memory_pin_limit    20.0
+
+# Centre of a pin, in um
+proc pin_centre {object} {
+    set box [$object getBBox]
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+proc pin_distance {from to} {
+    lassign [pin_centre $from] from_x from_y
+    lassign [pin_centre $to] to_x to_y
+    return [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]
+}
+
+set memory_failures {}
+set memory_count 0
+set driver_worst 0.0
+set pin_worst 0.0
+puts ""
+puts "# Memory clock buffers, um and ps, clk_core, corner $corner"
+puts [format "%-36s %-16s %-28s %9s %9s %9s" memory buffer driver "to driver" "to pin" "mean-all"]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    incr memory_count
+    set name [$inst getName]
+    set label [string map {\\ ""} $name]
+    set clock_pin [$inst findITerm clk]
+    set net [$clock_pin getNet]
+    set buffer [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+        lappend memory_failures "FAIL memory_clock_buffers: $label has no clock buffer"
+        continue
+    }
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set source ""
+    set driver_name "none"
+    if {$feed ne "NULL"} {
+        set output [$feed getFirstOutput]
+        if {$output ne "NULL"} {
+            set source $output
+            set driver_name [[$output getInst] getName]
+        } elseif {[llength [$feed getBTerms]]} {
+            set source [lindex [$feed getBTerms] 0]
+            set driver_name "port [$source getName]"
+        }
+    }
+    if {$source eq ""} {
+        lappend memory_failures "FAIL memory_clock_buffers: [$buffer getName] of $label has no driver"
+        continue
+    }
+    set to_driver [pin_distance $source $input]
+    set to_pin [pin_distance [$buffer findITerm Y] $clock_pin]
+    set driver_worst [expr {max($driver_worst, $to_driver)}]
+    set pin_worst [expr {max($pin_worst, $to_pin)}]
+    set offset "-"
+    if {[dict exists $memory_arrivals $name]} {
+        set offset [format %+.1f [expr {[dict get $memory_arrivals $name] - $mean}]]
+    }
+    puts [format "%-36s %-16s %-28s %9.1f %9.1f %9s" $label [$buffer getName] $driver_name $to_driver $to_pin $offset]
+    if {$to_driver > $memory_driver_limit} {
+        lappend memory_failures [format "FAIL memory_clock_buffers: %s of %s %.1f um from its driver %s (at most %.0f)" \
+            [$buffer getName] $label $to_driver $driver_name $memory_driver_limit]
+    }
+    if {$to_pin > $memory_pin_limit} {
+        lappend memory_failures [format "FAIL memory_clock_buffers: %s %.1f um from the clock pin of %s (at most %.0f)" \
+            [$buffer getName] $to_pin $label $memory_pin_limit]
+    }
+}
+if {$memory_count == 0} {
+    lappend memory_failures "FAIL memory_clock_buffers: no memory in [file tail $odb]"
+}
+set failed [expr {[llength $memory_failures] > 0}]
+if {$failed} {
+    puts [join $memory_failures \n]
+} else {
+    puts [format "PASS memory_clock_buffers: %d memories, at most %.1f um from the driver (%.0f) and %.1f um from the pin (%.0f)" \
+        $memory_count $driver_worst $memory_driver_limit $pin_worst $memory_pin_limit]
+}
 
 # ----------------------------------------------------------------------------
 # Hold buffers by the path that they delay
@@ -340,7 +437,6 @@ puts [format "%-26s %6d %10.1f %8s" total $total $total_area [expr {[dict size $
 
 # Release 1.3's aims for the hold buffers, where GROUPS_MAX_TOTAL and
 # GROUPS_MAX_ADDED are set
-set failed 0
 if {[info exists ::env(GROUPS_MAX_TOTAL)] && $::env(GROUPS_MAX_TOTAL) ne ""} {
     set ok [expr {$total <= $::env(GROUPS_MAX_TOTAL)}]
     puts [format "%s hold_buffers: %d in the database (at most %d)" [expr {$ok ? "PASS" : "FAIL"}] $total \
