@@ -30,7 +30,11 @@ set probe_feeds [probe_tree $block $probe_groups $probe_gates clk_core 4 BUFx12f
 # Memories on the register tree
 # ----------------------------------------------------------------------------
 
-hang_memories $block $::memory_clock_pins BUFx12f_ASAP7_75t_L clk_core
+# Release 1.4's aim puts each memory's clock buffer within 60 um of its
+# driver, pin to pin. Feeds are taken within 50 um of the clock pin and
+# repeaters within 35 um, which leaves legalization about 10 um. A repeater
+# is tried only where no near feed lands the memory within 10 ps of the mean.
+hang_memories $block $::memory_clock_pins BUFx12f_ASAP7_75t_L clk_core 50 10 35
 
 # The select-group memories take their address from P0's set register and
 # are clocked at P1's edge: their clock buffers hang on a branch buffer of
@@ -196,6 +200,43 @@ global_connect
 
 channel_moves $report $::placed_locations 5
 close $report
+
+# ----------------------------------------------------------------------------
+# Memory clock buffers after legalization
+# ----------------------------------------------------------------------------
+
+# Release 1.4's aim, from pin centre to pin centre. The stage stops rather
+# than write a database that misses it.
+set memory_driver_limit 60.0
+set memory_pin_limit    20.0
+set units [$block getDbUnitsPerMicron]
+set misses {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set buffer [expr {[$pin getNet] eq "NULL" ? "" : [net_driver [$pin getNet]]}]
+    if {$buffer eq "" || [[[$buffer findITerm A] getNet] getFirstOutput] eq "NULL"} {
+        lappend misses "[$inst getName] without a clock buffer and its driver"
+        continue
+    }
+    lassign [pin_location [[[$buffer findITerm A] getNet] getFirstOutput]] driver_x driver_y
+    lassign [pin_location [$buffer findITerm A]] input_x input_y
+    lassign [pin_location [$buffer findITerm Y]] output_x output_y
+    lassign [pin_location $pin] pin_x pin_y
+    set to_driver [expr {(abs($driver_x - $input_x) + abs($driver_y - $input_y)) / double($units)}]
+    set to_pin [expr {(abs($output_x - $pin_x) + abs($output_y - $pin_y)) / double($units)}]
+    puts [format "memory %s: %s %.1f um from its driver, %.1f um from the clock pin" [$inst getName] \
+        [$buffer getName] $to_driver $to_pin]
+    if {$to_driver > $memory_driver_limit || $to_pin > $memory_pin_limit} {
+        lappend misses [format "%s at %.1f and %.1f um" [$buffer getName] $to_driver $to_pin]
+    }
+}
+if {[llength $misses]} {
+    error [format "memory clock buffers beyond %.0f um of their drivers or %.0f um of their pins: %s" \
+        $memory_driver_limit $memory_pin_limit [join $misses ", "]]
+}
 
 report_clock_skew
 report_worst_slack -max

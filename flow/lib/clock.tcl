@@ -106,14 +106,34 @@ proc mean_register_arrival {clock} {
     return [expr {$count ? $total / $count : 0.0}]
 }
 
-# Hangs each memory on the register tree. A buffer of its own stands at the
-# memory's clock pin and is fed from the input net of the nearest free leaf
-# buffer or a trunk net above it, whichever brings the memory closest to the
-# registers' mean arrival.
-proc hang_memories {block entries master_name clock} {
+# Centre of a pin, in database units
+proc pin_location {pin} {
+    set box [$pin getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Late arrival at pin_name with input moved onto feed, in ps, or ""
+proc arrival_on_feed {input feed pin_name} {
+    $input connect $feed
+    estimate_parasitics -placement
+    return [clock_arrival $pin_name]
+}
+
+# Hangs each memory on the register tree, through a buffer of its own at
+# the memory's clock pin. The feeds are the free leaf nets and up to three
+# nets above each. The buffer takes the feed, of those driven from within
+# reach um of the pin, that brings the memory nearest the registers' mean
+# arrival. Where none comes within tolerance ps of the mean, a repeater is
+# tried between the buffer and each feed driven from within reach plus
+# repeater_reach um, and kept where it lands the memory nearer the mean.
+# The repeater stands in the channel that the memory's pin edge faces, moved
+# along the edge towards the feed's driver by half their distance or
+# repeater_reach um, whichever is less: a point on the straight line to the
+# driver often lies on a macro, and legalization then took the repeater
+# about 20 um away.
+proc hang_memories {block entries master_name clock reach tolerance repeater_reach} {
     set master [find_master $master_name]
-    set units [$block getDbUnitsPerMicron]
-    set used  [dict create]
+    set units  [$block getDbUnitsPerMicron]
     set index 0
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -122,35 +142,41 @@ proc hang_memories {block entries master_name clock} {
         lassign $entry name root_name
         set inst [$block findInst $name]
         set pin  [$inst findITerm clk]
-        set box  [$pin getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [pin_location $pin] x y
 
-        # Nearest leaf buffer that no other memory took
-        set best ""
-        set best_distance ""
+        # Feeds near the pin. A feed whose driver switches after the mean
+        # can only land the memory later still.
+        set near {}
+        set far {}
+        set visited [dict create]
         foreach leaf [free_leaves $block [$block findNet $root_name]] {
-            lassign $leaf net leaf_x leaf_y
-            set driver [[$net getFirstOutput] getInst]
-            if {[dict exists $used [$driver getId]] || ![string match BUF* [[$driver getMaster] getName]]} {
-                continue
-            }
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best_distance eq "" || $distance < $best_distance} {
-                set best $driver
-                set best_distance $distance
+            set feed [lindex $leaf 0]
+            for {set level 0} {$level < 4} {incr level} {
+                set driver [$feed getFirstOutput]
+                if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+                        || [dict exists $visited [$feed getId]]} {
+                    break
+                }
+                dict set visited [$feed getId] 1
+                lassign [pin_location $driver] feed_x feed_y
+                set distance [expr {(abs($feed_x - $x) + abs($feed_y - $y)) / double($units)}]
+                set switching [clock_arrival [[$driver getInst] getName]/Y]
+                if {$switching ne "" && $switching < $mean} {
+                    if {$distance <= $reach} {
+                        lappend near [list $feed $distance $switching]
+                    }
+                    if {$distance <= $reach + $repeater_reach} {
+                        lappend far [list $feed $distance $switching]
+                    }
+                }
+                set feed [[[$driver getInst] findITerm A] getNet]
             }
         }
-        if {$best eq ""} {
-            error "no free leaf buffer of $root_name left for $name"
-        }
-        dict set used [$best getId] 1
 
         # At the memory's clock pin. The pin's 25 fF then hangs on a short
-        # wire, and the long wire from the tree carries only the buffer's
-        # input: beside a leaf 100 um away, the wire and the pin put memories
-        # 3 and 4 46 ps after the mean at FF (run r17). Detailed placement
-        # moves the buffer onto the nearest free site beside the macro.
+        # wire, and the wire from the tree carries only the buffer's input.
+        # Legalization moves the buffer onto the nearest free site beside
+        # the macro.
         set buffer [odb::dbInst_create $block $master clkbuf_memory_$index]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -158,42 +184,82 @@ proc hang_memories {block entries master_name clock} {
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         $pin connect $net
+        set input [$buffer findITerm A]
 
-        # Feed from the level that lands nearest the mean
-        set feeds {}
-        set stage $best
-        for {set level 0} {$level < 3} {incr level} {
-            set feed [[$stage findITerm A] getNet]
-            lappend feeds $feed
-            set upper [$feed getFirstOutput]
-            if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
-                break
-            }
-            set stage [$upper getInst]
-        }
+        # Nearest the mean from a near feed. The feeds are tried latest
+        # first, and the search ends at the first that lands the memory
+        # before the mean.
         set chosen ""
-        set chosen_error ""
-        foreach feed $feeds {
-            [$buffer findITerm A] connect $feed
-            estimate_parasitics -placement
-            set arrival [clock_arrival [$inst getName]/clk]
+        foreach candidate [lsort -real -decreasing -index 2 $near] {
+            lassign $candidate feed distance
+            set arrival [arrival_on_feed $input $feed $name/clk]
             if {$arrival eq ""} {
                 continue
             }
-            set error [expr {abs($arrival - $mean)}]
-            if {$chosen eq "" || $error < $chosen_error} {
+            puts [format "memory %s: %s from %.1f um, %+.1f ps from the mean" $name [$feed getName] $distance \
+                [expr {$arrival - $mean}]]
+            if {$chosen eq "" || abs($arrival - $mean) < abs($chosen_arrival - $mean)} {
                 set chosen $feed
-                set chosen_error $error
                 set chosen_arrival $arrival
+            }
+            if {$arrival < $mean} {
+                break
+            }
+        }
+
+        # Through a repeater from farther up
+        set repeater ""
+        if {$chosen eq "" || abs($chosen_arrival - $mean) > $tolerance} {
+            set repeater [odb::dbInst_create $block $master clkbuf_memory_repeater_$index]
+            $repeater setPlacementStatus PLACED
+            set repeater_net [odb::dbNet_create $block clknet_memory_repeater_$index]
+            $repeater_net setSigType CLOCK
+            [$repeater findITerm Y] connect $repeater_net
+            $input connect $repeater_net
+            set repeated ""
+            foreach candidate [lsort -real -decreasing -index 2 $far] {
+                lassign $candidate feed distance
+                lassign [pin_location [$feed getFirstOutput]] feed_x feed_y
+                set rise [expr {min(abs($feed_y - $y), round(min($repeater_reach, $distance / 2) * $units))}]
+                set location [list $x [expr {$feed_y > $y ? $y + $rise : $y - $rise}]]
+                $repeater setLocation {*}$location
+                set arrival [arrival_on_feed [$repeater findITerm A] $feed $name/clk]
+                if {$arrival eq ""} {
+                    continue
+                }
+                puts [format "memory %s: repeater on %s from %.1f um, %+.1f ps from the mean" $name [$feed getName] \
+                    $distance [expr {$arrival - $mean}]]
+                if {$repeated eq "" || abs($arrival - $mean) < abs($repeated_arrival - $mean)} {
+                    set repeated $feed
+                    set repeated_arrival $arrival
+                    set repeated_location $location
+                }
+                if {$arrival < $mean} {
+                    break
+                }
+            }
+            if {$repeated ne "" && ($chosen eq "" || abs($repeated_arrival - $mean) < abs($chosen_arrival - $mean))} {
+                $repeater setLocation {*}$repeated_location
+                [$repeater findITerm A] connect $repeated
+                set chosen $repeated
+                set chosen_arrival $repeated_arrival
+            } else {
+                odb::dbInst_destroy $repeater
+                odb::dbNet_destroy $repeater_net
+                set repeater ""
             }
         }
         if {$chosen eq ""} {
-            error "no clock arrival at $name"
+            error "no feed of $root_name within [expr {$reach + $repeater_reach}] um of $name lands a clock on it"
         }
-        [$buffer findITerm A] connect $chosen
-        puts [format "memory %s on %s from %s, its leaf %.1f um from the pin, arrival %.1f ps against mean %.1f" \
-            $name [$buffer getName] [$chosen getName] [expr {$best_distance / double($units)}] \
-            $chosen_arrival $mean]
+        if {$repeater eq ""} {
+            $input connect $chosen
+            set path [$buffer getName]
+        } else {
+            set path "[$repeater getName] and [$buffer getName]"
+        }
+        puts [format "memory %s on %s from %s, arrival %.1f ps against mean %.1f" \
+            $name $path [$chosen getName] $chosen_arrival $mean]
         incr index
     }
 }
