@@ -26,11 +26,5 @@ sdc  = ["constraints/felis_ppe_1g25_shift.sdc"]
 
 # The workload's activity at the grade's own clock. The bench takes the
 # first period_ns it is given, ahead of the design's 909 ps.
-[[extra_bench]]
-top       = "ppe_tb"
-files     = ["tb/ppe_tb_pkg.sv", "tb/ppe_tb.sv"]
-plusargs  = ["+test=workload +seed=1 +period_ns=0.8"]
-timescale = "1ns/1ps"
-
 [power]
-workload = "test=workload,seed=1,period_ns=0.8"
+workload = "+test=workload +seed=1 +period_ns=0.8"
