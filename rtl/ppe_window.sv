@@ -25,26 +25,27 @@ module ppe_window
   localparam int CLEAR_COPIES = 4;
   localparam int CLEAR_SLICE  = ENERGY_W / CLEAR_COPIES;
 
-  logic [ENERGY_W-1:0]  energy;
-  logic [WIN_LEN_W-1:0] count;
-  logic                 open;
+  logic [ENERGY_W-1:0]     energy;
+  logic [WIN_LEN_W-1:0]    count;
+  logic                    open;
   logic [CLEAR_COPIES-1:0] open_copy;
-  logic [ENERGY_W-1:0]  base;
-  logic [ENERGY_W-1:0]  addend;
-  logic [ENERGY_W-1:0]  energy_sum;
-  logic [ENERGY_W-1:0]  compare_sum;
-  logic [ENERGY_W-1:0]  compare_carry;
-  logic [ENERGY_W-1:0]  sum_carries;
-  logic [CARRY_W-1:0]   compare_carries;
-  logic [CARRY_W-1:0]   energy_carries;
-  logic [CARRY_W-1:0]   prediction_carries;
-  logic                 sum_over;
-  logic                 energy_over;
-  logic                 prediction_over;
-  logic                 over_budget;
-  logic                 window_close;
-  logic                 accumulate_clk;
-  logic                 window_clk;
+  logic [ENERGY_W-1:0]     base;
+  logic [ENERGY_W-1:0]     addend;
+  logic [ENERGY_W-1:0]     energy_sum;
+  logic [ENERGY_W-1:0]     compare_energy;
+  logic [ENERGY_W-1:0]     compare_sum;
+  logic [ENERGY_W-1:0]     compare_carry;
+  logic [ENERGY_W-1:0]     sum_carries;
+  logic [CARRY_W-1:0]      compare_carries;
+  logic [CARRY_W-1:0]      energy_carries;
+  logic [CARRY_W-1:0]      prediction_carries;
+  logic                    sum_over;
+  logic                    energy_over;
+  logic                    prediction_over;
+  logic                    over_budget;
+  logic                    window_close;
+  logic                    accumulate_clk;
+  logic                    window_clk;
 
   // --------------------------------------------------------------------------
   // Accumulate loop
@@ -64,15 +65,17 @@ module ppe_window
   // The trigger compare is formed for both values of open and picked by open
   // at the end, which keeps open's fan-out to the feedback operand off the
   // trigger path. A closed window has a base of zero, which is never above
-  // the budget, so only prediction > budget counts then.
-  assign compare_sum     = energy ^ addend ^ ~budget;
-  assign compare_carry   = (energy & addend) | (energy & ~budget) | (addend & ~budget);
+  // the budget, so only prediction > budget counts then. The compares read a
+  // copy of the energy register, so that the loop's energy bits drive the
+  // clear's AND level alone.
+  assign compare_sum     = compare_energy ^ addend ^ ~budget;
+  assign compare_carry   = (compare_energy & addend) | (compare_energy & ~budget) | (addend & ~budget);
   assign compare_carries = prefix_carries({1'b0, compare_sum}, {compare_carry, 1'b0});
   assign sum_over        = compare_carry[ENERGY_W-1] ^ compare_carries[ENERGY_W];
 
   // energy > budget and prediction > budget, as the carries out of
   // energy + ~budget and prediction + ~budget
-  assign energy_carries     = prefix_carries({1'b0, energy}, {1'b0, ~budget});
+  assign energy_carries     = prefix_carries({1'b0, compare_energy}, {1'b0, ~budget});
   assign energy_over        = energy_carries[ENERGY_W];
   assign prediction_carries = prefix_carries({1'b0, addend}, {1'b0, ~budget});
   assign prediction_over    = prediction_carries[ENERGY_W];
@@ -94,11 +97,29 @@ module ppe_window
 
   always_ff @(posedge accumulate_clk) begin
     if (core_reset) begin
-      energy     <= '0;
       pred_value <= '0;
     end else begin
-      energy     <= energy_sum;
       pred_value <= prediction;
+    end
+  end
+
+  // The energy register and its copy for the compares are kept apart in
+  // synthesis, which would otherwise merge the two
+  (* keep *)
+  always_ff @(posedge accumulate_clk) begin
+    if (core_reset) begin
+      energy <= '0;
+    end else begin
+      energy <= energy_sum;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge accumulate_clk) begin
+    if (core_reset) begin
+      compare_energy <= '0;
+    end else begin
+      compare_energy <= energy_sum;
     end
   end
 
