@@ -252,7 +252,12 @@ the trigger must name the exact sample. Its structure is as follows.
 - The window clear is applied as a zero on the feedback input of the adder,
   not as a multiplexer after it.
 - The budget compare is formed from the same operands (energy, prediction and
-  budget) alongside the add, not from the adder's output.
+  budget) alongside the add, not from the adder's output. It reads a copy of
+  the energy register, loaded with it, so that the energy bits drive only the
+  clear's AND level, and it is formed for both states of the window, the
+  window's state selecting at the end.
+- The window's state is held in four copies, each of which applies the clear
+  to 12 bits of the feedback input.
 - The window count is compared with the window length in parallel.
 
 The rule that the loop implements is specified in FELIS-PPE Interface, section
@@ -1052,11 +1057,11 @@ PU     Each pair operand is an AND-OR of the predecoded lines. A code of
 AC     The trigger compare is formed for both states of the window's
        ``open`` register (energy plus prediction against the budget with
        the energy not already above it, and the prediction alone against
-       the budget), and ``open`` selects between them at the end. ``open``
-       is kept in four copies loaded alike, each driving the clear's AND
-       level for 12 energy bits, so that the clear reaches the adder
-       through no buffer tree. The accumulate loop keeps its AND level and
-       adder.
+       the budget), and ``open`` selects between them at the end. The
+       compares read a copy of the energy register. ``open`` is kept in
+       four copies loaded alike, each driving the clear's AND level for 12
+       energy bits, so that the clear reaches the adder through no buffer
+       tree. The accumulate loop keeps its AND level and adder.
 =====  ====================================================================
 
 The stages P0 to P2, M1 to M3 and the memory reads keep their logic. The
