@@ -138,9 +138,11 @@ weaknesses below are not misses.
   test enable.
 - The second workload seed counts for coverage and mutants except at a
   release, where the bench's twelve runs are taken alone (section 1.7).
-- Memory M2's clock buffer hangs 157 um from its register-tree driver, which
-  the ECO offsets with two SLVT swaps rather than the tree stage placing it
-  nearer.
+- Memory M2's clock buffer hangs 117.2 um, pin to pin, from its
+  register-tree driver, which the ECO offsets with two SLVT swaps rather
+  than the tree stage placing it nearer. The figure of 157 um given for it
+  before was the distance from the leaf buffer that the tree stage chose to
+  the memory's clock pin.
 - The memory figures rest on the typical-only fakeram model.
 
 1.5 Sign-off, own checks and run times

@@ -687,10 +687,12 @@ the boundaries below.
   after P0 at FF, and their 55 ps of derated hold is not met by the write
   mux alone, so the 16 address bits and the two chip enables take about two
   hold buffers each.
-- The P1 set copies to the pair-group memory M2's address: M2 is clocked
-  with P2 from a buffer beside it, which hangs on a register-tree buffer
-  157 um away; that wire put M2 22 ps after the mean at FF after extraction
-  (run r34), where the flow's estimate had it nearer. The flow's hold repair
+- The P1 set copies to the pair-group memory M2's address: in release 1.3
+  M2 was clocked with P2 from a buffer beside it, whose driver, a
+  register-tree buffer, stood 117.2 um away pin to pin; that wire put M2
+  22 ps after the mean at FF after extraction (run r34), where the flow's
+  estimate had it nearer. From release 1.4 the tree stage keeps each
+  memory's buffer within 60 um of its driver (section 13.5). The flow's hold repair
   with its 15 ps margin left +2.1 ps there, and the ECO on the routed
   database swaps M2's clock buffer and the one above it to SLVT, which
   takes M2 to 16 ps after the mean and the path to +8.4 ps (FELIS-PPE Run

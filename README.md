@@ -62,7 +62,7 @@ Release 1.3's weaknesses, not misses (FELIS-PPE Release Notes, section 1.4):
 - The locked bench writes no CTRL bit 1 while STATUS.core_in_reset is 1 (FELIS-PPE Design Review, row E-5).
 - Mutants survive the locked bench, which cannot be changed for them.
 - The second workload seed counts for coverage and mutants except at a release.
-- Memory M2's clock buffer hangs 157 um from its driver; the ECO offsets it with two SLVT swaps.
+- Memory M2's clock buffer hangs 117.2 um from its driver, pin to pin; the ECO offsets it with two SLVT swaps.
 - The memory figures rest on the typical-only fakeram model and are estimates.
 
 ## Building a release
