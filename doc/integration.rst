@@ -32,10 +32,14 @@ Liberty, FF, early   ``make views-lib``      felis_ppe_ff_min.lib               
 Netlist              ``make views-netlist``  felis_ppe.v                        sign-off Verilog netlist, scan stitched
 SPEF, SS and FF      ``make views-spef``     felis_ppe_ss.spef,                 parasitics extracted from the final layout
                                              felis_ppe_ff.spef
-SDC, func            ``make views-sdc``      felis_ppe_func_ss.sdc,             functional mode, budgets resolved at SS
-                                             felis_ppe_func_ff.sdc              and at FF
-SDC, shift           ``make views-sdc``      felis_ppe_shift_ss.sdc,            scan shift mode, budgets resolved at SS
-                                             felis_ppe_shift_ff.sdc             and at FF
+SDC, func            ``make views-sdc``      felis_ppe_func_ss.sdc,             functional mode at 1.1 GHz, budgets
+                                             felis_ppe_func_ff.sdc              resolved at SS and at FF
+SDC, shift           ``make views-sdc``      felis_ppe_shift_ss.sdc,            scan shift mode, crossings bounded at
+                                             felis_ppe_shift_ff.sdc             909 ps, budgets resolved at SS and FF
+SDC, func, grade     ``make views-sdc``      felis_ppe_1g25_func_ss.sdc,        functional mode at 1.25 GHz, budgets
+                                             felis_ppe_1g25_func_ff.sdc         resolved at SS and at FF
+SDC, shift, grade    ``make views-sdc``      felis_ppe_1g25_shift_ss.sdc,       scan shift mode, crossings bounded at
+                                             felis_ppe_1g25_shift_ff.sdc        800 ps, budgets resolved at SS and FF
 ===================  ======================  =================================  ==========================================
 
 Each corner has two timing models. The late model carries the latest
