@@ -540,3 +540,74 @@ to 13 ps. Against run r34's models, r35's ECO moved only ``rst_core_n`` (6.5
 ps less setup at SS, 2.4 ps less hold at FF) and ``trig_over_budget`` (7.3
 ps earlier at SS, 2.1 ps at FF). Sections 2 and 3 give r35's insertion,
 resolved budgets and reference registers.
+
+11. Release 1.4
+===============
+
+Release 1.4 is the same block closed at a clk_core period of 800 ps, the
+1.25 GHz grade (FELIS-PPE Specification, section 13), and one layout serves
+both grades. Its pins, their order, the outline and the LEF abstract are
+those of releases 1.0 to 1.3, the abstract byte-identical, so a top level
+takes either grade without change. The timing models under ``views/`` are
+those of run r38, the first whole build of release 1.4's source (FELIS-PPE
+Run Records, section 43), which is not a release run. The figures below are
+r38's.
+
+The external port budgets are the same in picoseconds at both grades, so
+the resolved ``func`` budgets of the two grades differ only on the scan ports, ``scan_en``,
+``scan_mode`` and ``rst_core_n``, which take 40% of the period. The reference register at SS is
+``u_set_table.select_read[191]`` (late 316.3 ps, early 274.5 ps, mean 295.4 ps) and at FF ``u_set_table.g_pair_group.pair_read[324]``
+(191.9 and 167.1 ps). The resolved budgets are given below in ps.
+
+=======================  ===  ======  ========  ========  ========  ========
+Ports                    Dir  Grade   SS -max   SS -min   FF -max   FF -min
+=======================  ===  ======  ========  ========  ========  ========
+``probe_*``              in   both    726.3     274.5     601.9     167.1
+``pred_*``, ``win_*``    out  both    48.7      -274.5    173.1     -167.1
+``trig_over_budget``     out  both    138.7     -274.5    263.1     -167.1
+``scan_in``, resets      in   1.1     679.9     274.5     555.5     167.1
+``scan_in``, resets      in   1.25    636.3     274.5     511.9     167.1
+``scan_out[0..6]``       out  1.1     47.3      -274.5    171.7     -167.1
+``scan_out[0..6]``       out  1.25    3.7       -274.5    128.1     -167.1
+=======================  ===  ======  ========  ========  ========  ========
+
+The crossings are bounded at 909 ps in both modes at 1.1 GHz and at 800 ps
+in both modes at the grade, and the hand-off SDC files of each grade carry
+their own bound. Power on the workload at TT is 56.95 mW at 1.1 GHz and
+63.97 mW at 1.25 GHz, each with sign-off's charge for the memories (3.5 and
+3.98 mW each), and the memory rows rest on the typical-only model. The
+block's worst static drop is 0.39% (2.75 mV) at 1.1 GHz.
+
+The table below compares release 1.3's timing models with run r38's, in ps
+at the clock pin (``scripts/pin_table.py``), as section 10's table does.
+
+=====================================  ===================  =============  =============
+Pins                                   Figure               Release 1.3    Run r38
+=====================================  ===================  =============  =============
+``probe_*``                            setup, SS            -11.0          13.0
+``probe_*``                            hold, FF             133.2          131.9
+AHB inputs                             setup, SS            337.2          323.6
+AHB inputs                             hold, FF             45.2           43.2
+``rst_core_n``                         setup, SS            -118.7         -15.4
+``rst_core_n``                         hold, FF             146.9          144.5
+``hresetn``                            setup, SS            425.9          392.2
+``hresetn``                            hold, FF             36.3           38.2
+``pred_*``, ``win_*``                  output, latest SS    443.5          455.4
+``pred_*``, ``win_*``                  output, earliest FF  233.4          226.0
+``trig_over_budget``                   output, latest SS    476.3          433.3
+``trig_over_budget``                   output, earliest FF  269.1          247.4
+AHB outputs                            output, latest SS    279.1          295.3
+AHB outputs                            output, earliest FF  140.9          140.3
+clk_core insertion, SS                 earliest, latest     280.5, 354.5   249.8, 339.5
+clk_core insertion, FF                 earliest, latest     168.7, 226.0   155.3, 205.6
+hclk insertion, SS                     earliest, latest     124.3, 165.3   126.1, 159.6
+hclk insertion, FF                     earliest, latest     81.1, 112.9    82.4, 108.5
+=====================================  ===================  =============  =============
+
+The clock insertion fell by 15 to 30 ps at SS and by 13 to 20 ps at FF, so a
+top balanced to release 1.3 sees the block's registers earlier. The probe
+inputs need 24 ps more setup at SS, the trigger leaves 43 ps earlier at SS
+and 22 ps earlier at FF, and the prediction and window outputs 12 ps later
+at SS. The reset and AHB inputs' setup moved by up to 103 ps, and every
+input's hold by under 3 ps.
+
