@@ -129,8 +129,8 @@ proc arrival_on_feed {input feed pin_name} {
 # The repeater stands in the channel that the memory's pin edge faces, moved
 # along the edge towards the feed's driver by half their distance or
 # repeater_reach um, whichever is less: a point on the straight line to the
-# driver often lies on a macro, and legalization then took the repeater
-# about 20 um away.
+# driver often lies on a macro, from which legalization moves the repeater
+# about 20 um.
 proc hang_memories {block entries master_name clock reach tolerance repeater_reach} {
     set master [find_master $master_name]
     set units  [$block getDbUnitsPerMicron]

@@ -18,11 +18,12 @@ against the grade's own limits.
 The block is built to the targets below (FELIS-PPE Specification, sections 2
 and 13). Setup is checked at SS and hold at FF, with 27 ps of setup and 8 ps
 of hold uncertainty on clk_core at both grades. Release 1.3's figures are
-those of its release run r36 at 909 ps, and run r38's those of the first
-whole build of release 1.4's source, which is not yet a release run
-(FELIS-PPE Run Records, section 43).
+those of its release run r36 (commit d8885aa) at 909 ps, and run r38's those
+of `make signoff` of commit 83a9caf from a fresh clone, the first whole build
+of release 1.4's source, which is not a release run (FELIS-PPE Run Records,
+sections 39 and 43).
 
-| Target | Specification (1.1 GHz) | 1.25 GHz grade | Release 1.3 (r36) | Run r38 |
+| Target | Specification (1.1 GHz) | 1.25 GHz grade | Release 1.3 (r36, d8885aa) | Run r38 (83a9caf) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | PASS, and with --release | FAIL: clock slew (rebuilt and record since renewed) |
 | clk_core period; setup slack, SS, extracted | 909 ps; >= 0 | 800 ps; >= 0 | 909 ps; +15.1 ps | +112.9 ps at 909, +3.9 ps at 800 |
