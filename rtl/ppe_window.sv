@@ -142,15 +142,24 @@ module ppe_window
   always_ff @(posedge clk_core) begin
     if (core_reset | window_start) begin
       count <= '0;
-      open  <= 1'b0;
     end else if (m3_valid) begin
       if (window_close) begin
         count <= '0;
-        open  <= 1'b0;
       end else begin
         count <= count + 1'b1;
-        open  <= 1'b1;
       end
+    end
+  end
+
+  // open picks the trigger compare. It is kept apart from its copies for the
+  // clear, which synthesis would otherwise merge it into, so that the copy
+  // that takes its place does not carry the compare's fan-out as well.
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (core_reset | window_start) begin
+      open <= 1'b0;
+    end else if (m3_valid) begin
+      open <= ~window_close;
     end
   end
 

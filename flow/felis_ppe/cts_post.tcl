@@ -39,20 +39,20 @@ hang_memories $block $::memory_clock_pins BUFx12f_ASAP7_75t_L clk_core 50 10 35
 # The select-group memories take their address from P0's set register and
 # are clocked at P1's edge: their clock buffers hang on a branch buffer of
 # their own below P0's root, beside P0's branch buffers. Their own buffer and
-# 25 fF pin still put them about 22 ps after P0 at FF (run r33g), which the
-# address paths' hold buffers take.
+# 25 fF pin still put them about 22 ps after P0 at FF, which the address
+# paths' hold buffers take.
 memories_on_branch $block {u_probe_in.p0_set*} probe_p0 12 BUFx12f_ASAP7_75t_L
 
 # P0 lands 5 ps before the mean of all registers, which keeps the probe
 # inputs' hold and the port registers' skew near release 1.0's. P1 and P2
 # follow, P1 16 ps before P0 and P2 12 ps before P1. A count pair's clock
 # paths part at the feed, about 105 ps above the registers at FF, so the
-# derates take 10 ps of the 34 ps of clock-to-output and inverter: a lead of
-# 4.6 ps at FF left 388 of the 512 P1 to P2 pairs inside the flow's 15 ps
-# margin (run r33d), and one of 14 ps left 4 (run r33f). The clock gate is
-# slower at FF than P0's head buffer against the target set at SS, so P1's
-# lead is the larger: 12 ps at SS gave P0 to P1 8 ps at FF and 216 hold
-# buffers (run r33f). The three groups hold 1,544 of the 3,622 registers and
+# derates take 10 ps of the 34 ps of clock-to-output and inverter, and a lead
+# of about 5 ps at FF leaves most P1 to P2 pairs inside the flow's 15 ps
+# margin, where one of 14 ps leaves a few. The clock gate is slower at FF
+# than P0's head buffer against the target set at SS, so P1's lead is the
+# larger: 12 ps at SS gives P0 to P1 only about 8 ps at FF and some 200 hold
+# buffers. The three groups hold 1,544 of the 3,622 registers and
 # move the mean with them, so P0's target counts from the other registers:
 # with P1 and P2 16 and 28 ps before it, P0 lies 5 ps before the mean of all
 # where it lies 20 ps before that of the others.
@@ -67,24 +67,23 @@ feed_trunk $block clkbuf_probe_p0_trunk $probe_feeds $trunk_masters $p0_pins \
 feed_trunk $block clkbuf_probe_p1_trunk $probe_feeds $trunk_masters $p1_pins [list pins_target $p0_pins -16]
 feed_trunk $block clkbuf_probe_p2_trunk $probe_feeds $trunk_masters $p2_pins [list pins_target $p1_pins -12]
 
-# A trunk's sizes lie up to 20 ps apart (run r33c), so the roots of P1 and
-# P2 are sized as well, each a few ps
+# A trunk's sizes lie up to 20 ps apart, so the roots of P1 and P2 are
+# sized as well, each a few ps
 set root_masters {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
                   BUFx24_ASAP7_75t_L}
 size_for_target $block clkbuf_probe_p1_root $root_masters $p1_pins [list pins_target $p0_pins -16]
 size_for_target $block clkbuf_probe_p2_root $root_masters $p2_pins [list pins_target $p1_pins -12]
 
 # Other port registers, at the end of long leaf wires on the east side, in
-# the channels between the memories and at the chain ends, came up to 42 ps
-# (run r6) and 55 ps (run r7, with a limit of 20 ps here) after the mean at
-# global route, where the placement estimate had them within 20 ps. Leaves
-# of port registers more than 10 ps late are fed by a bridge buffer from
-# higher up the tree.
+# the channels between the memories and at the chain ends, can come 40 to
+# 55 ps after the mean at global route where the placement estimate has them
+# within 20 ps. Leaves of port registers more than 10 ps late are fed by a
+# bridge buffer from higher up the tree.
 bridge_late_leaves $block clk_core 10 BUFx12f_ASAP7_75t_L
 
 # The output registers sit behind the window's clock gates, and with the
-# probe pipeline before the mean they lay up to 25 ps after it (run r33d):
-# their gates are fed from higher up the tree
+# probe pipeline before the mean they lie up to 25 ps after it: their
+# gates are fed from higher up the tree
 bridge_late_gates $block clk_core 10 BUFx12f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------

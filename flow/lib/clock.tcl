@@ -283,8 +283,8 @@ proc join_one_leaf {block pins master_name} {
     set leaf [$block findNet $leaf_name]
     # A net that also drives clock buffers is a trunk: the registers get a
     # leaf buffer of their own on it, at their centroid, so that no later
-    # step splits them (run r21 left the loop on such a net, and the trunk
-    # sink buffers then took 5 registers off it).
+    # step splits them (the trunk sink buffers would take the registers far
+    # from its driver off it).
     if {[drives_clock_buffers $leaf]} {
         set sum_x 0
         set sum_y 0
@@ -331,7 +331,32 @@ proc join_one_leaf {block pins master_name} {
     }
     set master [find_master $master_name]
     $driver swapMaster $master
-    puts "[llength $pins] pins on leaf net $leaf_name, from [dict size $counts] leaf nets, driven by [$driver getName] ($master_name)"
+
+    # The leaf buffer moves to the centroid of all its clock pins. The
+    # registers of an adder's loop lie in a column beside it, often 40 um
+    # tall, and from a buffer at one end the far registers see a slew above
+    # sign-off's 60 ps limit at TT; from the centroid the longest wire is
+    # about half as long.
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    lassign [$driver getLocation] old_x old_y
+    set new_x [expr {$sum_x / $count}]
+    set new_y [expr {$sum_y / $count}]
+    $driver setLocation $new_x $new_y
+    $driver setPlacementStatus PLACED
+    set units [$block getDbUnitsPerMicron]
+    puts [format "%d pins on leaf net %s, from %d leaf nets, driven by %s (%s), moved %.1f um to their centroid" \
+        [llength $pins] $leaf_name [dict size $counts] [$driver getName] $master_name \
+        [expr {(abs($new_x - $old_x) + abs($new_y - $old_y)) / double($units)}]]
 }
 
 # Late arrival of the clock pins of the registers whose names match each
@@ -418,8 +443,8 @@ proc group_clock_pins {block patterns} {
 # drive no clock buffer and have most of their loads in the group. A
 # register of the group on any other net, a trunk net or another group's
 # leaf, moves to the group's nearest leaf, so that the whole group hangs on
-# the branch built above its leaves (run r29 found u_probe_in.p0_count[511]
-# on a trunk net). Dummy loads on the leaves are removed, since the branch
+# the branch built above its leaves, since the tree builder can leave one
+# on a trunk net. Dummy loads on the leaves are removed, since the branch
 # balances the group itself.
 proc group_leaves {block name pins} {
     set counts [dict create]
@@ -1024,8 +1049,8 @@ proc port_registers {block clock} {
 # to three levels above the leaf, the one that brings the leaf's latest
 # port register nearest the mean is taken, where that is nearer than before.
 # A feed net is driven by a buffer: a bridge never passes a clock gate, and
-# never loads a gate's own output, which the first bridges slowed by up to
-# 70 ps for the leaves behind it (run r8, stopped at the tree).
+# never loads a gate's own output, which would slow the leaves behind that
+# gate by tens of ps.
 proc bridge_late_leaves {block clock limit master_name} {
     set master [find_master $master_name]
     set leaves [dict create]
@@ -1149,9 +1174,9 @@ proc drives_clock_buffers {net} {
 
 # Registers that the tree builder left on a trunk net, beside other clock
 # buffers, more than reach um from its driver, sit at the end of a long wire
-# whose slew broke sign-off's 60 ps limit at TT (88 ps at one register in
-# run r9, whose nearest leaf buffer stood 55 um away). Each one gets a leaf
-# buffer of its own beside it, fed from the trunk net.
+# whose slew can break sign-off's 60 ps limit at TT (a register 55 um from
+# its nearest leaf buffer sees about 90 ps). Each one gets a leaf buffer of
+# its own beside it, fed from the trunk net.
 proc buffer_trunk_sinks {block reach master_name} {
     set master [find_master $master_name]
     set units [$block getDbUnitsPerMicron]
