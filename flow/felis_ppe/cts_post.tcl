@@ -34,7 +34,11 @@ set probe_feeds [probe_tree $block $probe_groups $probe_gates clk_core 4 BUFx12f
 # driver, pin to pin. Feeds are taken within 50 um of the clock pin and
 # repeaters within 35 um, which leaves legalization about 10 um. A repeater
 # is tried only where no near feed lands the memory within 10 ps of the mean.
-hang_memories $block $::memory_clock_pins BUFx12f_ASAP7_75t_L clk_core 50 10 35
+# The select-group memories get only their buffer here, since the next step
+# feeds them from a branch of P0's tree: a feed searched for them would be
+# dropped again, and may not exist near them at all.
+set select_memories [memories_from_group $block {u_probe_in.p0_set*} 12]
+hang_memories $block $::memory_clock_pins BUFx12f_ASAP7_75t_L clk_core 50 10 35 $select_memories
 
 # The select-group memories take their address from P0's set register and
 # are clocked at P1's edge: their clock buffers hang on a branch buffer of

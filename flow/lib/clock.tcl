@@ -120,8 +120,9 @@ proc arrival_on_feed {input feed pin_name} {
 }
 
 # Hangs each memory on the register tree, through a buffer of its own at
-# the memory's clock pin. The feeds are the free leaf nets and up to three
-# nets above each. The buffer takes the feed, of those driven from within
+# the memory's clock pin. The memories named in branched only get the
+# buffer, since memories_on_branch feeds them. The feeds are the free leaf
+# nets and up to three nets above each. The buffer takes the feed, of those driven from within
 # reach um of the pin, that brings the memory nearest the registers' mean
 # arrival. Where none comes within tolerance ps of the mean, a repeater is
 # tried between the buffer and each feed driven from within reach plus
@@ -131,7 +132,7 @@ proc arrival_on_feed {input feed pin_name} {
 # repeater_reach um, whichever is less: a point on the straight line to the
 # driver often lies on a macro, from which legalization moves the repeater
 # about 20 um.
-proc hang_memories {block entries master_name clock reach tolerance repeater_reach} {
+proc hang_memories {block entries master_name clock reach tolerance repeater_reach branched} {
     set master [find_master $master_name]
     set units  [$block getDbUnitsPerMicron]
     set index 0
@@ -143,6 +144,21 @@ proc hang_memories {block entries master_name clock reach tolerance repeater_rea
         set inst [$block findInst $name]
         set pin  [$inst findITerm clk]
         lassign [pin_location $pin] x y
+
+        # A memory that memories_on_branch feeds from a branch of its own
+        # gets its buffer at the pin and no feed here
+        if {[lsearch -exact $branched $name] >= 0} {
+            set buffer [odb::dbInst_create $block $master clkbuf_memory_$index]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block clknet_memory_$index]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+            $pin connect $net
+            puts "memory $name on [$buffer getName], fed from its branch below"
+            incr index
+            continue
+        }
 
         # Feeds near the pin. A feed whose driver switches after the mean
         # can only land the memory later still.
@@ -866,24 +882,8 @@ proc memories_on_branch {block patterns name depth master_name} {
         error "memories_on_branch: no root net of $name"
     }
     set buffers {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        set from_group 0
-        foreach iterm [$inst getITerms] {
-            if {![string match addr_in* [[$iterm getMTerm] getName]]} {
-                continue
-            }
-            foreach register [driving_registers $iterm $depth] {
-                if {[in_group $register $patterns]} {
-                    set from_group 1
-                }
-            }
-        }
-        if {!$from_group} {
-            continue
-        }
+    foreach memory [memories_from_group $block $patterns $depth] {
+        set inst [$block findInst $memory]
         set buffer [net_driver [[$inst findITerm clk] getNet]]
         if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
             error "memories_on_branch: [$inst getName] has no clock buffer of its own"
@@ -911,10 +911,40 @@ proc memories_on_branch {block patterns name depth master_name} {
     foreach buffer $buffers {
         set input [$buffer findITerm A]
         set old [$input getNet]
-        $input disconnect
+        if {$old ne "NULL"} {
+            $input disconnect
+        }
         $input connect $branch_net
-        prune_empty_buffers $old
+        if {$old ne "NULL"} {
+            prune_empty_buffers $old
+        }
     }
+}
+
+# Names of the memories whose address comes, through at most depth cells,
+# from a register whose name matches one of patterns
+proc memories_from_group {block patterns depth} {
+    set memories {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set from_group 0
+        foreach iterm [$inst getITerms] {
+            if {![string match addr_in* [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            foreach register [driving_registers $iterm $depth] {
+                if {[in_group $register $patterns]} {
+                    set from_group 1
+                }
+            }
+        }
+        if {$from_group} {
+            lappend memories [$inst getName]
+        }
+    }
+    return $memories
 }
 
 # Registers that drive a pin through at most depth levels of cells
