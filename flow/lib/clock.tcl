@@ -145,16 +145,22 @@ proc hang_memories {block entries master_name clock reach tolerance repeater_rea
         set pin  [$inst findITerm clk]
         lassign [pin_location $pin] x y
 
+        # At the memory's clock pin. The pin's 25 fF then hangs on a short
+        # wire, and the wire from the tree carries only the buffer's input.
+        # Legalization moves the buffer onto the nearest free site beside
+        # the macro.
+        set buffer [odb::dbInst_create $block $master clkbuf_memory_$index]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clknet_memory_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        set input [$buffer findITerm A]
+
         # A memory that memories_on_branch feeds from a branch of its own
-        # gets its buffer at the pin and no feed here
+        # takes no feed here
         if {[lsearch -exact $branched $name] >= 0} {
-            set buffer [odb::dbInst_create $block $master clkbuf_memory_$index]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set net [odb::dbNet_create $block clknet_memory_$index]
-            $net setSigType CLOCK
-            [$buffer findITerm Y] connect $net
-            $pin connect $net
             puts "memory $name on [$buffer getName], fed from its branch below"
             incr index
             continue
@@ -188,19 +194,6 @@ proc hang_memories {block entries master_name clock reach tolerance repeater_rea
                 set feed [[[$driver getInst] findITerm A] getNet]
             }
         }
-
-        # At the memory's clock pin. The pin's 25 fF then hangs on a short
-        # wire, and the wire from the tree carries only the buffer's input.
-        # Legalization moves the buffer onto the nearest free site beside
-        # the macro.
-        set buffer [odb::dbInst_create $block $master clkbuf_memory_$index]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block clknet_memory_$index]
-        $net setSigType CLOCK
-        [$buffer findITerm Y] connect $net
-        $pin connect $net
-        set input [$buffer findITerm A]
 
         # Nearest the mean from a near feed. The feeds are tried latest
         # first, and the search ends at the first that lands the memory
