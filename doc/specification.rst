@@ -257,7 +257,8 @@ the trigger must name the exact sample. Its structure is as follows.
   clear's AND level, and it is formed for both states of the window, the
   window's state selecting at the end.
 - The window's state is held in four copies, each of which applies the clear
-  to 12 bits of the feedback input.
+  to 12 bits of the feedback input, and in ``open`` itself, kept apart from
+  them in synthesis, which selects the compare.
 - The window count is compared with the window length in parallel.
 
 The rule that the loop implements is specified in FELIS-PPE Interface, section
@@ -265,7 +266,10 @@ The rule that the loop implements is specified in FELIS-PPE Interface, section
 the state machine starts (section 9). No multicycle path or other timing
 exception is allowed on the loop. The 48 energy registers, which launch and
 capture the loop, share one leaf buffer behind the accumulate clock gate, so
-that launch and capture share their whole clock path. The trigger register is
+that launch and capture share their whole clock path. That buffer stands at
+the centroid of its clock pins, since the registers lie in a column beside
+the adder and a buffer at one end leaves the far pins above the slew limit
+at TT. The trigger register is
 clocked every cycle and so lies on the ungated tree. The loop's worst slack is
 reported on its own.
 
@@ -550,7 +554,8 @@ has a clock buffer of its own at its clock pin, fed from the input of the
 nearest leaf buffer of the ungated tree or a tree level above it, whichever
 brings the memory nearest the registers' mean arrival. The select-group
 memories are the exception: they hang below P0's root (probe pipeline tree,
-below). The memory's 25 fF pin
+below), and their buffers take no feed of the register tree. The memory's
+25 fF pin
 then sits on a short wire, and the long wire from the tree carries only the
 buffer's input. Wide pipeline registers are gated through ``ppe_clock_gate``
 (section 4). The accumulate loop's registers share one leaf group (section 7),
@@ -1063,7 +1068,8 @@ AC     The trigger compare is formed for both states of the window's
        compares read a copy of the energy register. ``open`` is kept in
        four copies loaded alike, each driving the clear's AND level for 12
        energy bits, so that the clear reaches the adder through no buffer
-       tree. The accumulate loop keeps its AND level and adder.
+       tree, and ``open`` itself is kept apart from them. The accumulate
+       loop keeps its AND level and adder.
 =====  ====================================================================
 
 The stages P0 to P2, M1 to M3 and the memory reads keep their logic. The
