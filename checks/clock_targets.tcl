@@ -18,6 +18,7 @@ set clock_target(memory_window_ps)           45
 # FELIS-PPE Specification, sections 7 and 10.4
 set clock_target(memory_master)              fakeram_256x128
 set clock_target(loop_registers)             {u_window.energy*}
+set clock_target(loop_compare)               {u_window.compare_energy*}
 set clock_target(loop_clear)                 {u_window.open*}
 set clock_target(loop_trigger)               {u_window.trig_over_budget* u_window.trig_out*}
 

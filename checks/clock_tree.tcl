@@ -212,10 +212,17 @@ foreach {stage patterns} $clock_target(probe_stages) {
 }
 
 if {$corner eq "slow"} {
-    # Accumulate, clear and compare in one cycle
+    # Accumulate, clear and compare in one cycle: the energy registers, the
+    # compare's copy of them and the window state launch; the energy
+    # registers, the copy and the trigger registers capture
     set trigger [get_cells $clock_target(loop_trigger)]
-    set sources [concat $energy [get_cells $clock_target(loop_clear)]]
-    set paths [find_timing_paths -from $sources -to [concat $energy $trigger] -path_delay max]
+    set compare [get_cells $clock_target(loop_compare)]
+    if {[llength $compare] == 0} {
+        verdict loop_slack 0 "no compare register matches $clock_target(loop_compare)"
+    }
+    set sources [concat $energy $compare [get_cells $clock_target(loop_clear)]]
+    set captures [concat $energy $compare $trigger]
+    set paths [find_timing_paths -from $sources -to $captures -path_delay max]
     if {[llength $paths] == 0} {
         verdict loop_slack 0 "no timed path from the energy registers"
     } else {
@@ -225,7 +232,7 @@ if {$corner eq "slow"} {
             verdict loop_slack_aim [expr {$slack >= $clock_target(loop_slack_aim_ps)}] \
                 [format "worst %.1f ps at SS (at least %.0f)" $slack $clock_target(loop_slack_aim_ps)]
         }
-        report_checks -from $sources -to [concat $energy $trigger] -path_delay max \
+        report_checks -from $sources -to $captures -path_delay max \
             -fields {fanout cap slew} -digits 1
     }
 }

@@ -382,6 +382,24 @@ switch $::env(FAULT) {
         [$inst findITerm CLK] connect $root
     }
 
+    loop_compare_early {
+        # The compare's copy of the energy register clocked from the port
+        # net, so the accumulate paths into it are captured a whole
+        # insertion delay early
+        set root [$block findNet clk_core]
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {[string match {u_window.compare_energy*} [$inst getName]]} {
+                [$inst findITerm CLK] connect $root
+                incr moved
+            }
+        }
+        if {$moved != 48} {
+            error "$moved compare registers, not 48"
+        }
+        puts "moved $moved compare registers to the port net"
+    }
+
     loop_early_capture {
         # The upper half of the energy register clocked from the port net, so
         # the carry paths into it are captured a whole insertion delay early,

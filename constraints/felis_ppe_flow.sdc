@@ -39,7 +39,9 @@ source $::env(PROJECT_DIR)/constraints/felis_ppe.sdc
 # Scan controls
 # ----------------------------------------------------------------------------
 
-# scan_en and scan_mode are static in func and switch only in shift, at
-# 100 MHz, where each sign-off mode times them. Their setup at the functional
-# period is no real path, and would only grow their trees. Hold stays.
+# No sign-off mode times a path from scan_en or scan_mode: func and shift
+# both hold them constant by case analysis, and the specification names no
+# mode in which they switch. Their setup at the functional period is no path
+# of either mode, and would only grow their trees. Their hold checks stay, so
+# that repair gives these paths hold delay all the same.
 set_false_path -setup -from [get_ports {scan_en scan_mode}]

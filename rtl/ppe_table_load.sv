@@ -85,9 +85,24 @@ module ppe_table_load
 
   assign commit_busy = request | acknowledge_sync;
 
-  // refused is held from the rise of the acknowledge and read only while
+  // A request raised since hresetn. The acknowledge is a compute-domain
+  // level that hresetn does not clear: at power-up, or for a commit that
+  // hresetn cut, it can still be high after the reset edge, and it counts
+  // as a commit in flight only once a commit has been accepted since.
+  logic request_raised;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      request_raised <= 1'b0;
+    end else if (commit_start) begin
+      request_raised <= 1'b1;
+    end
+  end
+
+  // A compute reset seen while a commit is in flight cancels it. refused is
+  // held from the rise of the acknowledge and read only while
   // acknowledge_sync is high.
-  assign error_set = (reset_seen_sync & (commit_busy | commit_start))
+  assign error_set = (reset_seen_sync & (request | commit_start | (acknowledge_sync & request_raised)))
                    | (acknowledged & refused);
 
   always_ff @(posedge hclk) begin

@@ -159,16 +159,18 @@ foreach stage $stages {
 # Accumulate loop
 # ----------------------------------------------------------------------------
 
-# Energy and window-open registers to the energy and trigger registers, in
-# one cycle: accumulate, clear and compare
+# Energy, compare-copy and window-open registers to the energy, compare-copy
+# and trigger registers, in one cycle: accumulate, clear and compare
 set energy  [get_cells {u_window.energy*}]
+set compare [get_cells {u_window.compare_energy*}]
 set trigger [get_cells {u_window.trig_over_budget* u_window.trig_out*}]
-set loop_start [concat $energy [get_cells {u_window.open*}]]
-set loop [find_timing_paths -from $loop_start -to [concat $energy $trigger] -corner slow -path_delay max]
+set loop_start [concat $energy $compare [get_cells {u_window.open*}]]
+set loop_end   [concat $energy $compare $trigger]
+set loop [find_timing_paths -from $loop_start -to $loop_end -corner slow -path_delay max]
 out ""
 out [format "%-32s %10s" "accumulate loop (slow, setup)" [get_property [lindex $loop 0] slack]]
 out [format "%-32s %10d" "energy registers" [llength $energy]]
-report_checks -from $loop_start -to [concat $energy $trigger] -corner slow -path_delay max \
+report_checks -from $loop_start -to $loop_end -corner slow -path_delay max \
     -fields {fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/${stem}_loop.rpt
 
 # ----------------------------------------------------------------------------

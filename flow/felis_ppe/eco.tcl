@@ -32,9 +32,10 @@ proc read_constraints {} {
     source $::env(PROJECT_DIR)/constraints/felis_ppe_flow.sdc
     set_propagated_clock [all_clocks]
     # The flow's constraints leave scan_en and scan_mode free, so that
-    # repair sees the shift paths. Sign-off holds both constant in each of
-    # its modes and never times a path from them, so their hold checks are
-    # dropped here.
+    # repair sees the shift paths. No sign-off mode times a path from them,
+    # since func and shift both hold them constant by case analysis, so the
+    # ECO, which judges by sign-off's delays, drops their hold checks as the
+    # flow's constraints drop their setup.
     # (through a variable: OpenSTA parses the calling line of an exception
     # as a list, which a braced argument inside brackets breaks in a proc)
     set controls [get_ports {scan_en scan_mode}]
