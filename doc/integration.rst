@@ -68,7 +68,11 @@ section 20).
 ====================
 
 The chip provides clk_core and hclk as two unrelated clocks, with the periods
-and uncertainties of FELIS-PPE Specification, section 2. The block is timed
+and uncertainties of FELIS-PPE Specification, section 2. In functional mode
+clk_core runs at 909 ps (800 ps in the grade) and hclk at 2.5 ns. The
+interface is not specified at other periods. hclk may stop while the engine
+runs. Results and their timing do not change, and STATUS and the handshakes
+complete when it runs again. The block is timed
 with a ``BUFx8_ASAP7_75t_L`` driving each clock pin and a ``BUFx2_ASAP7_75t_L``
 driving every other input. Both clock pins are on the north edge, and the
 insertion delay of the block's trees is in its timing models. In the ``shift``
@@ -106,8 +110,9 @@ Step  Action
 1     Assert ``rst_core_n`` and ``hresetn``, each for one cycle of its own
       clock or longer, in any order, with both clocks running.
 2     Release both, each on an edge of its own clock.
-3     Read STATUS until core_in_reset is 0. A CTRL write that sets the enable
-      before that has no effect.
+3     Wait at least 6 hclk cycles after the clk_core edge that first samples
+      ``rst_core_n`` at 0, then read STATUS until core_in_reset is 0. A CTRL
+      write that sets the enable before that has no effect.
 4     Write WIN_LEN, BUDGET_LO and BUDGET_HI, and the table if it has not been
       written since power-up (FELIS-PPE Interface, section 6).
 5     Write CTRL with the enable set. The engine starts within 4 clk_core

@@ -66,7 +66,8 @@ The state becomes RUNNING within 4 clk_core cycles after the write edge
 is empty, no commit is being written and STATUS.core_in_reset is 0. It leaves
 RUNNING within 4 clk_core cycles after the write edge of the CTRL write that
 clears the enable, or after the hclk edge at which ``hresetn`` is first sampled
-0. After ``rst_core_n`` the engine stays in IDLE until the enable is written
+0. The state becomes RUNNING, and leaves it, at or before the fourth clk_core
+edge after the write edge. After ``rst_core_n`` the engine stays in IDLE until the enable is written
 again (section 7.1).
 
 Every value of ``probe_set`` names a set. A sample whose set has not been
@@ -237,7 +238,8 @@ CTRL        1      trig_mask      RW      1 holds ``trig_over_budget`` at 0 (sec
                                           taken at the start of the engine
 STATUS      0      running        RO      compute state is RUNNING
 STATUS      1      active         RO      compute state is not IDLE
-STATUS      2      busy           RO      a commit is in flight, 0 after ``hresetn``
+STATUS      2      busy           RO      a commit is in flight, 0 within 6 hclk cycles
+                                          of ``hresetn`` (section 7.2)
 STATUS      3      core_in_reset  RO      a compute reset is not yet acknowledged
 STATUS      4      error          W1C     sticky, refused or cancelled commit, 0 after
                                           ``hresetn``
@@ -292,8 +294,9 @@ entry, while the engine is stopped. Word m of a set holds entry bits 128m + 127
 to 128m of the bit map in FELIS-PPE Specification, section 6, and TBL_DATA0
 holds bits 31 to 0 of the word. A word is loaded as follows.
 
-1. Clear CTRL.enable, and wait until STATUS.active and STATUS.core_in_reset
-   read 0.
+1. Clear CTRL.enable, and wait until STATUS.active, busy and core_in_reset
+   read 0. After a compute reset, first wait at least 6 hclk cycles after the
+   clk_core edge that first samples ``rst_core_n`` at 0.
 2. Write TBL_INDEX with the set and the memory number.
 3. Write TBL_DATA0 to TBL_DATA3.
 4. Write TBL_COMMIT.
@@ -319,8 +322,8 @@ ends it. Entering the reset has these effects.
 
 - No sample on the port in cycle r or later is accepted while the reset lasts.
 - The outputs can change once more at the edge that ends cycle r, for a sample
-  already in flight. From cycle r + 2 every output is 0, until new results
-  arrive.
+  already in flight. In cycle r + 1 the outputs are those of normal operation.
+  From cycle r + 2 every output is 0, until new results arrive.
 - The pipeline, the window, the state (IDLE), the compute side of the commit
   handshake and the sticky trigger are cleared, and samples in flight are lost.
 - STATUS.core_in_reset becomes 1, and while it is 1 a TBL_COMMIT write gets
@@ -358,8 +361,11 @@ It has these effects.
 - CTRL.trig_mask reads 0, but the engine keeps the mask that it started with
   while it drains.
 - The hold registers are not reset. A commit in flight writes its whole word,
-  at its own set and memory, or nothing, and no other word is touched. Its
-  outcome is not reported, because STATUS.error is reset.
+  at its own set and memory, or nothing, and no other word is touched. A
+  commit that ``hresetn`` cuts is never reported, even when ``rst_core_n``
+  also meets it, in either order. STATUS.error stays 0 until a commit
+  accepted after the reset edge is refused or cancelled.
+- A W1C of trigger still in its handshake may clear the trigger or not.
 - STATUS bits 0, 1, 3 and 5 keep following the compute domain.
 
 WIN_LEN and BUDGET are at their reset values afterwards and must be written
@@ -379,25 +385,31 @@ not part of the functional interface.
 The STATUS bits that show the compute domain pass through two-flop
 synchronizers. The table gives bounds, not exact latencies, at the clock
 periods of FELIS-PPE Specification, section 2. A testbench checks that a bit
-has changed by the bound, and never that it changed in a given cycle.
+has changed by the bound, and never that it changed in a given cycle. A bound
+of b hclk cycles holds for every STATUS read decided at an hclk edge after the
+b-th that follows the event.
 
 ====================================  =============  ===========================================
 Event                                 Bit            Bound
 ====================================  =============  ===========================================
 compute state changes                 running,       shows it within 4 hclk cycles
                                       active
-accepted TBL_COMMIT write             busy           1 for the next transfer (exact)
+accepted TBL_COMMIT write             busy           1 for the next transfer (exact), unless
+                                                     core_in_reset already reads 1 then, when
+                                                     error reads 1 too
 accepted TBL_COMMIT write             busy           0 within 16 hclk cycles of the write edge,
                                                      unless a reset intervenes
 refused or cancelled commit           error          1 no later than busy falls
+``rst_core_n`` first sampled 0        busy           0 within 6 hclk cycles, for a commit
+                                                     busy then
 trigger rule met in cycle t           trigger        1 within 4 hclk cycles after cycle t, with
                                                      the mask at 0 or 1
 W1C of trigger                        trigger        0 within 8 hclk cycles of the write edge,
                                                      or 16 if an earlier clear is still in
                                                      progress, unless a new trigger occurs
 ``rst_core_n`` first sampled 0        core_in_reset  1 within 6 hclk cycles
-``rst_core_n`` released               core_in_reset  0 within 16 hclk cycles, with ``hresetn``
-                                                     at 1
+``rst_core_n`` released               core_in_reset  0 within 16 hclk cycles of the later of
+                                                     this release and that of ``hresetn``
 ====================================  =============  ===========================================
 
 9. Requests that meet
@@ -422,7 +434,8 @@ No.  Case                                         Outcome
                                                   completely or not at all
 7    ``hresetn`` while busy                       error reset, busy falls (section 7.2), word
                                                   written completely or not at all, no other
-                                                  word changed
+                                                  word changed, outcome never reported, also
+                                                  when ``rst_core_n`` meets it
 8    TBL_INDEX or TBL_DATA write while busy       ERROR, no effect; reads are served
 9    CTRL write setting the enable while a        order free: the word is written if the commit
      commit is in flight                          reaches the compute domain in IDLE, otherwise
@@ -431,9 +444,12 @@ No.  Case                                         Outcome
      write                                        (section 5.3)
 11   enable cleared and set again while samples   the start waits until the pipeline is empty,
      are in flight                                and the old samples keep the old window length
-                                                  and budget
-12   STATUS read straight after a TBL_COMMIT      busy reads 1
-     write
+                                                  and budget. The state is RUNNING from the
+                                                  second clk_core cycle after the cycle in which
+                                                  the last old sample gives its outputs, or as
+                                                  section 2 gives if that is later
+12   STATUS read straight after a TBL_COMMIT      busy reads 1, unless core_in_reset already
+     write                                        reads 1 then, when error reads 1 too
 13   W1C of error in the hclk cycle of an error   error stays 1
      event
 14   W1C of trigger near a trigger, with no       a trigger in the clk_core cycle of the clear is

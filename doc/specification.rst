@@ -265,13 +265,17 @@ The rule that the loop implements is specified in FELIS-PPE Interface, section
 3.2. Window length and budget come from shadow registers in clk_core, loaded as
 the state machine starts (section 9). No multicycle path or other timing
 exception is allowed on the loop. The 48 energy registers, which launch and
-capture the loop, share one leaf buffer behind the accumulate clock gate, so
-that launch and capture share their whole clock path. That buffer stands at
-the centroid of its clock pins, since the registers lie in a column beside
-the adder and a buffer at one end leaves the far pins above the slew limit
-at TT. The trigger register is
-clocked every cycle and so lies on the ungated tree. The loop's worst slack is
-reported on its own.
+capture the accumulate, share one leaf buffer behind the accumulate clock
+gate, so that launch and capture share their whole clock path. That buffer
+stands at the centroid of its clock pins, since the registers lie in a column
+beside the adder and a buffer at one end leaves the far pins above the slew
+limit at TT. The compare copy (``compare_energy``, 48 registers) captures the
+same sum and launches the compare. It hangs on the accumulate gate's other
+leaves as the tree builder places them, not on the energy registers' leaf, so
+its paths see the skew between those leaves. The trigger register is clocked
+every cycle and so lies on the ungated tree. The loop's worst slack is
+reported on its own, over every path from the energy, compare copy and
+window-state registers to the energy, compare copy and trigger registers.
 
 8. Clocks, resets and modes
 ===========================
@@ -558,7 +562,7 @@ below), and their buffers take no feed of the register tree. The memory's
 25 fF pin
 then sits on a short wire, and the long wire from the tree carries only the
 buffer's input. Wide pipeline registers are gated through ``ppe_clock_gate``
-(section 4). The accumulate loop's registers share one leaf group (section 7),
+(section 4). The accumulate loop's energy registers share one leaf (section 7),
 and port registers are kept near the mean clock arrival. The tree is built with
 the parasitics of the layers that its wires use.
 
@@ -1074,8 +1078,9 @@ AC     The trigger compare is formed for both states of the window's
 
 The stages P0 to P2, M1 to M3 and the memory reads keep their logic. The
 accumulate loop holds the accumulate, the clear and the compare of one cycle,
-so its slack is the worst of the paths from the energy and ``open``
-registers to the energy and trigger registers. The accumulate path alone,
+so its slack is the worst of the paths from the energy, compare copy and
+``open`` registers to the energy, compare copy and trigger registers (section
+7). The accumulate path alone,
 +258 ps at 909 ps in release 1.3, keeps about +150 ps at 800 ps. The loop
 must keep at least +100 ps on one leaf.
 
