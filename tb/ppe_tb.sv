@@ -1371,6 +1371,213 @@ module ppe_tb;
   endtask
 
   // ==========================================================================
+  // Both resets
+  // ==========================================================================
+
+  // Read through a variable, because Verilator takes $realtime as whole ns
+  // inside a product
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // Clock periods in ps
+  function automatic longint core_period_ps();
+    return longint'(core_low_ps + core_high_ps);
+  endfunction
+
+  function automatic longint hclk_period_ps();
+    return longint'(HCLK_PERIOD_NS * 1000.0);
+  endfunction
+
+  // First rising edge of each clock at or after a time, in ps
+  function automatic longint core_rise_at(longint t);
+    if (t <= core_low_ps)
+      return core_low_ps;
+    return core_low_ps + (t - core_low_ps + core_period_ps() - 1) / core_period_ps() * core_period_ps();
+  endfunction
+
+  function automatic longint hclk_rise_at(longint t);
+    longint first;
+    // hclk starts 0.2 ns after its phase and rises half a period later
+    first = longint'(hclk_phase * 1000.0) + 200 + hclk_period_ps() / 2;
+    if (t <= first)
+      return first;
+    return first + (t - first + hclk_period_ps() - 1) / hclk_period_ps() * hclk_period_ps();
+  endfunction
+
+  // rst_core_n is first sampled 0 at the clk_core edge given, for one cycle.
+  // The request is made 100 ps before the falling edge that drives the port.
+  task automatic core_pulse_at(longint rise);
+    if (rise - core_low_ps - 100 <= now_ps()) begin
+      fail("bench: rst_core_n pulse asked for too late");
+      return;
+    end
+    #((rise - core_low_ps - 100 - now_ps()) / 1000.0);
+    if (core_pulse_req > 0 || core_rst_left > 0)
+      fail("bench: rst_core_n pulse asked for while another is pending");
+    core_pulse_delay = 0;
+    core_pulse_req = 1;
+    #((rise - 1 - now_ps()) / 1000.0);
+    if (rst_core_n !== 1'b0 || clk_core !== 1'b0)
+      fail($sformatf("bench: rst_core_n not 0 before the clk_core edge at %0d ps", rise));
+  endtask
+
+  // hresetn is first sampled 0 at the hclk edge given, for one cycle
+  task automatic fabric_pulse_at(longint rise);
+    if (rise - hclk_period_ps() / 2 - 100 <= now_ps()) begin
+      fail("bench: hresetn pulse asked for too late");
+      return;
+    end
+    #((rise - hclk_period_ps() / 2 - 100 - now_ps()) / 1000.0);
+    if (fab_hook_req > 0 || fab_rst_left > 0)
+      fail("bench: hresetn pulse asked for while another is pending");
+    fab_hook_delay = 0;
+    fab_hook_req = 1;
+    #((rise - 1 - now_ps()) / 1000.0);
+    if (hresetn !== 1'b0 || hclk !== 1'b0)
+      fail($sformatf("bench: hresetn not 0 before the hclk edge at %0d ps", rise));
+  endtask
+
+  // A commit of the word that the table already holds, so that its outcome
+  // leaves every prediction unchanged. Returns the transfer id and the time
+  // of its write edge, which is known in advance on an idle bus.
+  task automatic commit_same_word(string what, output int id, output longint write_edge);
+    int   s;
+    int   macro;
+    cmd_t c;
+    do
+      s = loaded_sets[rnd_range(0, loaded_sets.size() - 1)];
+    while (unsure_slot(s) >= 0);
+    macro = rnd_range(0, MACROS - 1);
+    wait_not_busy(what);
+    write_word_regs(s, macro, tbl_now[s][macro]);
+    @(posedge hclk);
+    expect_bus_idle(what);
+    c = make_cmd(1'b1, A_TBL_COMMIT, 32'h0, R_ANY);
+    c.gap = 2;
+    id = issue(c);
+    write_edge = now_ps() + hclk_period_ps() * (c.gap + 2);
+  endtask
+
+  // The write enters its data phase half an hclk cycle before the write
+  // edge, unless hresetn has cut it by then
+  task automatic expect_write_edge(int id, longint write_edge);
+    wait ((perform_on && perform_cmd.id == id) || done_id >= id);
+    if (done_id < id && now_ps() != write_edge - hclk_period_ps() / 2)
+      fail($sformatf("bench: write edge of transfer %0d not at %0d ps", id, write_edge));
+  endtask
+
+  // STATUS once the compute reset is acknowledged. No commit was accepted
+  // after the hresetn reset edge, so error must read 0 whatever the order of
+  // the resets.
+  task automatic check_error_after_resets(string what, output bit missed);
+    logic [31:0] status;
+    missed = 1'b0;
+    wait_core_reset_done(what);
+    wait_not_busy(what);
+    read_status(status);
+    if (status[4]) begin
+      missed = 1'b1;
+      fail($sformatf("%s: STATUS 0x%02h, error set after the hresetn reset edge with no commit since", what, status));
+      ahb_write(A_STATUS, S_ERROR);
+    end
+  endtask
+
+  // Power-up with hresetn before a one-cycle rst_core_n. Registers start at
+  // zero in this bench, so each round first leaves the handshake in a state
+  // that arbitrary power-up values can also give: a commit with a one-cycle
+  // rst_core_n at a random offset from its write edge. A spacing of -1 puts
+  // rst_core_n less than one clk_core cycle before the hresetn reset edge,
+  // any other is the number of hclk cycles after it.
+  task automatic check_power_up_spacings(int rounds);
+    int     id;
+    int     spacing;
+    int     misses;
+    bit     missed;
+    longint write_edge;
+    longint stale_edge;
+    longint earliest;
+    longint fabric_edge;
+    longint core_edge;
+    string  what;
+    misses = 0;
+    note($sformatf("power-up: hresetn, then rst_core_n, %0d rounds from a commit and rst_core_n in flight", rounds));
+    for (int k = 0; k < rounds; k++) begin
+      spacing = k % 17 - 1;
+      if (spacing < 0)
+        what = $sformatf("power-up round %0d, rst_core_n just before the hresetn reset edge", k);
+      else
+        what = $sformatf("power-up round %0d, rst_core_n %0d hclk cycles after hresetn", k, spacing);
+
+      // stale handshake
+      commit_same_word(what, id, write_edge);
+      stale_edge = core_rise_at(write_edge + rnd_range(-6000, 2000));
+
+      // hresetn, then rst_core_n at the spacing, clear of the stale pulse
+      earliest = stale_edge + 3 * core_period_ps();
+      if (earliest < write_edge)
+        earliest = write_edge;
+      fabric_edge = hclk_rise_at(earliest + hclk_period_ps() * rnd_range(0, 4));
+      if (spacing < 0)
+        core_edge = core_rise_at(fabric_edge - core_period_ps() + 1);
+      else
+        core_edge = core_rise_at(fabric_edge + hclk_period_ps() * spacing);
+      fork
+        expect_write_edge(id, write_edge);
+        core_pulse_at(stale_edge);
+        fabric_pulse_at(fabric_edge);
+        core_pulse_at(core_edge);
+      join
+      wait_done(id);
+      check_error_after_resets(what, missed);
+      misses += int'(missed);
+    end
+    note($sformatf("power-up: STATUS.error set after hresetn in %0d of %0d rounds", misses, rounds));
+  endtask
+
+  // A commit met by both resets a few hclk cycles apart. hresetn cuts it
+  // whichever reset comes first, so its outcome is never reported.
+  task automatic check_commit_met_by_resets(bit fabric_first);
+    int     id;
+    int     misses;
+    int     rounds;
+    bit     missed;
+    longint write_edge;
+    longint core_edge;
+    longint fabric_edge;
+    string  what;
+    misses = 0;
+    rounds = 0;
+    note($sformatf("commit met by %s", fabric_first ? "hresetn, then rst_core_n" : "rst_core_n, then hresetn"));
+    for (int offset = 0; offset < (fabric_first ? 3 : 4); offset++) begin
+      for (int spacing = 0; spacing < 6; spacing++) begin
+        commit_same_word("commit and both resets", id, write_edge);
+        if (fabric_first) begin
+          what = $sformatf("commit, hresetn %0d hclk cycles after it, rst_core_n %0d hclk cycles later", offset + 1, spacing);
+          fabric_edge = hclk_rise_at(write_edge + hclk_period_ps() * (offset + 1));
+          core_edge = core_rise_at(fabric_edge + hclk_period_ps() * spacing);
+        end else begin
+          what = $sformatf("commit, rst_core_n %0d clk_core cycles after it, hresetn %0d hclk cycles later", offset, spacing + 1);
+          core_edge = core_rise_at(write_edge + core_period_ps() * offset);
+          fabric_edge = hclk_rise_at(core_edge + hclk_period_ps() * (spacing + 1));
+        end
+        fork
+          expect_write_edge(id, write_edge);
+          core_pulse_at(core_edge);
+          fabric_pulse_at(fabric_edge);
+        join
+        wait_done(id);
+        check_error_after_resets(what, missed);
+        misses += int'(missed);
+        rounds++;
+      end
+    end
+    note($sformatf("commit met by both resets: STATUS.error set after hresetn in %0d of %0d rounds", misses, rounds));
+  endtask
+
+  // ==========================================================================
   // Test: workload
   // ==========================================================================
 
@@ -1611,6 +1818,9 @@ module ppe_tb;
     wait_core_reset_done("STATUS[3]");
     wait_not_busy("STATUS[3]");
 
+    // commit met by rst_core_n, then hresetn
+    check_commit_met_by_resets(1'b0);
+
     check_table_by_traffic(600, cfg_win(6), cfg_budget(6), "DR-01 no word changed without a commit");
     check_sticky_trigger("reset_core");
   endtask
@@ -1716,6 +1926,9 @@ module ppe_tb;
                     1'b1, "R2-2 next commit");
     end
     check_table_by_traffic(600, cfg_win(3), cfg_budget(3), "R2-2 whole words only");
+
+    // commit met by hresetn, then rst_core_n
+    check_commit_met_by_resets(1'b1);
 
     // R2-1: hresetn right after the enable write
     for (int k = 0; k < 6; k++) begin
@@ -2082,6 +2295,9 @@ module ppe_tb;
     disable_engine("power-up");
     if (preds_seen < 500)
       fail($sformatf("power-up: %0d predictions after the enable write, expected 500 or more", preds_seen));
+
+    // hresetn and rst_core_n, 4 rounds at each spacing
+    check_power_up_spacings(68);
     check_sticky_trigger("power_up");
   endtask
 
