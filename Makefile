@@ -298,7 +298,7 @@ CI_PHASES   := bench-cases \
 test-model:
 	$(PYTEST) -q -p no:cacheprovider model
 
-# The bench (release 1.2's, locked) reads its cases from the folder of
+# The bench reads its cases from the folder of
 # release 1.2's patched copy, build/eco/src/tests/cases/. That folder is
 # staged here as a copy of tests/cases before any run of the bench, and
 # replaced when the cases change.

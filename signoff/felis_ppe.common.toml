@@ -107,7 +107,7 @@ reason = "held with the acknowledge; the fabric reads it after the synchronized 
 
 # The bench may hold twelve runs, and releases 1.1 and 1.2 have thirteen
 # between them: both workload seeds and the trigger mask's run. The second
-# workload seed runs as a bench of its own, from the same locked bench files,
+# workload seed runs as a bench of its own, from the same bench files,
 # which coverage and mutants count (not at a release).
 [[extra_bench]]
 top      = "ppe_tb"
