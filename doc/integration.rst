@@ -11,13 +11,10 @@ eight emulation clusters. The views below are handed to the chip integration.
 ``build/felis_ppe/views``, and the LEF abstract and the four timing models are
 also kept in the repository under ``views/``, where every whole sign-off run
 checks that the build gives them again. The LEF abstract is that of releases
-1.0 to 1.3, and the timing models under ``views/`` are run r35's (section 10).
-The figures of sections 2 and 3 are those of run r35's hand-off views
-(FELIS-PPE Run Records, section 38). Run r36, release 1.3's release run
-(commit d8885aa, section 39 of the run records), built the same final
-database byte for byte, the LEF abstract and the four timing models
-byte-identical, and hand-off SDC files that differ only in the header lines
-that name the run's paths.
+1.0 to 1.3, byte for byte. The timing models under ``views/`` are those of
+run r40, the build of the current source (FELIS-PPE Run Records, section
+46), which is not a release run, and the figures of sections 2 and 3 are
+r40's. Release 1.3's models are those of its commit, d8885aa (section 10).
 
 ===================  ======================  =================================  ==========================================
 View                 Target                  File                               Content
@@ -76,7 +73,7 @@ complete when it runs again. The block is timed
 with a ``BUFx8_ASAP7_75t_L`` driving each clock pin and a ``BUFx2_ASAP7_75t_L``
 driving every other input. Both clock pins are on the north edge, and the
 insertion delay of the block's trees is in its timing models. In the ``shift``
-mode both clocks run at 10 ns. The insertion delays of run r35, which built
+mode both clocks run at 10 ns. The insertion delays of run r40, which built
 the views under ``views/``, are given below, in ps from the clock pin without
 derates, for the top's balancing: the earliest and latest from the timing
 models, and the mean of the registers' late arrivals from the hand-off SDC
@@ -85,10 +82,10 @@ files, which the port budgets count from (section 3).
 =========  ======  ===============  ===============  ==========
 Clock      Corner  Earliest, rise   Latest, rise     Mean
 =========  ======  ===============  ===============  ==========
-clk_core   SS      280.5            354.5            317.9
-clk_core   FF      168.7            226.0            195.4
-hclk       SS      124.3            165.3            141.5
-hclk       FF      81.1             112.9            90.5
+clk_core   SS      270.5            344.3            310.9
+clk_core   FF      166.4            211.5            189.5
+hclk       SS      128.8            160.7            142.5
+hclk       FF      84.8             108.7            91.1
 =========  ======  ===============  ===============  ==========
 
 Each reset is asserted and released synchronously to its own clock, on an edge
@@ -140,8 +137,8 @@ at the block's registers, which sign-off takes at the register nearest that
 mean. The hand-off SDC writes each budget as a delay from the clock edge at
 the block's clock pin: at an input the budget plus that register's late
 arrival (-max) or early arrival (-min), at an output the budget less them.
-The budgets of the ``func`` mode and
-the delays they resolve to in run r35 are given below, in ps.
+The budgets of the ``func`` mode at 1.1 GHz and
+the delays they resolve to in run r40 are given below, in ps.
 An input delay is the latest (-max) or earliest (-min) arrival at the pin after the
 clock edge at the clock pin, and an output delay the time that the chip's
 path from the pin takes beyond that edge. In ``shift`` every budget is 4,000
@@ -151,27 +148,28 @@ ps (-max) and 0 (-min), against the same registers.
 Ports                    Clock     Dir  Budget  Budget  SS -max   SS -min   FF -max   FF -min
                                         -max    -min
 =======================  ========  ===  ======  ======  ========  ========  ========  ========
-``probe_*``              clk_core  in   410     0       751.1     294.8     618.4     182.4
-``pred_*``, ``win_*``    clk_core  out  365     0       23.9      -294.8    156.6     -182.4
-``trig_over_budget``     clk_core  out  455     0       113.9     -294.8    246.6     -182.4
-``rst_core_n``           clk_core  in   363.6   0       704.7     294.8     572.0     182.4
-``scan_in[0..6]``        clk_core  in   363.6   0       704.7     294.8     572.0     182.4
-``scan_out[0..6]``       clk_core  out  363.6   0       22.5      -294.8    155.2     -182.4
-AHB inputs               hclk      in   1250    0       1402.7    130.3     1347.3    83.7
-AHB outputs              hclk      out  1250    0       1097.3    -130.3    1152.7    -83.7
-``hresetn``              hclk      in   1000    0       1152.7    130.3     1097.3    83.7
+``probe_*``              clk_core  in   410     0       741.0     290.9     612.2     176.8
+``pred_*``, ``win_*``    clk_core  out  365     0       34.0      -290.9    162.8     -176.8
+``trig_over_budget``     clk_core  out  455     0       124.0     -290.9    252.8     -176.8
+``rst_core_n``           clk_core  in   363.6   0       694.6     290.9     565.8     176.8
+``scan_in[0..6]``        clk_core  in   363.6   0       694.6     290.9     565.8     176.8
+``scan_out[0..6]``       clk_core  out  363.6   0       32.6      -290.9    161.4     -176.8
+AHB inputs               hclk      in   1250    0       1403.8    131.2     1348.0    84.4
+AHB outputs              hclk      out  1250    0       1096.2    -131.2    1152.0    -84.4
+``hresetn``              hclk      in   1000    0       1153.8    131.2     1098.0    84.4
 =======================  ========  ===  ======  ======  ========  ========  ========  ========
 
-The reference registers of run r35 are given below.
+The reference registers of run r40 are given below, with their late and
+early arrivals in ps, from which the table's delays follow.
 
-========  ======  =====================================================
-Clock     Corner  Reference register
-========  ======  =====================================================
-clk_core  SS      ``u_window.energy[29]$_DFF_P_/CLK``
-clk_core  FF      ``u_set_table.coef_read[470]$_DFF_P_/CLK``
-hclk      SS      ``u_ahb_regs.commit_data[8]$_DFFE_PP_/CLK``
-hclk      FF      ``u_ahb_regs.budget[21]$_SDFFE_PN1P_/CLK``
-========  ======  =====================================================
+========  ======  =============================================  =====  =====
+Clock     Corner  Reference register                             Late   Early
+========  ======  =============================================  =====  =====
+clk_core  SS      ``u_table_load.acknowledge$_SDFFE_PP0P_/CLK``  331.0  290.9
+clk_core  FF      ``u_set_table.coef_read[851]$_DFF_P_/CLK``     202.2  176.8
+hclk      SS      ``u_ahb_regs.commit_data[100]$_DFFE_PP_/CLK``  153.8  131.2
+hclk      FF      ``u_ahb_regs.commit_data[105]$_DFFE_PP_/CLK``  98.0   84.4
+========  ======  =============================================  =====  =====
 
 The pins, their sides and positions and the abstract are those of release
 1.0 (commit 6fb659c). The floorplan inside changed, so the timing models
@@ -278,9 +276,10 @@ abstract.
 
 VDD and VSS are the M9 straps of the block's mesh, which are its supply pins,
 and the chip grid joins them there. Signals of the block use M1 to M7 only, and
-M8 and M9 carry its supply. The power of run r36, release 1.3's release run,
-on the testbench's sustained workload at TT is given below (section 10 splits
-it by group). Each memory counts
+M8 and M9 carry its supply. The power of run r40 at 1.1 GHz on the
+testbench's sustained workload at TT is given below (FELIS-PPE Run Records,
+section 46, splits it by group, and section 11 gives it at the grade). Each
+memory counts
 what its Liberty model gives plus the specification's 3.5 mW, so the total is
 an upper bound.
 
@@ -288,20 +287,20 @@ an upper bound.
 Item                                        Power
 ==========================================  ==========
 Memories, seven, each with 3.5 mW added     46.2 mW
-Logic, registers and clock trees            11.4 mW
-Total                                       57.7 mW
+Logic, registers and clock trees            10.8 mW
+Total                                       57.0 mW
 ==========================================  ==========
 
 The block's own static drop, from its M9 pins, is held to 3% per rail by
-FELIS-PPE Specification, section 10.3. Run r36 gives the
+FELIS-PPE Specification, section 10.3. Run r40 gives the
 figures below, and the rest of the 3% is the share that the block leaves to the chip's drop
 down to those pins.
 
 ===========================  ==========
 Item                         Value
 ===========================  ==========
-Worst drop of the block      3.3 mV, 0.47%
-Left to the chip             2.53% of the supply
+Worst drop of the block      2.8 mV, 0.40%
+Left to the chip             2.60% of the supply
 ===========================  ==========
 
 5. Scan
@@ -314,7 +313,7 @@ with both clocks at 10 ns in shift. ``scan_mode`` holds both internal resets
 inactive and opens every clock gate. ``hresetn`` still acts directly on the
 hclk registers, so the tester keeps it at 1 unless a pattern drives it. In
 functional operation ``scan_mode`` and ``scan_en`` are held at 0. The chains
-of run r36 are given below. Each chain is ordered by clock leaf after the
+of run r40 are given below. Each chain is ordered by clock leaf after the
 clock tree is built, so the order of its flops is that of the file
 ``scan_chains_leaf.txt`` that the build writes beside its databases, and it
 changes with any new layout.
@@ -322,14 +321,14 @@ changes with any new layout.
 =====  ==============  ===============  ========  ======
 Chain  Input           Output           Clock     Length
 =====  ==============  ===============  ========  ======
-0      ``scan_in[0]``  ``scan_out[0]``  clk_core  517
-1      ``scan_in[1]``  ``scan_out[1]``  clk_core  517
-2      ``scan_in[2]``  ``scan_out[2]``  clk_core  517
-3      ``scan_in[3]``  ``scan_out[3]``  clk_core  517
-4      ``scan_in[4]``  ``scan_out[4]``  clk_core  517
-5      ``scan_in[5]``  ``scan_out[5]``  clk_core  517
-6      ``scan_in[6]``  ``scan_out[6]``  clk_core  518
-7      ``scan_in[7]``  ``scan_out[7]``  hclk      476
+0      ``scan_in[0]``  ``scan_out[0]``  clk_core  569
+1      ``scan_in[1]``  ``scan_out[1]``  clk_core  569
+2      ``scan_in[2]``  ``scan_out[2]``  clk_core  569
+3      ``scan_in[3]``  ``scan_out[3]``  clk_core  569
+4      ``scan_in[4]``  ``scan_out[4]``  clk_core  569
+5      ``scan_in[5]``  ``scan_out[5]``  clk_core  569
+6      ``scan_in[6]``  ``scan_out[6]``  clk_core  570
+7      ``scan_in[7]``  ``scan_out[7]``  hclk      477
 =====  ==============  ===============  ========  ======
 
 The scan flop of the kit has only an inverted output, so the chains invert. A
@@ -456,8 +455,8 @@ from it, with a clock tree of its own for the probe pipeline (FELIS-PPE
 Specification, section 10.4). Its pins, their order, the outline and the LEF
 abstract are those of releases 1.0 to 1.2 (the abstract byte-identical),
 its chains hold 517, 517, 517, 517, 517, 517, 518 and 476 flops as in
-release 1.2, and software sees release 1.2's registers. The timing models
-under ``views/`` are those of run r35, the ECO of the release's flow on the
+release 1.2, and software sees release 1.2's registers. Its timing models,
+under ``views/`` at its commit, are those of run r35, the ECO of the release's flow on the
 routed database of run r34 (``make signoff`` of the release's flow before
 the ECO mended hold inside the block), and the release run r36 (commit
 d8885aa) built them again byte for byte (FELIS-PPE Run Records, sections 37
@@ -503,7 +502,7 @@ Sign-off's power   58.33                       57.65
 =================  ==========================  ==========================
 
 The table below compares the timing models of release 1.2 with those of run
-r35, which views/ holds, in ps at the clock pin (``scripts/pin_table.py``): the worst setup at SS
+r35, release 1.3's, in ps at the clock pin (``scripts/pin_table.py``): the worst setup at SS
 and hold at FF of each group of inputs, the latest clock-to-output at SS and
 the earliest at FF of each group of outputs at its load (8 fF for the
 trigger, 4 fF for the others), the earlier of rise and fall, and the
@@ -543,8 +542,7 @@ costs setup toward the stop logic and gives hold. The resets' and AHB
 inputs' setup moved by up to 67 ps, in both directions, and their hold by up
 to 13 ps. Against run r34's models, r35's ECO moved only ``rst_core_n`` (6.5
 ps less setup at SS, 2.4 ps less hold at FF) and ``trig_over_budget`` (7.3
-ps earlier at SS, 2.1 ps at FF). Sections 2 and 3 give r35's insertion,
-resolved budgets and reference registers.
+ps earlier at SS, 2.1 ps at FF).
 
 11. Release 1.4
 ===============
@@ -553,66 +551,60 @@ Release 1.4 is the same block closed at a clk_core period of 800 ps, the
 1.25 GHz grade (FELIS-PPE Specification, section 13), and one layout serves
 both grades. Its pins, their order, the outline and the LEF abstract are
 those of releases 1.0 to 1.3, the abstract byte-identical, so a top level
-takes either grade without change. The timing models under ``views/`` are
-those of run r38, the first whole build of release 1.4's source (FELIS-PPE
-Run Records, section 43), which is not a release run. The figures below are
-r38's.
+takes either grade without change. Release 1.4 is not released. The timing
+models under ``views/`` and the figures of sections 2 and 3 are those of
+run r40 (section 1).
 
-The external port budgets are the same in picoseconds at both grades, so
-the resolved ``func`` budgets of the two grades differ only on the scan ports, ``scan_en``,
-``scan_mode`` and ``rst_core_n``, which take 40% of the period. The reference register at SS is
-``u_set_table.select_read[191]`` (late 316.3 ps, early 274.5 ps, mean 295.4 ps) and at FF ``u_set_table.g_pair_group.pair_read[324]``
-(191.9 and 167.1 ps). The resolved budgets are given below in ps.
+The external port budgets are the same in picoseconds at both grades, and
+the reference registers and their arrivals are those of section 3 at both.
+The resolved ``func`` budgets of the two grades therefore differ only on the
+scan ports, ``scan_en``, ``scan_mode`` and ``rst_core_n``, which take 40% of
+the period. Their values at the grade are given below in ps.
 
-=======================  ===  ======  ========  ========  ========  ========
-Ports                    Dir  Grade   SS -max   SS -min   FF -max   FF -min
-=======================  ===  ======  ========  ========  ========  ========
-``probe_*``              in   both    726.3     274.5     601.9     167.1
-``pred_*``, ``win_*``    out  both    48.7      -274.5    173.1     -167.1
-``trig_over_budget``     out  both    138.7     -274.5    263.1     -167.1
-``scan_in``, resets      in   1.1     679.9     274.5     555.5     167.1
-``scan_in``, resets      in   1.25    636.3     274.5     511.9     167.1
-``scan_out[0..6]``       out  1.1     47.3      -274.5    171.7     -167.1
-``scan_out[0..6]``       out  1.25    3.7       -274.5    128.1     -167.1
-=======================  ===  ======  ========  ========  ========  ========
+=======================  ===  ========  ========  ========  ========
+Ports                    Dir  SS -max   SS -min   FF -max   FF -min
+=======================  ===  ========  ========  ========  ========
+``scan_in``, resets      in   651.0     290.9     522.2     176.8
+``scan_out[0..6]``       out  -11.0     -290.9    117.8     -176.8
+=======================  ===  ========  ========  ========  ========
 
 The crossings are bounded at 909 ps in both modes at 1.1 GHz and at 800 ps
 in both modes at the grade, and the hand-off SDC files of each grade carry
-their own bound. Power on the workload at TT is 56.95 mW at 1.1 GHz and
-63.97 mW at 1.25 GHz, each with sign-off's charge for the memories (3.5 and
+their own bound. Power on the workload at TT is 57.00 mW at 1.1 GHz and
+64.03 mW at 1.25 GHz, each with sign-off's charge for the memories (3.5 and
 3.98 mW each), and the memory rows rest on the typical-only model. The
-block's worst static drop is 0.39% (2.75 mV) at 1.1 GHz.
+block's worst static drop is 0.40% (2.79 mV) at 1.1 GHz.
 
-The table below compares release 1.3's timing models with run r38's, in ps
+The table below compares release 1.3's timing models with run r40's, in ps
 at the clock pin (``scripts/pin_table.py``), as section 10's table does.
 
 =====================================  ===================  =============  =============
-Pins                                   Figure               Release 1.3    Run r38
+Pins                                   Figure               Release 1.3    Run r40
 =====================================  ===================  =============  =============
-``probe_*``                            setup, SS            -11.0          13.0
-``probe_*``                            hold, FF             133.2          131.9
-AHB inputs                             setup, SS            337.2          323.6
-AHB inputs                             hold, FF             45.2           43.2
-``rst_core_n``                         setup, SS            -118.7         -15.4
-``rst_core_n``                         hold, FF             146.9          144.5
-``hresetn``                            setup, SS            425.9          392.2
-``hresetn``                            hold, FF             36.3           38.2
-``pred_*``, ``win_*``                  output, latest SS    443.5          455.4
-``pred_*``, ``win_*``                  output, earliest FF  233.4          226.0
-``trig_over_budget``                   output, latest SS    476.3          433.3
-``trig_over_budget``                   output, earliest FF  269.1          247.4
-AHB outputs                            output, latest SS    279.1          295.3
-AHB outputs                            output, earliest FF  140.9          140.3
-clk_core insertion, SS                 earliest, latest     280.5, 354.5   249.8, 339.5
-clk_core insertion, FF                 earliest, latest     168.7, 226.0   155.3, 205.6
-hclk insertion, SS                     earliest, latest     124.3, 165.3   126.1, 159.6
-hclk insertion, FF                     earliest, latest     81.1, 112.9    82.4, 108.5
+``probe_*``                            setup, SS            -11.0          19.9
+``probe_*``                            hold, FF             133.2          131.8
+AHB inputs                             setup, SS            337.2          316.0
+AHB inputs                             hold, FF             45.2           47.1
+``rst_core_n``                         setup, SS            -118.7         59.4
+``rst_core_n``                         hold, FF             146.9          95.9
+``hresetn``                            setup, SS            425.9          379.5
+``hresetn``                            hold, FF             36.3           35.5
+``pred_*``, ``win_*``                  output, latest SS    443.5          502.5
+``pred_*``, ``win_*``                  output, earliest FF  233.4          220.1
+``trig_over_budget``                   output, latest SS    476.3          456.8
+``trig_over_budget``                   output, earliest FF  269.1          256.9
+AHB outputs                            output, latest SS    279.1          282.3
+AHB outputs                            output, earliest FF  140.9          143.9
+clk_core insertion, SS                 earliest, latest     280.5, 354.5   270.5, 344.3
+clk_core insertion, FF                 earliest, latest     168.7, 226.0   166.4, 211.5
+hclk insertion, SS                     earliest, latest     124.3, 165.3   128.8, 160.7
+hclk insertion, FF                     earliest, latest     81.1, 112.9    84.8, 108.7
 =====================================  ===================  =============  =============
 
-The clock insertion fell by 15 to 30 ps at SS and by 13 to 20 ps at FF, so a
-top balanced to release 1.3 sees the block's registers earlier. The probe
-inputs need 24 ps more setup at SS, the trigger leaves 43 ps earlier at SS
-and 22 ps earlier at FF, and the prediction and window outputs 12 ps later
-at SS. The reset and AHB inputs' setup moved by up to 103 ps, and every
-input's hold by under 3 ps.
-
+The clk_core insertion fell by about 10 ps at SS and by 2 to 15 ps at FF, so
+a top balanced to release 1.3 sees the block's registers slightly earlier.
+The probe inputs need 31 ps more setup at SS, the prediction and window
+outputs leave 59 ps later at SS and 13 ps earlier at FF, and the trigger 20
+ps earlier at SS and 12 ps earlier at FF. ``rst_core_n`` needs 178 ps more
+setup at SS and 51 ps less hold at FF, the other reset and AHB inputs moved
+by up to 46 ps of setup and 2 ps of hold.

@@ -144,6 +144,10 @@ weaknesses below are not misses.
   before was the distance from the leaf buffer that the tree stage chose to
   the memory's clock pin.
 - The memory figures rest on the typical-only fakeram model.
+- STATUS.error can read 1 after power-up, or after a commit met by both
+  resets, with no commit accepted since ``hresetn``. Releases 1.0 to 1.3
+  share the fault, which the source after them mends (FELIS-PPE Run
+  Records, section 46).
 
 1.5 Sign-off, own checks and run times
 --------------------------------------
