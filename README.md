@@ -4,79 +4,87 @@ FELIS-PPE is the power-prediction engine of the emulator compute chip: a flat
 ASAP7 hard macro that turns 128 probe toggle counts per clk_core cycle into a
 clamped 32-bit power prediction, accumulates it over a programmable window and
 raises an over-budget trigger 9 cycles after the sample, with seven 256x128
-SRAMs for the model-set table. Release 1.3 closed it at 1.1 GHz. Release 1.4
-closes the same block at 800 ps, the 1.25 GHz grade, and signs one layout off
-against the specification's limits at 1.1 GHz and against the grade's.
+SRAMs for the model-set table. Release 1.3 closed it at 1.1 GHz. The source
+on main is release 1.4's, which closes the same block at 800 ps, the 1.25 GHz
+grade, and signs one layout off against the specification's limits at 1.1 GHz
+and against the grade's. It also mends STATUS.error, which releases 1.0 to
+1.3 could set after `hresetn` with no commit accepted since. Release 1.4 is
+not released.
 
-![Routed layout of run r39, release 1.4's source at 800 ps](runs/route_r39.png)
+![Routed layout of run r40, the current source at 800 ps](runs/route_r40.png)
 
-*Routed layout of run r39, release 1.4's source closed at 800 ps (`make image`).*
+*Routed layout of run r40, the current source closed at 800 ps (`make image`).*
 
 ## Targets
 
 The block is built to the targets below (FELIS-PPE Specification, sections 2
 and 13). Setup is checked at SS and hold at FF, with 27 ps of setup and 8 ps
 of hold uncertainty on clk_core at both grades. Release 1.3's figures are
-those of its release run r36 (commit d8885aa) at 909 ps. Run r39 is
-`make signoff` of commit 05b5b4f from a fresh clone, restarted at the tree
-stage with 46ff12b, the latest whole build of release 1.4's source and not a
-release run (FELIS-PPE Run Records, sections 39 and 44).
+those of its release run r36 (commit d8885aa) at 909 ps. Run r40 is
+`make signoff` of commit f33ddac from a fresh clone, with the bench of
+ba69ca6 pulled in before its sign-off steps, and then `signoff run` of both
+configurations on its build with the views, figures and pending list of
+commit 9d31f9e. It is the layout of the current source and not a
+release run (FELIS-PPE Run Records, section 46).
 
-| Target | Specification (1.1 GHz) | 1.25 GHz grade | Release 1.3 (r36, d8885aa) | Run r39 (46ff12b) |
+| Target | Specification (1.1 GHz) | 1.25 GHz grade | Release 1.3 (r36, d8885aa) | Run r40 (f33ddac) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | PASS, and with --release | FAIL: port skew aim; views and records are r38's |
-| clk_core period; setup slack, SS, extracted | 909 ps; >= 0 | 800 ps; >= 0 | 909 ps; +15.1 ps | +115.6 ps at 909, +6.6 ps at 800 |
-| Hold slack, FF, func and shift | >= 0 | >= 0 | +8.4 ps | +10.1 ps |
-| Port registers from the mean clock arrival | <= 45.45 ps | <= 40 ps | 25.0 ps | clk_core 27.6 ps, hclk 32.5 ps |
-| Clock slew at register pins, TT | <= 60 ps | <= 60 ps | 44.3 ps | 43.9 ps |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | PASS, and with --release | PASS at both, with 9d31f9e's views and figures |
+| clk_core period; setup slack, SS, extracted | 909 ps; >= 0 | 800 ps; >= 0 | 909 ps; +15.1 ps | +116.0 ps at 909, +7.0 ps at 800 |
+| Hold slack, FF, func and shift | >= 0 | >= 0 | +8.4 ps | +10.3 ps |
+| Port registers from the mean clock arrival | <= 45.45 ps | <= 40 ps | 25.0 ps | clk_core 28.0 ps, hclk 19.4 ps |
+| Clock slew at register pins, TT | <= 60 ps | <= 60 ps | 44.3 ps | 37.5 ps |
 | Crossings and asynchronous inputs, max delay | 909 ps | 800 ps | met | met |
-| Accumulate loop with the clear, one leaf | >= 0 | >= 0 | +79.8 ps | +154.6 ps at 909, +45.6 ps at 800 |
+| Accumulate loop with the clear and the compare copy | >= 0 | >= 0 | +79.8 ps without the copy | +136.1 ps at 909, +27.1 ps at 800 |
 | Power of each fakeram_256x128 | 3.5 mW | 3.98 mW | 3.5 mW | both |
-| Static IR drop per rail | <= 3% | <= 3% | 0.47% | 0.38% (0.43% at 1.25 GHz) |
+| Static IR drop per rail | <= 3% | <= 3% | 0.47% | 0.40% |
 | Outline (locked goal) | <= 35,404 um2 | <= 35,404 um2 | 35,403 um2 | 35,403 um2 |
-| SLVT share | <= 28% of cells | <= 28% of cells | 13.9% | 14.2% |
+| SLVT share | <= 28% of cells | <= 28% of cells | 13.9% | 10.6% |
 | Probe to trigger latency | <= 15 cycles, constant | <= 15 cycles, constant | 9, constant | 9, constant |
 | Coverage and mutants | 90%, 85%, 70% | 90%, 85%, 70% | 100%, 100%, 96.7% | 100%, 100%, 93.3% |
 | DRC and LVS | clean | clean | clean | clean |
 
-Release 1.4's aims, on r39: hold at FF at least +8.0 ps (+10.1), port skew
-at most 30 ps (32.5 on an hclk port register, missed; r38: 24.5), each
-memory's clock buffer within 60 um of its driver and 20 um of its clock pin
-(41.7 and 3.0 um), SLVT within 28% (14.2%), cell area at most 7,200 um2
-(6,210.3), power at most 61.0 mW at 1.1 GHz (57.04; 64.07 mW at 1.25 GHz),
-and the loop at 800 ps at least +100 ps (+45.6, missed; best +93.1 in r38).
-The loop figure counts the window clear from `open`, which release 1.3's
-+257.7 ps left out. The clock check also finds memory M2 62 ps after the
-register mean, outside its 45 ps window.
+Release 1.4's aims, on r40: hold at FF at least +8.0 ps (+10.3), port skew
+at most 30 ps (28.0), each memory's clock within 45 ps of the register mean
+(all seven), SLVT within 28% (10.6%), cell area at most 7,200 um2 (6,226.3),
+power at most 61.0 mW at 1.1 GHz (57.00; 64.03 mW at 1.25 GHz), and the loop
+at 800 ps at least +100 ps (+27.1, missed). The loop figure counts every path
+from the energy registers, their compare copy `compare_energy` and the window
+state to the energy registers, the compare copy and the trigger registers.
+Runs before r40 left the compare copy out.
 
 ## Closed and open
 
 Closed: release 1.3 (d8885aa), signed off at 1.1 GHz by its release run r36
 (FELIS-PPE Release Notes, section 1; releases 1.0 to 1.2 in sections 2 to 4).
+On the current source: STATUS.error reads 0 from the `hresetn` reset edge
+until a commit accepted after it is refused or cancelled, which three bench
+runs check at power-up and on a commit met by both resets; the loop check
+counts the compare copy; the scan controls' exception states its true
+reason. Run r40 signs its layout off at both configurations.
 
-Open: release 1.4 is not released and not signed off. The grade is planned
-(FELIS-PPE Specification, section 13) and reviewed (FELIS-PPE Design Review,
-rows GR-1 to GR-5 and G-1 to G-6), the RTL is rebalanced within its nine
-stages, and setup closes at 800 ps. Run r39 mended r38's clock slew miss by
-moving the loop leaf's buffer to its registers' centroid. The loop aim (second
-attempt), M2's clock window and the port skew aim (first attempts) stand in
-signoff/pending with their figures and causes. views/ and runs/signoff.csv
-hold run r38's timing models and figures. The release run, `make signoff` of
-a release commit from a fresh clone with `--release` on both configurations,
-is still to be made.
+Open: release 1.4 is not released. The loop aim at 800 ps stands in
+signoff/pending with its figure and cause; the own clock check fails on it
+at the grade. The release run, `make signoff` of a release commit from a
+fresh clone with `--release` on both configurations, is not made. views/ and
+runs/signoff.csv hold run r40's timing models and figures. The tree stage's
+trial change r39t_tree.patch, which no build uses, applies to commit 46ff12b
+(FELIS-PPE Run Records, section 45).
 
-Known weaknesses (Release Notes, section 1.4; Run Records, sections 41 to 44):
+Known weaknesses (Release Notes, section 1.4; Run Records, sections 41 to 46):
 
-- The locked bench writes no CTRL bit 1 while STATUS.core_in_reset is 1 (FELIS-PPE Design Review, row E-5).
-- Mutants survive the locked bench (`u_window.energy[44]` stuck at 0, the fabric reset synchronizer's first stage, a clock gate's `scan_mode`), which cannot be changed for them.
+- The bench writes no CTRL bit 1 while STATUS.core_in_reset is 1 (FELIS-PPE Design Review, row E-5).
+- Mutants survive the bench (`u_window.energy[44]` stuck at 0, the fabric reset synchronizer's first stage, a clock gate's `scan_mode`). The lock no longer holds the bench, and no test has been added for them yet.
+- The power-up runs build the handshake's power-up state through the ports (a commit and a one-cycle `rst_core_n`), since the bench starts its registers at zero; they vary no other register.
+- A commit request still inside its synchronizer when `rst_core_n` ends is served after the reset, while the fabric reports it cancelled; Interface case 6 allows this (written completely or not at all), but the comment in `ppe_table_load` and Design Review row DR-01 say that such a request is never served.
 - The second workload seed counts for coverage and mutants except at a release; the memory figures rest on the typical-only fakeram model.
-- Setup at 800 ps keeps only +6.6 ps (r39) on the M1 paths.
+- Setup at 800 ps keeps only +7.0 ps (r40) on the M1 paths.
 
 ## Building a release
 
 The repository keeps no tags, so each release is built from its commit:
 
-    make signoff                              # release 1.4, on main
+    make signoff                              # the current source, on main
     git checkout d8885aa && make signoff      # release 1.3
     git checkout d70e321 && make signoff      # release 1.2
     git checkout 01f568d && make signoff      # release 1.1
