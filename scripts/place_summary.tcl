@@ -160,11 +160,13 @@ foreach stage $stages {
 # ----------------------------------------------------------------------------
 
 # Energy, compare-copy and window-open registers to the energy, compare-copy
-# and trigger registers, in one cycle: accumulate, clear and compare
-set energy  [get_cells {u_window.energy*}]
-set compare [get_cells {u_window.compare_energy*}]
-set trigger [get_cells {u_window.trig_over_budget* u_window.trig_out*}]
-set loop_start [concat $energy $compare [get_cells {u_window.open*}]]
+# and trigger registers, in one cycle: accumulate, clear and compare. The
+# sets are the clock check's.
+source $::env(PROJECT_DIR)/checks/clock_targets.tcl
+set energy  [get_cells $clock_target(loop_registers)]
+set compare [get_cells $clock_target(loop_compare)]
+set trigger [get_cells $clock_target(loop_trigger)]
+set loop_start [concat $energy $compare [get_cells $clock_target(loop_clear)]]
 set loop_end   [concat $energy $compare $trigger]
 set loop [find_timing_paths -from $loop_start -to $loop_end -corner slow -path_delay max]
 out ""
