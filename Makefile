@@ -48,7 +48,7 @@ STAGE_HOOKS := \
     2_4_floorplan_pdn.odb:flow/$(DESIGN)/pdn.tcl \
     3_3_place_gp.odb:flow/$(DESIGN)/place_scan.tcl,flow/lib/scan.tcl \
     3_4_place_resized.odb:flow/$(DESIGN)/place_repair.tcl \
-    4_1_cts.odb:flow/$(DESIGN)/cts_pre.tcl,flow/$(DESIGN)/cts_post.tcl,flow/lib/clock.tcl,flow/lib/channel.tcl,flow/lib/scan.tcl
+    4_1_cts.odb:flow/$(DESIGN)/cts_pre.tcl,flow/$(DESIGN)/cts_post.tcl,checks/clock_targets.tcl,flow/lib/clock.tcl,flow/lib/channel.tcl,flow/lib/scan.tcl
 
 prune:
 	@mkdir -p $(RESULTS)

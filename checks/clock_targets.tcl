@@ -22,6 +22,13 @@ set clock_target(loop_compare)               {u_window.compare_energy*}
 set clock_target(loop_clear)                 {u_window.open*}
 set clock_target(loop_trigger)               {u_window.trig_over_budget* u_window.trig_out*}
 
+# FELIS-PPE Specification, section 10.4: the loop's registers part on one
+# net at most four cells above their clock pins (a leaf, the gate's root and
+# the gate; a leaf and three heads), and lie within a few ps of each other
+set clock_target(loop_tree_cells)            4
+set clock_target(loop_skew_ps_slow)          15
+set clock_target(loop_skew_ps_fast)          15
+
 # Release 1.4's aim for the accumulate loop at SS, judged when clk_core runs
 # at the 1.25 GHz grade's period. Both grades time one layout, so at 1.1 GHz
 # the loop has 109 ps more, and there it is held to positive slack only.

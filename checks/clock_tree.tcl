@@ -130,6 +130,83 @@ foreach cell $energy {
 verdict loop_leaf [expr {[llength $energy] > 0 && [dict size $nets] == 1}] \
     "[llength $energy] energy registers on [dict size $nets] leaf nets ([join [dict keys $nets] {, }])"
 
+# Every register of the loop reaches one net within loop_tree_cells cells
+# above its clock pin, where the paths of launch and capture part: the nets
+# on each clock path from the pin up to the port, lowest first
+proc clock_path_nets {pin} {
+    set nets {}
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 64 && $net ne ""} {incr depth} {
+        lappend nets [get_full_name $net]
+        set driver ""
+        foreach term [get_pins -of_objects $net -filter "direction == output"] {
+            set driver [get_cells -of_objects $term]
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set input [get_pins -of_objects $driver -filter "direction == input && is_clock == 1"]
+        if {$input eq ""} {
+            set input [get_pins -of_objects $driver -filter "direction == input"]
+        }
+        if {[llength $input] != 1} {
+            break
+        }
+        set net [get_nets -of_objects $input]
+    }
+    return $nets
+}
+set loop_cells [concat $energy [get_cells $clock_target(loop_compare)] \
+    [get_cells $clock_target(loop_clear)] [get_cells $clock_target(loop_trigger)]]
+set paths {}
+foreach cell $loop_cells {
+    lappend paths [clock_path_nets [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
+}
+set parting ""
+set deepest ""
+if {[llength $paths]} {
+    foreach net [lindex $paths 0] {
+        set everywhere 1
+        foreach path $paths {
+            if {[lsearch -exact $path $net] < 0} {
+                set everywhere 0
+                break
+            }
+        }
+        if {$everywhere} {
+            set parting $net
+            break
+        }
+    }
+}
+if {$parting ne ""} {
+    set deepest 0
+    foreach path $paths {
+        set deepest [expr {max($deepest, [lsearch -exact $path $parting])}]
+    }
+}
+verdict loop_tree [expr {[llength $loop_cells] > 0 && $parting ne "" && $deepest <= $clock_target(loop_tree_cells)}] \
+    [format "%d loop registers part at %s, at most %s cells above them (at most %d)" [llength $loop_cells] \
+        [expr {$parting eq "" ? "no common net" : $parting}] [expr {$deepest eq "" ? "-" : $deepest}] \
+        $clock_target(loop_tree_cells)]
+
+# Late arrival over the loop's registers
+set arrivals {}
+foreach cell $loop_cells {
+    set latency [pin_latency [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
+    if {$latency ne ""} {
+        lappend arrivals $latency
+    }
+}
+if {[llength $arrivals] != [llength $loop_cells] || [llength $arrivals] == 0} {
+    verdict loop_skew 0 "[llength $arrivals] of [llength $loop_cells] loop registers clocked"
+} else {
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    verdict loop_skew [expr {$spread <= $clock_target(loop_skew_ps_$corner)}] \
+        [format "%.1f ps from the earliest to the latest loop register, %.1f to %.1f ps (at most %.0f)" $spread \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $clock_target(loop_skew_ps_$corner)]
+}
+
 # ----------------------------------------------------------------------------
 # Probe pipeline branches
 # ----------------------------------------------------------------------------

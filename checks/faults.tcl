@@ -400,6 +400,30 @@ switch $::env(FAULT) {
         puts "moved $moved compare registers to the port net"
     }
 
+    loop_state_off_tree {
+        # One copy of the window state clocked from the clk_core port net,
+        # so its clock path parts from the loop's at the port
+        set root [$block findNet clk_core]
+        set inst [$block findInst {u_window.open_copy[0]$_SDFFE_PP0P_}]
+        if {$inst eq "NULL"} {
+            error "no window state copy 0"
+        }
+        [$inst findITerm CLK] connect $root
+        puts "moved [$inst getName] to the port net"
+    }
+
+    loop_state_late {
+        # The state registers' leaf buffer made a delay cell, so the window
+        # state and trigger registers clock late while the loop keeps its
+        # shape
+        set leaf [$block findInst clkbuf_loop_state]
+        if {$leaf eq "NULL"} {
+            error "no clkbuf_loop_state"
+        }
+        $leaf swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+        puts "clkbuf_loop_state is now [[$leaf getMaster] getName]"
+    }
+
     loop_early_capture {
         # The upper half of the energy register clocked from the port net, so
         # the carry paths into it are captured a whole insertion delay early,

@@ -91,18 +91,32 @@ bridge_late_leaves $block clk_core 10 BUFx12f_ASAP7_75t_L
 bridge_late_gates $block clk_core 10 BUFx12f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
-# Accumulate loop on one leaf
+# Accumulate loop (FELIS-PPE Specification, sections 7 and 10.4)
 # ----------------------------------------------------------------------------
 
-# The energy registers launch and capture the single-cycle loop, so they
-# share one leaf buffer and see no skew between them.
-set loop_pins {}
-foreach inst [$block getInsts] {
-    if {[string match {u_window.energy*} [$inst getName]]} {
-        lappend loop_pins [$inst findITerm CLK]
-    }
-}
-join_one_leaf $block $loop_pins BUFx16f_ASAP7_75t_L
+# The loop launches and captures at the energy registers, the compare copy
+# and the window state, and the trigger registers capture its compare. Its
+# registers hang below one trunk buffer, whatever tree the builder had put
+# them on: the trunk drives the accumulate gate, whose root buffer drives a
+# leaf for the energy registers, one for the compare copy and one for the
+# gate's other registers, and a chain of three head buffers, whose leaf
+# takes the window state and trigger registers, clocked every cycle. Gate,
+# root and leaf (a BUFx16f with 48 registers) take about as long as three
+# heads and a small leaf, and the search over their masters brings the
+# state leaf within a few ps of the gated ones. The trunk lands the loop at
+# the mean of the other registers: later would take the time of the paths
+# out of the loop, earlier that of the paths into it, and the trigger
+# registers are port registers. Of the feeds that land it within 5 ps, the
+# one driven nearest the gate is taken, which keeps the trunk's wire short.
+source $::env(PROJECT_DIR)/checks/clock_targets.tcl
+loop_tree $block clk_core u_window.u_accumulate_gate.u_icg \
+    [dict create energy $clock_target(loop_registers) compare $clock_target(loop_compare)] \
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+    [concat $clock_target(loop_clear) $clock_target(loop_trigger)] 3 \
+    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+     BUFx12f_ASAP7_75t_L} \
+    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+    $trunk_masters 0 5
 
 # ----------------------------------------------------------------------------
 # Registers far out on trunk nets

@@ -273,99 +273,314 @@ proc hang_memories {block entries master_name clock reach tolerance repeater_rea
     }
 }
 
-# Moves every pin in pins onto the leaf net that already drives most of
-# them, or onto a leaf buffer of their own where that net is a trunk, and
-# sizes that leaf's buffer to master
-proc join_one_leaf {block pins master_name} {
-    set counts [dict create]
-    foreach pin $pins {
-        dict incr counts [[$pin getNet] getName]
-    }
-    set leaf_name ""
-    set most 0
-    dict for {name count} $counts {
-        if {$count > $most} {
-            set leaf_name $name
-            set most $count
-        }
-    }
-    set leaf [$block findNet $leaf_name]
-    # A net that also drives clock buffers is a trunk: the registers get a
-    # leaf buffer of their own on it, at their centroid, so that no later
-    # step splits them (the trunk sink buffers would take the registers far
-    # from its driver off it).
-    if {[drives_clock_buffers $leaf]} {
-        set sum_x 0
-        set sum_y 0
-        foreach pin $pins {
-            lassign [[$pin getInst] getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set buffer [odb::dbInst_create $block [find_master $master_name] clkbuf_loop_leaf]
-        $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-        $buffer setPlacementStatus PLACED
-        set own [odb::dbNet_create $block clknet_loop_leaf]
-        $own setSigType CLOCK
-        [$buffer findITerm A] connect $leaf
-        [$buffer findITerm Y] connect $own
-        puts "net $leaf_name also drives clock buffers: leaf buffer [$buffer getName] added on it"
-        set leaf $own
-        set leaf_name [$own getName]
-    }
-    foreach pin $pins {
-        if {[[$pin getNet] getName] ne $leaf_name} {
-            $pin disconnect
-            $pin connect $leaf
-        }
-    }
-    # Leaf buffers left without a load are removed
-    dict for {name count} $counts {
-        set net [$block findNet $name]
-        if {$name eq $leaf_name || [llength [$net getITerms]] > 1} {
+# ----------------------------------------------------------------------------
+# Accumulate loop (FELIS-PPE Specification, sections 7 and 10.4)
+# ----------------------------------------------------------------------------
+
+# Register clock pins below net, through buffers
+proc register_pins_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
             continue
         }
-        set empty [[$net getFirstOutput] getInst]
-        if {[string match BUF* [[$empty getMaster] getName]]} {
-            odb::dbInst_destroy $empty
-            odb::dbNet_destroy $net
+        set inst [$iterm getInst]
+        set pin [register_clock_pin $inst]
+        if {$pin ne "" && [$pin getId] == [$iterm getId]} {
+            lappend pins $pin
+        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} {
+                lappend pins {*}[register_pins_below $out]
+            }
         }
     }
+    return $pins
+}
 
-    # A leaf behind a clock gate with no buffer keeps its gate
-    set driver [[$leaf getFirstOutput] getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} {
-        puts "[llength $pins] pins on net $leaf_name of [$driver getName], not resized"
-        return
-    }
-    set master [find_master $master_name]
-    $driver swapMaster $master
-
-    # The leaf buffer moves to the centroid of all its clock pins. The
-    # registers of an adder's loop lie in a column beside it, often 40 um
-    # tall, and from a buffer at one end the far registers see a slew above
-    # sign-off's 60 ps limit at TT; from the centroid the longest wire is
-    # about half as long.
+# A leaf buffer named clkbuf_NAME of master at the centroid of pins, fed
+# from feed, which takes pins off their nets; returns the nets they left
+proc leaf_for_pins {block name pins master_name feed} {
     set sum_x 0
     set sum_y 0
-    set count 0
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-            incr count
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block [find_master $master_name] clkbuf_$name]
+    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set old [dict create]
+    foreach pin $pins {
+        dict set old [[$pin getNet] getName] 1
+        $pin disconnect
+        $pin connect $net
+    }
+    return [dict keys $old]
+}
+
+# Removes the tree left on the nets named in names once their registers
+# have moved: dummy loads, then buffers without a load, upwards
+proc prune_left {block names} {
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            prune_dummy_tree $net
+            prune_empty_buffers $net
         }
     }
-    lassign [$driver getLocation] old_x old_y
-    set new_x [expr {$sum_x / $count}]
-    set new_y [expr {$sum_y / $count}]
-    $driver setLocation $new_x $new_y
-    $driver setPlacementStatus PLACED
+}
+
+# The accumulate loop's clock. Its registers hang on leaves below one trunk
+# buffer, so that launch and capture part at the trunk's net, a few cells
+# above the registers, on every path of the loop, wherever the tree builder
+# had put them. The trunk net drives the clock gate gate_name and a chain of
+# head_stages head buffers beside it. The gate drives one root buffer of
+# root_master, and that root a leaf buffer of leaf_master for each group of
+# gated (a dict of leaf name to patterns), at its pins' centroid, and one
+# more, named rest, for the gate's other registers. The state registers
+# (state_patterns), clocked every cycle, get a leaf buffer below the heads,
+# which stand in for the gate and its root: the heads' master and that of
+# the state leaf are the pair that brings the state registers' mean arrival
+# nearest that of the gated loop registers. The trunk is then fed from the
+# register tree (loop_trunk), so that the loop's mean arrival lands offset
+# ps from the mean of the other registers of clock.
+proc loop_tree {block clock gate_name gated root_master leaf_master state_patterns head_stages
+                head_masters state_masters trunk_masters offset trunk_tolerance} {
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+        error "loop_tree: no clock gate $gate_name"
+    }
+    set gate_in [$gate findITerm CLK]
+    set gate_out [[$gate findITerm GCLK] getNet]
+    set loop_patterns $state_patterns
+    dict for {name patterns} $gated {
+        lappend loop_patterns {*}$patterns
+    }
+
+    # Feed nets, read before any change: the leaf of the register nearest
+    # the gate on the ungated tree outside the loop and up to seven nets
+    # above it, and the nets above the gate's own clock net
+    lassign [$gate getLocation] gate_x gate_y
+    set root [$block findNet $clock]
+    set nearest ""
+    foreach inst [$block getInsts] {
+        set pin [register_clock_pin $inst]
+        if {$pin eq "" || [in_group [$inst getName] $loop_patterns] || ![is_leaf_net [$pin getNet]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$nearest ne "" && $distance >= $nearest_distance} {
+            continue
+        }
+        if {![reaches_root_ungated [$pin getNet] $root]} {
+            continue
+        }
+        set nearest $pin
+        set nearest_distance $distance
+    }
+    if {$nearest eq ""} {
+        error "loop_tree: no register outside the loop on the ungated tree of $clock"
+    }
+    set feeds [list [[$nearest getNet] getName]]
+    foreach net [list [$nearest getNet] [$gate_in getNet]] {
+        for {set level 0} {$level < 7} {incr level} {
+            set driver [net_driver $net]
+            if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+            if {[net_driver $net] eq ""} {
+                break
+            }
+            if {[lsearch -exact $feeds [$net getName]] < 0} {
+                lappend feeds [$net getName]
+            }
+        }
+    }
+    puts "loop trunk feeds: $feeds"
+
+    # Gated leaves below a root buffer on the gate's output, and the gate's
+    # other registers
+    set below [register_pins_below $gate_out]
+    set gate_root [odb::dbInst_create $block [find_master $root_master] clkbuf_loop_gate_root]
+    $gate_root setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
+    $gate_root setPlacementStatus PLACED
+    set root_net [odb::dbNet_create $block clknet_loop_gate_root]
+    $root_net setSigType CLOCK
+    [$gate_root findITerm Y] connect $root_net
+    [$gate_root findITerm A] connect $gate_out
+    set old {}
+    set loop_gated {}
+    set taken [dict create]
+    dict for {name patterns} $gated {
+        set pins {}
+        foreach pin $below {
+            if {[in_group [[$pin getInst] getName] $patterns]} {
+                lappend pins $pin
+                dict set taken [$pin getId] 1
+            }
+        }
+        if {[llength $pins] == 0} {
+            error "loop_tree: no register of $patterns behind $gate_name"
+        }
+        lappend old {*}[leaf_for_pins $block loop_$name $pins $leaf_master $root_net]
+        lappend loop_gated {*}$pins
+        puts "loop leaf $name: [llength $pins] registers"
+    }
+    set rest {}
+    foreach pin $below {
+        if {![dict exists $taken [$pin getId]]} {
+            lappend rest $pin
+        }
+    }
+    if {[llength $rest]} {
+        lappend old {*}[leaf_for_pins $block loop_rest $rest $leaf_master $root_net]
+        puts "gate leaf rest: [llength $rest] registers"
+    }
+    prune_left $block $old
+    remove_dummy_loads $gate_out
+    prune_below_head $gate_out
+
+    # Trunk, beside the gate for now, driving the gate and the head
+    set trunk [odb::dbInst_create $block [find_master [lindex $trunk_masters 0]] clkbuf_loop_trunk]
+    $trunk setLocation $gate_x $gate_y
+    $trunk setPlacementStatus PLACED
+    set trunk_net [odb::dbNet_create $block clknet_loop_trunk]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm Y] connect $trunk_net
+    set former [$gate_in getNet]
+    $gate_in disconnect
+    if {$former ne "NULL"} {
+        prune_left $block [list [$former getName]]
+    }
+    $gate_in connect $trunk_net
+    place_trunk $block $trunk [lindex $feeds 0]
+
+    # State registers below the heads
+    set state {}
+    foreach inst [$block getInsts] {
+        if {[in_group [$inst getName] $state_patterns]} {
+            set pin [register_clock_pin $inst]
+            if {$pin ne ""} {
+                lappend state $pin
+            }
+        }
+    }
+    if {[llength $state] == 0} {
+        error "loop_tree: no register of $state_patterns"
+    }
+    set feed $trunk_net
+    set x $gate_x
+    for {set stage 0} {$stage < $head_stages} {incr stage} {
+        set head [odb::dbInst_create $block [find_master [lindex $head_masters 0]] clkbuf_loop_head_$stage]
+        set x [expr {$x - [[$head getMaster] getWidth]}]
+        $head setLocation $x $gate_y
+        $head setPlacementStatus PLACED
+        set head_net [odb::dbNet_create $block clknet_loop_head_$stage]
+        $head_net setSigType CLOCK
+        [$head findITerm A] connect $feed
+        [$head findITerm Y] connect $head_net
+        set feed $head_net
+    }
+    set old [leaf_for_pins $block loop_state $state [lindex $state_masters 0] $feed]
+    prune_left $block $old
+    puts "loop leaf state: [llength $state] registers below $head_stages head buffers"
+
+    match_state $block $head_stages $state $loop_gated $head_masters $state_masters
+    loop_trunk $block $gate $feeds $trunk_masters [concat $loop_gated $state] \
+        [list others_target $clock $loop_patterns $offset] $trunk_tolerance
+    match_state $block $head_stages $state $loop_gated $head_masters $state_masters
+    puts [format "loop arrival: gated %.1f ps, state %.1f ps, others %.1f ps" [mean_arrival $loop_gated] \
+        [mean_arrival $state] [others_target $clock $loop_patterns 0]]
+}
+
+# Sizes the loop's heads, all to one master, and its state leaf to the
+# pair of masters that brings the state registers' mean arrival nearest
+# that of the gated loop registers
+proc match_state {block head_stages state gated head_masters state_masters} {
+    set leaf [$block findInst clkbuf_loop_state]
+    set chosen ""
+    foreach head_master $head_masters {
+        for {set stage 0} {$stage < $head_stages} {incr stage} {
+            [$block findInst clkbuf_loop_head_$stage] swapMaster [find_master $head_master]
+        }
+        foreach state_master $state_masters {
+            $leaf swapMaster [find_master $state_master]
+            estimate_parasitics -placement
+            set error [expr {[mean_arrival $state] - [mean_arrival $gated]}]
+            puts [format "loop heads %s, state leaf %s: %+.1f ps" $head_master $state_master $error]
+            if {$chosen eq "" || abs($error) < abs($chosen_error)} {
+                set chosen [list $head_master $state_master]
+                set chosen_error $error
+            }
+        }
+    }
+    lassign $chosen head_master state_master
+    for {set stage 0} {$stage < $head_stages} {incr stage} {
+        [$block findInst clkbuf_loop_head_$stage] swapMaster [find_master $head_master]
+    }
+    $leaf swapMaster [find_master $state_master]
+    estimate_parasitics -placement
+    puts [format "loop heads %s, state leaf %s: state registers %+.1f ps from the gated loop registers" \
+        $head_master $state_master $chosen_error]
+}
+
+# Feeds the loop's trunk from one of feeds and sizes it to one of masters.
+# Of the pairs that bring the mean arrival at pins within tolerance ps of
+# the target that the command target gives, the one whose feed is driven
+# nearest the gate is taken, since the trunk stands beside that driver and
+# drives the wire to the gate; where none does, the nearest to the target.
+# A feed whose first master lands more than 40 ps off is not sized.
+proc loop_trunk {block gate feeds masters pins target tolerance} {
+    set trunk [$block findInst clkbuf_loop_trunk]
+    lassign [$gate getLocation] gate_x gate_y
     set units [$block getDbUnitsPerMicron]
-    puts [format "%d pins on leaf net %s, from %d leaf nets, driven by %s (%s), moved %.1f um to their centroid" \
-        [llength $pins] $leaf_name [dict size $counts] [$driver getName] $master_name \
-        [expr {(abs($new_x - $old_x) + abs($new_y - $old_y)) / double($units)}]]
+    set chosen ""
+    foreach feed_name $feeds {
+        set feed [$block findNet $feed_name]
+        if {$feed eq "NULL" || [net_driver $feed] eq ""} {
+            continue
+        }
+        lassign [[net_driver $feed] getLocation] x y
+        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($units)}]
+        place_trunk $block $trunk $feed_name
+        foreach master_name $masters {
+            $trunk swapMaster [find_master $master_name]
+            estimate_parasitics -placement
+            set arrival [mean_arrival $pins]
+            set aim [{*}$target]
+            set error [expr {abs($arrival - $aim)}]
+            puts [format "loop trunk on %s (%.0f um from the gate) as %s: %.1f ps, target %.1f" \
+                $feed_name $distance $master_name $arrival $aim]
+            set better [expr {$chosen eq ""
+                || ($error <= $tolerance && ($chosen_error > $tolerance || $distance < $chosen_distance))
+                || ($error > $tolerance && $chosen_error > $tolerance && $error < $chosen_error)}]
+            if {$better} {
+                set chosen [list $feed_name $master_name]
+                set chosen_error $error
+                set chosen_distance $distance
+            }
+            if {$error > 40} {
+                break
+            }
+        }
+    }
+    if {$chosen eq ""} {
+        error "loop_trunk: no feed net reaches the loop"
+    }
+    lassign $chosen feed_name master_name
+    place_trunk $block $trunk $feed_name
+    $trunk swapMaster [find_master $master_name]
+    estimate_parasitics -placement
+    puts [format "loop trunk fed from %s (%.0f um from the gate) as %s, %.1f ps off its target" \
+        $feed_name $chosen_distance $master_name $chosen_error]
 }
 
 # Late arrival of the clock pins of the registers whose names match each
