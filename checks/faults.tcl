@@ -19,6 +19,17 @@ proc first_inst {pattern} {
     error "no placed instance of $pattern"
 }
 
+# The register named name clocked from the clk_core port net
+proc clock_from_port {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no register $name"
+    }
+    [$inst findITerm CLK] connect [$block findNet clk_core]
+    puts "moved $name to the port net"
+}
+
 # Scan flop clocked straight from a port
 proc flop_on_port {port} {
     foreach inst [[ord::get_db_block] getInsts] {
@@ -374,12 +385,7 @@ switch $::env(FAULT) {
 
     loop_off_leaf {
         # One energy register clocked from the clk_core port net
-        set root [$block findNet clk_core]
-        set inst [$block findInst {u_window.energy\[47\]$_DFF_P_}]
-        if {$inst eq "NULL"} {
-            error "no energy register 47"
-        }
-        [$inst findITerm CLK] connect $root
+        clock_from_port {u_window.energy\[47\]$_DFF_P_}
     }
 
     loop_compare_early {
@@ -403,13 +409,7 @@ switch $::env(FAULT) {
     loop_state_off_tree {
         # One copy of the window state clocked from the clk_core port net,
         # so its clock path parts from the loop's at the port
-        set root [$block findNet clk_core]
-        set inst [$block findInst {u_window.open_copy[0]$_SDFFE_PP0P_}]
-        if {$inst eq "NULL"} {
-            error "no window state copy 0"
-        }
-        [$inst findITerm CLK] connect $root
-        puts "moved [$inst getName] to the port net"
+        clock_from_port {u_window.open_copy\[0\]$_SDFFE_PP0P_}
     }
 
     loop_state_late {

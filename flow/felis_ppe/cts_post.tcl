@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts_post.tcl           Memory clocks, loop leaf, port budgets and repair
+# cts_post.tcl           Memory clocks, loop tree, port budgets and repair
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_LIB_DIR)/clock.tcl

@@ -53,6 +53,31 @@ proc reaches_root_ungated {net root} {
     return 0
 }
 
+# Clock pin of the register nearest (x, y), in database units, that hangs
+# on the ungated tree of root and matches none of patterns, on a leaf net
+# where leaf_only is 1; "" where there is none
+proc nearest_ungated_register {block root patterns x y leaf_only} {
+    set nearest ""
+    foreach inst [$block getInsts] {
+        set pin [register_clock_pin $inst]
+        if {$pin eq "" || [in_group [$inst getName] $patterns]
+                || ($leaf_only && ![is_leaf_net [$pin getNet]])} {
+            continue
+        }
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$nearest ne "" && $distance >= $nearest_distance} {
+            continue
+        }
+        if {![reaches_root_ungated [$pin getNet] $root]} {
+            continue
+        }
+        set nearest $pin
+        set nearest_distance $distance
+    }
+    return $nearest
+}
+
 # Leaf nets of root that drive registers through buffers alone, each as
 # {net x y} at its driver; the probe pipeline's branches are left out
 proc free_leaves {block root} {
@@ -367,24 +392,7 @@ proc loop_tree {block clock gate_name gated root_master leaf_master state_patter
     # the gate on the ungated tree outside the loop and up to seven nets
     # above it, and the nets above the gate's own clock net
     lassign [$gate getLocation] gate_x gate_y
-    set root [$block findNet $clock]
-    set nearest ""
-    foreach inst [$block getInsts] {
-        set pin [register_clock_pin $inst]
-        if {$pin eq "" || [in_group [$inst getName] $loop_patterns] || ![is_leaf_net [$pin getNet]]} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-        if {$nearest ne "" && $distance >= $nearest_distance} {
-            continue
-        }
-        if {![reaches_root_ungated [$pin getNet] $root]} {
-            continue
-        }
-        set nearest $pin
-        set nearest_distance $distance
-    }
+    set nearest [nearest_ungated_register $block [$block findNet $clock] $loop_patterns $gate_x $gate_y 1]
     if {$nearest eq ""} {
         error "loop_tree: no register outside the loop on the ungated tree of $clock"
     }
@@ -901,24 +909,7 @@ proc probe_tree {block groups gates root_name branches master_name} {
     set strip_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set strip_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     set all_patterns [concat {*}[dict values $groups]]
-    set clock_root [$block findNet $root_name]
-    set nearest ""
-    foreach inst [$block getInsts] {
-        set pin [register_clock_pin $inst]
-        if {$pin eq "" || [in_group [$inst getName] $all_patterns]} {
-            continue
-        }
-        lassign [$inst getLocation] inst_x inst_y
-        set distance [expr {abs($inst_x - $strip_x) + abs($inst_y - $strip_y)}]
-        if {$nearest ne "" && $distance >= $nearest_distance} {
-            continue
-        }
-        if {![reaches_root_ungated [$pin getNet] $clock_root]} {
-            continue
-        }
-        set nearest $pin
-        set nearest_distance $distance
-    }
+    set nearest [nearest_ungated_register $block [$block findNet $root_name] $all_patterns $strip_x $strip_y 0]
     if {$nearest eq ""} {
         error "probe_tree: no register outside the probe groups on the ungated tree of $root_name"
     }
