@@ -264,16 +264,19 @@ the trigger must name the exact sample. Its structure is as follows.
 The rule that the loop implements is specified in FELIS-PPE Interface, section
 3.2. Window length and budget come from shadow registers in clk_core, loaded as
 the state machine starts (section 9). No multicycle path or other timing
-exception is allowed on the loop. The 48 energy registers, which launch and
-capture the accumulate, share one leaf buffer behind the accumulate clock
-gate, so that launch and capture share their whole clock path. That buffer
-stands at the centroid of its clock pins, since the registers lie in a column
-beside the adder and a buffer at one end leaves the far pins above the slew
-limit at TT. The compare copy (``compare_energy``, 48 registers) captures the
-same sum and launches the compare. It hangs on the accumulate gate's other
-leaves as the tree builder places them, not on the energy registers' leaf, so
-its paths see the skew between those leaves. The trigger register is clocked
-every cycle and so lies on the ungated tree. The loop's worst slack is
+exception is allowed on the loop. The loop's registers hang below one
+clock trunk of their own (section 10.4): the 48 energy registers, which
+launch and capture the accumulate, on one leaf buffer behind the accumulate
+clock gate; the compare copy (``compare_energy``, 48 registers), which
+captures the same sum and launches the compare, on a second leaf of the same
+size beside it; and the window state (``open`` and its four copies) and the
+trigger registers, which are clocked every cycle, on a leaf below three head
+buffers that stand in for the gate. Every clock path of the loop parts from
+the others at the trunk's net, at most four cells above its register, so
+the loop's skew comes from those cells and not from where the tree builder
+had placed the registers. Each leaf buffer stands at the centroid of its
+clock pins, since the registers lie in a column beside the adder and a
+buffer at one end leaves the far pins above the slew limit at TT. The loop's worst slack is
 reported on its own, over every path from the energy, compare copy and
 window-state registers to the energy, compare copy and trigger registers.
 
@@ -562,7 +565,7 @@ below), and their buffers take no feed of the register tree. The memory's
 25 fF pin
 then sits on a short wire, and the long wire from the tree carries only the
 buffer's input. Wide pipeline registers are gated through ``ppe_clock_gate``
-(section 4). The accumulate loop's energy registers share one leaf (section 7),
+(section 4). The accumulate loop's registers hang below a trunk of their own (section 7),
 and port registers are kept near the mean clock arrival. The tree is built with
 the parasitics of the layers that its wires use.
 
@@ -578,6 +581,7 @@ clk_core skew over all registers           150     130
 hclk insertion delay, latest register      350     250
 hclk skew over all registers               90      70
 Memory clock pin from the register mean    45      45
+Accumulate loop registers, spread          15      15
 =========================================  ======  ======
 
 Probe pipeline tree
@@ -746,6 +750,53 @@ Other paths and ports            158           180
 Total                            2,846         1,780
 Added by global route's repair   472           at most 100
 ===============================  ============  =============
+
+Accumulate loop tree
+~~~~~~~~~~~~~~~~~~~~
+
+The accumulate loop (section 7) launches and captures at the energy
+registers, the compare copy and the window state, and its compare is
+captured by the trigger registers. Up to release 1.4's run r40 only the
+energy registers shared a leaf. The window state and the trigger registers
+hung on ungated leaves and the compare copy on the accumulate gate's other
+leaves, wherever the tree builder put them, and the skew between those
+leaves went straight into the loop. From then on the tree stage builds the
+loop's clock itself, below one trunk buffer:
+
+=====================================  ===========  =====================================
+Registers                              Count        Clock path below the trunk's net
+=====================================  ===========  =====================================
+``energy``                             48           accumulate gate, its root buffer
+                                                    (BUFx12f), a BUFx16f leaf
+``compare_energy``                     48           the same gate and root, a second
+                                                    BUFx16f leaf
+The gate's other registers             27           the same gate and root, a third
+(``pred_value``)                                    BUFx16f leaf
+``open``, its four copies,             7            three head buffers beside the gate,
+``trig_over_budget``, ``trig_out``                  a leaf
+=====================================  ===========  =====================================
+
+Each leaf stands at the centroid of its clock pins. The builder's buffers
+and dummy loads that are left without a load are removed. The gate, its
+root and a leaf with 48 registers take about as long as three heads and a
+small leaf. The tree stage tries each head master from BUFx2 to BUFx12f
+(the three heads alike) with each state leaf master from BUFx2 to BUFx8,
+and keeps the pair that brings the state registers' mean arrival nearest
+that of the gated loop registers. The trunk then takes the feed and size
+that land the loop on the mean of the other clk_core registers, with
+placement estimates and the wire of M5. Later would take time from the
+paths out of the loop (to ``win_energy``) and earlier from those into it
+(from M3), and the trigger registers are port registers. The feeds are the
+nets above the gate's former clock net and above the leaf of the register
+nearest the gate. Of the feeds that land the loop within 5 ps, the one whose
+driver stands nearest the gate is taken, since the trunk stands beside that
+driver and drives the wire to the gate.
+
+Every clock path of the loop therefore parts from the others at the trunk's
+net, at most four cells above its register, and the clock check holds the
+spread of the loop's registers to 15 ps at SS and at FF (the table above).
+What the tree builder does elsewhere moves the loop's arrival as a whole,
+through the trunk's feed, and not its skew.
 
 10.5 Scan
 ---------
@@ -1082,7 +1133,7 @@ so its slack is the worst of the paths from the energy, compare copy and
 ``open`` registers to the energy, compare copy and trigger registers (section
 7). The accumulate path alone,
 +258 ps at 909 ps in release 1.3, keeps about +150 ps at 800 ps. The loop
-must keep at least +100 ps on one leaf.
+must keep at least +100 ps.
 
 13.4 Ports
 ----------
@@ -1148,7 +1199,7 @@ Aim                                                      Bound              Judg
 Sign-off of both configurations on one build             SIGNOFF PASS       both
 Hold slack at FF, func and shift                         at least +8.0 ps   both
 Port registers from the mean clock arrival               at most 30 ps      both
-Accumulate loop on one leaf                              at least +100 ps   1.25 GHz
+Accumulate loop below its own trunk                      at least +100 ps   1.25 GHz
 Hold buffers in the final database                       at most 2,000      both
 Hold buffers from global route's repair                  at most 100        both
 Memory clock buffer to its driver, and to the clock pin  60 um and 20 um    both
