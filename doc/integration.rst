@@ -12,9 +12,9 @@ eight emulation clusters. The views below are handed to the chip integration.
 also kept in the repository under ``views/``, where every whole sign-off run
 checks that the build gives them again. The LEF abstract is that of releases
 1.0 to 1.3, byte for byte. The timing models under ``views/`` are those of
-run r40, the build of the current source (FELIS-PPE Run Records, section
-46), which is not a release run, and the figures of sections 2 and 3 are
-r40's. Release 1.3's models are those of its commit, d8885aa (section 10).
+run r41, the build of the current source (FELIS-PPE Run Records, section
+47), which is not a release run, and the figures of sections 2 and 3 are
+r41's. Release 1.3's models are those of its commit, d8885aa (section 10).
 
 ===================  ======================  =================================  ==========================================
 View                 Target                  File                               Content
@@ -73,7 +73,7 @@ complete when it runs again. The block is timed
 with a ``BUFx8_ASAP7_75t_L`` driving each clock pin and a ``BUFx2_ASAP7_75t_L``
 driving every other input. Both clock pins are on the north edge, and the
 insertion delay of the block's trees is in its timing models. In the ``shift``
-mode both clocks run at 10 ns. The insertion delays of run r40, which built
+mode both clocks run at 10 ns. The insertion delays of run r41, which built
 the views under ``views/``, are given below, in ps from the clock pin without
 derates, for the top's balancing: the earliest and latest from the timing
 models, and the mean of the registers' late arrivals from the hand-off SDC
@@ -82,10 +82,10 @@ files, which the port budgets count from (section 3).
 =========  ======  ===============  ===============  ==========
 Clock      Corner  Earliest, rise   Latest, rise     Mean
 =========  ======  ===============  ===============  ==========
-clk_core   SS      270.5            344.3            310.9
-clk_core   FF      166.4            211.5            189.5
-hclk       SS      128.8            160.7            142.5
-hclk       FF      84.8             108.7            91.1
+clk_core   SS      265.2            343.0            308.6
+clk_core   FF      164.2            211.3            187.9
+hclk       SS      128.8            160.8            142.9
+hclk       FF      84.8             108.8            91.4
 =========  ======  ===============  ===============  ==========
 
 Each reset is asserted and released synchronously to its own clock, on an edge
@@ -138,7 +138,7 @@ mean. The hand-off SDC writes each budget as a delay from the clock edge at
 the block's clock pin: at an input the budget plus that register's late
 arrival (-max) or early arrival (-min), at an output the budget less them.
 The budgets of the ``func`` mode at 1.1 GHz and
-the delays they resolve to in run r40 are given below, in ps.
+the delays they resolve to in run r41 are given below, in ps.
 An input delay is the latest (-max) or earliest (-min) arrival at the pin after the
 clock edge at the clock pin, and an output delay the time that the chip's
 path from the pin takes beyond that edge. In ``shift`` every budget is 4,000
@@ -148,28 +148,28 @@ ps (-max) and 0 (-min), against the same registers.
 Ports                    Clock     Dir  Budget  Budget  SS -max   SS -min   FF -max   FF -min
                                         -max    -min
 =======================  ========  ===  ======  ======  ========  ========  ========  ========
-``probe_*``              clk_core  in   410     0       741.0     290.9     612.2     176.8
-``pred_*``, ``win_*``    clk_core  out  365     0       34.0      -290.9    162.8     -176.8
-``trig_over_budget``     clk_core  out  455     0       124.0     -290.9    252.8     -176.8
-``rst_core_n``           clk_core  in   363.6   0       694.6     290.9     565.8     176.8
-``scan_in[0..6]``        clk_core  in   363.6   0       694.6     290.9     565.8     176.8
-``scan_out[0..6]``       clk_core  out  363.6   0       32.6      -290.9    161.4     -176.8
-AHB inputs               hclk      in   1250    0       1403.8    131.2     1348.0    84.4
-AHB outputs              hclk      out  1250    0       1096.2    -131.2    1152.0    -84.4
-``hresetn``              hclk      in   1000    0       1153.8    131.2     1098.0    84.4
+``probe_*``              clk_core  in   410     0       739.2     288.0     609.6     176.1
+``pred_*``, ``win_*``    clk_core  out  365     0       35.8      -288.0    165.4     -176.1
+``trig_over_budget``     clk_core  out  455     0       125.8     -288.0    255.4     -176.1
+``rst_core_n``           clk_core  in   363.6   0       692.8     288.0     563.2     176.1
+``scan_in[0..6]``        clk_core  in   363.6   0       692.8     288.0     563.2     176.1
+``scan_out[0..6]``       clk_core  out  363.6   0       34.4      -288.0    164.0     -176.1
+AHB inputs               hclk      in   1250    0       1404.3    131.6     1348.0    84.8
+AHB outputs              hclk      out  1250    0       1095.7    -131.6    1152.0    -84.8
+``hresetn``              hclk      in   1000    0       1154.3    131.6     1098.0    84.8
 =======================  ========  ===  ======  ======  ========  ========  ========  ========
 
-The reference registers of run r40 are given below, with their late and
+The reference registers of run r41 are given below, with their late and
 early arrivals in ps, from which the table's delays follow.
 
-========  ======  =============================================  =====  =====
-Clock     Corner  Reference register                             Late   Early
-========  ======  =============================================  =====  =====
-clk_core  SS      ``u_table_load.acknowledge$_SDFFE_PP0P_/CLK``  331.0  290.9
-clk_core  FF      ``u_set_table.coef_read[851]$_DFF_P_/CLK``     202.2  176.8
-hclk      SS      ``u_ahb_regs.commit_data[100]$_DFFE_PP_/CLK``  153.8  131.2
-hclk      FF      ``u_ahb_regs.commit_data[105]$_DFFE_PP_/CLK``  98.0   84.4
-========  ======  =============================================  =====  =====
+========  ======  ====================================================  =====  =====
+Clock     Corner  Reference register                                    Late   Early
+========  ======  ====================================================  =====  =====
+clk_core  SS      ``u_probe_in.p0_count[101]$_DFF_P_/CLK``              329.2  288.0
+clk_core  FF      ``u_table_load.u_request_sync.data_out$_DFF_P_/CLK``  199.6  176.1
+hclk      SS      ``u_ahb_regs.commit_data[100]$_DFFE_PP_/CLK``         154.3  131.6
+hclk      FF      ``u_ahb_regs.table_data[14]$_SDFFE_PN0P_/CLK``        98.0   84.8
+========  ======  ====================================================  =====  =====
 
 The pins, their sides and positions and the abstract are those of release
 1.0 (commit 6fb659c). The floorplan inside changed, so the timing models
@@ -276,9 +276,9 @@ abstract.
 
 VDD and VSS are the M9 straps of the block's mesh, which are its supply pins,
 and the chip grid joins them there. Signals of the block use M1 to M7 only, and
-M8 and M9 carry its supply. The power of run r40 at 1.1 GHz on the
+M8 and M9 carry its supply. The power of run r41 at 1.1 GHz on the
 testbench's sustained workload at TT is given below (FELIS-PPE Run Records,
-section 46, splits it by group, and section 11 gives it at the grade). Each
+section 47, splits it by group, and section 11 gives it at the grade). Each
 memory counts
 what its Liberty model gives plus the specification's 3.5 mW, so the total is
 an upper bound.
@@ -287,12 +287,12 @@ an upper bound.
 Item                                        Power
 ==========================================  ==========
 Memories, seven, each with 3.5 mW added     46.2 mW
-Logic, registers and clock trees            10.8 mW
+Logic, registers and clock trees            10.7 mW
 Total                                       57.0 mW
 ==========================================  ==========
 
 The block's own static drop, from its M9 pins, is held to 3% per rail by
-FELIS-PPE Specification, section 10.3. Run r40 gives the
+FELIS-PPE Specification, section 10.3. Run r41 gives the
 figures below, and the rest of the 3% is the share that the block leaves to the chip's drop
 down to those pins.
 
@@ -313,7 +313,7 @@ with both clocks at 10 ns in shift. ``scan_mode`` holds both internal resets
 inactive and opens every clock gate. ``hresetn`` still acts directly on the
 hclk registers, so the tester keeps it at 1 unless a pattern drives it. In
 functional operation ``scan_mode`` and ``scan_en`` are held at 0. The chains
-of run r40 are given below. Each chain is ordered by clock leaf after the
+of run r41 are given below. Each chain is ordered by clock leaf after the
 clock tree is built, so the order of its flops is that of the file
 ``scan_chains_leaf.txt`` that the build writes beside its databases, and it
 changes with any new layout.
@@ -553,7 +553,7 @@ both grades. Its pins, their order, the outline and the LEF abstract are
 those of releases 1.0 to 1.3, the abstract byte-identical, so a top level
 takes either grade without change. Release 1.4 is not released. The timing
 models under ``views/`` and the figures of sections 2 and 3 are those of
-run r40 (section 1).
+run r41 (section 1).
 
 The external port budgets are the same in picoseconds at both grades, and
 the reference registers and their arrivals are those of section 3 at both.
@@ -564,47 +564,47 @@ the period. Their values at the grade are given below in ps.
 =======================  ===  ========  ========  ========  ========
 Ports                    Dir  SS -max   SS -min   FF -max   FF -min
 =======================  ===  ========  ========  ========  ========
-``scan_in``, resets      in   651.0     290.9     522.2     176.8
-``scan_out[0..6]``       out  -11.0     -290.9    117.8     -176.8
+``scan_in``, resets      in   649.2     288.0     519.6     176.1
+``scan_out[0..6]``       out  -9.2      -288.0    120.4     -176.1
 =======================  ===  ========  ========  ========  ========
 
 The crossings are bounded at 909 ps in both modes at 1.1 GHz and at 800 ps
 in both modes at the grade, and the hand-off SDC files of each grade carry
-their own bound. Power on the workload at TT is 57.00 mW at 1.1 GHz and
-64.03 mW at 1.25 GHz, each with sign-off's charge for the memories (3.5 and
+their own bound. Power on the workload at TT is 56.97 mW at 1.1 GHz and
+64.00 mW at 1.25 GHz, each with sign-off's charge for the memories (3.5 and
 3.98 mW each), and the memory rows rest on the typical-only model. The
 block's worst static drop is 0.40% (2.79 mV) at 1.1 GHz.
 
-The table below compares release 1.3's timing models with run r40's, in ps
+The table below compares release 1.3's timing models with run r41's, in ps
 at the clock pin (``scripts/pin_table.py``), as section 10's table does.
 
 =====================================  ===================  =============  =============
-Pins                                   Figure               Release 1.3    Run r40
+Pins                                   Figure               Release 1.3    Run r41
 =====================================  ===================  =============  =============
-``probe_*``                            setup, SS            -11.0          19.9
-``probe_*``                            hold, FF             133.2          131.8
-AHB inputs                             setup, SS            337.2          316.0
-AHB inputs                             hold, FF             45.2           47.1
-``rst_core_n``                         setup, SS            -118.7         59.4
-``rst_core_n``                         hold, FF             146.9          95.9
-``hresetn``                            setup, SS            425.9          379.5
-``hresetn``                            hold, FF             36.3           35.5
-``pred_*``, ``win_*``                  output, latest SS    443.5          502.5
-``pred_*``, ``win_*``                  output, earliest FF  233.4          220.1
-``trig_over_budget``                   output, latest SS    476.3          456.8
-``trig_over_budget``                   output, earliest FF  269.1          256.9
-AHB outputs                            output, latest SS    279.1          282.3
-AHB outputs                            output, earliest FF  140.9          143.9
-clk_core insertion, SS                 earliest, latest     280.5, 354.5   270.5, 344.3
-clk_core insertion, FF                 earliest, latest     168.7, 226.0   166.4, 211.5
-hclk insertion, SS                     earliest, latest     124.3, 165.3   128.8, 160.7
-hclk insertion, FF                     earliest, latest     81.1, 112.9    84.8, 108.7
+``probe_*``                            setup, SS            -11.0          19.5
+``probe_*``                            hold, FF             133.2          130.1
+AHB inputs                             setup, SS            337.2          315.5
+AHB inputs                             hold, FF             45.2           47.6
+``rst_core_n``                         setup, SS            -118.7         59.8
+``rst_core_n``                         hold, FF             146.9          96.8
+``hresetn``                            setup, SS            425.9          376.9
+``hresetn``                            hold, FF             36.3           36.3
+``pred_*``, ``win_*``                  output, latest SS    443.5          503.4
+``pred_*``, ``win_*``                  output, earliest FF  233.4          218.5
+``trig_over_budget``                   output, latest SS    476.3          461.6
+``trig_over_budget``                   output, earliest FF  269.1          255.1
+AHB outputs                            output, latest SS    279.1          282.8
+AHB outputs                            output, earliest FF  140.9          144.2
+clk_core insertion, SS                 earliest, latest     280.5, 354.5   265.2, 343.0
+clk_core insertion, FF                 earliest, latest     168.7, 226.0   164.2, 211.3
+hclk insertion, SS                     earliest, latest     124.3, 165.3   128.8, 160.8
+hclk insertion, FF                     earliest, latest     81.1, 112.9    84.8, 108.8
 =====================================  ===================  =============  =============
 
-The clk_core insertion fell by about 10 ps at SS and by 2 to 15 ps at FF, so
-a top balanced to release 1.3 sees the block's registers slightly earlier.
-The probe inputs need 31 ps more setup at SS, the prediction and window
-outputs leave 59 ps later at SS and 13 ps earlier at FF, and the trigger 20
-ps earlier at SS and 12 ps earlier at FF. ``rst_core_n`` needs 178 ps more
-setup at SS and 51 ps less hold at FF, the other reset and AHB inputs moved
-by up to 46 ps of setup and 2 ps of hold.
+The clk_core insertion fell by 11 to 15 ps at SS and by 4 to 15 ps at FF,
+so a top balanced to release 1.3 sees the block's registers slightly
+earlier. The probe inputs need 30.5 ps more setup at SS, the prediction and
+window outputs leave 60 ps later at SS and 15 ps earlier at FF, and the
+trigger 15 ps earlier at SS and 14 ps earlier at FF. ``rst_core_n`` needs
+179 ps more setup at SS and 50 ps less hold at FF, the other reset and AHB
+inputs moved by up to 49 ps of setup and 2.4 ps of hold.

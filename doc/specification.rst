@@ -756,12 +756,10 @@ Accumulate loop tree
 
 The accumulate loop (section 7) launches and captures at the energy
 registers, the compare copy and the window state, and its compare is
-captured by the trigger registers. Up to release 1.4's run r40 only the
-energy registers shared a leaf. The window state and the trigger registers
-hung on ungated leaves and the compare copy on the accumulate gate's other
-leaves, wherever the tree builder put them, and the skew between those
-leaves went straight into the loop. From then on the tree stage builds the
-loop's clock itself, below one trunk buffer:
+captured by the trigger registers. Any skew between their leaves goes
+straight into the loop, so the tree stage builds the loop's clock itself,
+below one trunk buffer, whatever leaves the tree builder had given those
+registers:
 
 =====================================  ===========  =====================================
 Registers                              Count        Clock path below the trunk's net

@@ -8,50 +8,53 @@ SRAMs for the model-set table. Release 1.3 closed it at 1.1 GHz. The source
 on main is release 1.4's, which closes the same block at 800 ps, the 1.25 GHz
 grade, and signs one layout off against the specification's limits at 1.1 GHz
 and against the grade's. It also mends STATUS.error, which releases 1.0 to
-1.3 could set after `hresetn` with no commit accepted since. Release 1.4 is
-not released.
+1.3 could set after `hresetn` with no commit accepted since, and hangs the
+accumulate loop's registers below one clock trunk of their own. Release 1.4
+is not released.
 
-![Routed layout of run r40, the current source at 800 ps](runs/route_r40.png)
+![Routed layout of run r41, the current source at 800 ps](runs/route_r41.png)
 
-*Routed layout of run r40, the current source closed at 800 ps (`make image`).*
+*Routed layout of run r41, the current source closed at 800 ps (`make image`).*
 
 ## Targets
 
 The block is built to the targets below (FELIS-PPE Specification, sections 2
 and 13). Setup is checked at SS and hold at FF, with 27 ps of setup and 8 ps
 of hold uncertainty on clk_core at both grades. Release 1.3's figures are
-those of its release run r36 (commit d8885aa) at 909 ps. Run r40 is
-`make signoff` of commit f33ddac from a fresh clone, with the bench of
-ba69ca6 pulled in before its sign-off steps, and then `signoff run` of both
-configurations on its build with the views, figures and pending list of
-commit 9d31f9e. It is the layout of the current source and not a
-release run (FELIS-PPE Run Records, section 46).
+those of its release run r36 (commit d8885aa) at 909 ps. Run r41 is
+`make signoff` of commit 9b1ba56 from a fresh clone, with checks/faults.tcl
+of 66f3ad3 pulled in before its sign-off steps, and then `signoff run` of
+both configurations on its build with the views, figures and pending list
+of commit a4d8ea8. It is the layout of the current source and not a
+release run (FELIS-PPE Run Records, section 47).
 
-| Target | Specification (1.1 GHz) | 1.25 GHz grade | Release 1.3 (r36, d8885aa) | Run r40 (f33ddac) |
+| Target | Specification (1.1 GHz) | 1.25 GHz grade | Release 1.3 (r36, d8885aa) | Run r41 (9b1ba56) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | PASS, and with --release | PASS at both, with 9d31f9e's views and figures |
-| clk_core period; setup slack, SS, extracted | 909 ps; >= 0 | 800 ps; >= 0 | 909 ps; +15.1 ps | +116.0 ps at 909, +7.0 ps at 800 |
-| Hold slack, FF, func and shift | >= 0 | >= 0 | +8.4 ps | +10.3 ps |
-| Port registers from the mean clock arrival | <= 45.45 ps | <= 40 ps | 25.0 ps | clk_core 28.0 ps, hclk 19.4 ps |
-| Clock slew at register pins, TT | <= 60 ps | <= 60 ps | 44.3 ps | 37.5 ps |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | PASS, and with --release | PASS at both, with a4d8ea8's views and figures |
+| clk_core period; setup slack, SS, extracted | 909 ps; >= 0 | 800 ps; >= 0 | 909 ps; +15.1 ps | +112.6 ps at 909, +3.6 ps at 800 |
+| Hold slack, FF, func and shift | >= 0 | >= 0 | +8.4 ps | +9.4 ps |
+| Port registers from the mean clock arrival | <= 45.45 ps | <= 40 ps | 25.0 ps | clk_core 28.5 ps, hclk 19.1 ps |
+| Clock slew at register pins, TT | <= 60 ps | <= 60 ps | 44.3 ps | 45.0 ps |
 | Crossings and asynchronous inputs, max delay | 909 ps | 800 ps | met | met |
-| Accumulate loop with the clear and the compare copy | >= 0 | >= 0 | +79.8 ps without the copy | +136.1 ps at 909, +27.1 ps at 800 |
+| Accumulate loop with the clear and the compare copy | >= 0 | >= 0 | +79.8 ps without the copy | +197.7 ps at 909, +88.7 ps at 800 |
 | Power of each fakeram_256x128 | 3.5 mW | 3.98 mW | 3.5 mW | both |
-| Static IR drop per rail | <= 3% | <= 3% | 0.47% | 0.40% |
+| Static IR drop per rail | <= 3% | <= 3% | 0.47% | 0.40%, 0.45% at 800 |
 | Outline (locked goal) | <= 35,404 um2 | <= 35,404 um2 | 35,403 um2 | 35,403 um2 |
 | SLVT share | <= 28% of cells | <= 28% of cells | 13.9% | 10.6% |
 | Probe to trigger latency | <= 15 cycles, constant | <= 15 cycles, constant | 9, constant | 9, constant |
 | Coverage and mutants | 90%, 85%, 70% | 90%, 85%, 70% | 100%, 100%, 96.7% | 100%, 100%, 93.3% |
 | DRC and LVS | clean | clean | clean | clean |
 
-Release 1.4's aims, on r40: hold at FF at least +8.0 ps (+10.3), port skew
-at most 30 ps (28.0), each memory's clock within 45 ps of the register mean
-(all seven), SLVT within 28% (10.6%), cell area at most 7,200 um2 (6,226.3),
-power at most 61.0 mW at 1.1 GHz (57.00; 64.03 mW at 1.25 GHz), and the loop
-at 800 ps at least +100 ps (+27.1, missed). The loop figure counts every path
-from the energy registers, their compare copy `compare_energy` and the window
-state to the energy registers, the compare copy and the trigger registers.
-Runs before r40 left the compare copy out.
+Release 1.4's aims, on r41: hold at FF at least +8.0 ps (+9.4), port skew
+at most 30 ps (28.5), each memory's clock within 45 ps of the register mean
+(all seven), SLVT within 28% (10.6%), cell area at most 7,200 um2 (6,221.1),
+power at most 61.0 mW at 1.1 GHz (56.97; 64.00 mW at 1.25 GHz), and the loop
+at 800 ps at least +100 ps (+88.7, missed; at 909 ps +197.7). The loop figure
+is the own clock check's, over every path from the energy registers, their
+compare copy `compare_energy` and the window state to the energy registers,
+the compare copy and the trigger registers. Those 103 registers hang below
+one clock trunk, part from each other at most four cells above their pins
+and lie within 12.2 ps of each other at SS (at most 15).
 
 ## Closed and open
 
@@ -61,24 +64,28 @@ On the current source: STATUS.error reads 0 from the `hresetn` reset edge
 until a commit accepted after it is refused or cancelled, which three bench
 runs check at power-up and on a commit met by both resets; the loop check
 counts the compare copy; the scan controls' exception states its true
-reason. Run r40 signs its layout off at both configurations.
+reason; the accumulate loop's registers hang below one clock trunk built by
+the tree stage, so their skew no longer follows where the tree builder put
+them, and the clock check holds that shape and their spread. Run r41 signs
+its layout off at both configurations.
 
 Open: release 1.4 is not released. The loop aim at 800 ps stands in
 signoff/pending with its figure and cause; the own clock check fails on it
 at the grade. The release run, `make signoff` of a release commit from a
 fresh clone with `--release` on both configurations, is not made. views/ and
-runs/signoff.csv hold run r40's timing models and figures. The tree stage's
-trial change r39t_tree.patch, which no build uses, applies to commit 46ff12b
-(FELIS-PPE Run Records, section 45).
+runs/signoff.csv hold run r41's timing models and figures. The tree stage's
+trial change r39t_tree.patch, which no build or CI step uses, applies to
+commit 46ff12b (FELIS-PPE Run Records, section 45).
 
-Known weaknesses (Release Notes, section 1.4; Run Records, sections 41 to 46):
+Known weaknesses (Release Notes, section 1.4; Run Records, sections 41 to 47):
 
 - The bench writes no CTRL bit 1 while STATUS.core_in_reset is 1 (FELIS-PPE Design Review, row E-5).
 - Mutants survive the bench (`u_window.energy[44]` stuck at 0, the fabric reset synchronizer's first stage, a clock gate's `scan_mode`). The lock no longer holds the bench, and no test has been added for them yet.
 - The power-up runs build the handshake's power-up state through the ports (a commit and a one-cycle `rst_core_n`), since the bench starts its registers at zero; they vary no other register.
 - A commit request still inside its synchronizer when `rst_core_n` ends is served after the reset, while the fabric reports it cancelled; Interface case 6 allows this (written completely or not at all), but the comment in `ppe_table_load` and Design Review row DR-01 say that such a request is never served.
 - The second workload seed counts for coverage and mutants except at a release; the memory figures rest on the typical-only fakeram model.
-- Setup at 800 ps keeps only +7.0 ps (r40) on the M1 paths.
+- Setup at 800 ps keeps only +3.6 ps (r41) on the M1 paths, and hold at FF +9.4 ps against the aim of +8.0.
+- The loop's registers lie 12.2 ps apart at SS and 13.1 ps at FF after extraction (r41), against 6.3 ps at the tree stage's estimate and a limit of 15 ps; the compare copy's BUFx16f leaf with 48 pins sets the clock slew, 45.0 ps at TT.
 
 ## Building a release
 
