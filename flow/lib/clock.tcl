@@ -558,15 +558,8 @@ proc loop_trunk {block gate feeds masters pins target tolerance} {
         }
         lassign [[net_driver $feed] getLocation] x y
         set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($units)}]
-        place_trunk $block $trunk $feed_name
-        foreach master_name $masters {
-            $trunk swapMaster [find_master $master_name]
-            estimate_parasitics -placement
-            set arrival [mean_arrival $pins]
-            set aim [{*}$target]
-            set error [expr {abs($arrival - $aim)}]
-            puts [format "loop trunk on %s (%.0f um from the gate) as %s: %.1f ps, target %.1f" \
-                $feed_name $distance $master_name $arrival $aim]
+        foreach trial [trunk_trials $block $trunk $feed_name $masters $pins $target] {
+            lassign $trial master_name error
             set better [expr {$chosen eq ""
                 || ($error <= $tolerance && ($chosen_error > $tolerance || $distance < $chosen_distance))
                 || ($error > $tolerance && $chosen_error > $tolerance && $error < $chosen_error)}]
@@ -575,18 +568,13 @@ proc loop_trunk {block gate feeds masters pins target tolerance} {
                 set chosen_error $error
                 set chosen_distance $distance
             }
-            if {$error > 40} {
-                break
-            }
         }
     }
     if {$chosen eq ""} {
         error "loop_trunk: no feed net reaches the loop"
     }
     lassign $chosen feed_name master_name
-    place_trunk $block $trunk $feed_name
-    $trunk swapMaster [find_master $master_name]
-    estimate_parasitics -placement
+    set_trunk $block $trunk $feed_name $master_name
     puts [format "loop trunk fed from %s (%.0f um from the gate) as %s, %.1f ps off its target" \
         $feed_name $chosen_distance $master_name $chosen_error]
 }
@@ -995,6 +983,39 @@ proc pins_target {pins offset} {
     return [expr {[mean_arrival $pins] + $offset}]
 }
 
+# Puts trunk beside the driver of the net named feed_name, fed from it, and
+# sizes it to each of masters in turn, measuring the mean arrival at pins
+# against the target that the command target gives, until one lands more
+# than 40 ps off. Returns {master error early} for each master measured,
+# with early 1 where the arrival lies before the target.
+proc trunk_trials {block trunk feed_name masters pins target} {
+    place_trunk $block $trunk $feed_name
+    set trials {}
+    foreach master_name $masters {
+        $trunk swapMaster [find_master $master_name]
+        estimate_parasitics -placement
+        set arrival [mean_arrival $pins]
+        if {$arrival eq ""} {
+            break
+        }
+        set aim [{*}$target]
+        set error [expr {abs($arrival - $aim)}]
+        puts [format "%s on %s as %s: %.1f ps, target %.1f" [$trunk getName] $feed_name $master_name $arrival $aim]
+        lappend trials [list $master_name $error [expr {$arrival < $aim}]]
+        if {$error > 40} {
+            break
+        }
+    }
+    return $trials
+}
+
+# Feeds trunk from the net named feed_name and sizes it to master_name
+proc set_trunk {block trunk feed_name master_name} {
+    place_trunk $block $trunk $feed_name
+    $trunk swapMaster [find_master $master_name]
+    estimate_parasitics -placement
+}
+
 # Feeds a trunk buffer from one of feeds and sizes it to one of masters,
 # whichever pair brings the mean arrival at pins nearest the target that
 # the command target gives. The feeds run from the latest net to the
@@ -1011,26 +1032,14 @@ proc feed_trunk {block trunk_name feeds masters pins target} {
         if {[$block findNet $feed_name] eq "NULL" || [net_driver [$block findNet $feed_name]] eq ""} {
             continue
         }
-        place_trunk $block $trunk $feed_name
         set early 0
-        foreach master_name $masters {
-            $trunk swapMaster [find_master $master_name]
-            estimate_parasitics -placement
-            set arrival [mean_arrival $pins]
-            if {$arrival eq ""} {
-                break
-            }
-            set aim [{*}$target]
-            set error [expr {abs($arrival - $aim)}]
-            puts [format "%s on %s as %s: %.1f ps, target %.1f" $trunk_name $feed_name $master_name $arrival $aim]
+        foreach trial [trunk_trials $block $trunk $feed_name $masters $pins $target] {
+            lassign $trial master_name error before
             if {$chosen eq "" || $error < $chosen_error} {
                 set chosen [list $feed_name $master_name]
                 set chosen_error $error
             }
-            if {$error > 40} {
-                set early [expr {$arrival < $aim}]
-                break
-            }
+            set early [expr {$error > 40 && $before}]
         }
         if {$early} {
             break
@@ -1040,9 +1049,7 @@ proc feed_trunk {block trunk_name feeds masters pins target} {
         error "feed_trunk: no feed net reaches the registers of $trunk_name"
     }
     lassign $chosen feed_name master_name
-    place_trunk $block $trunk $feed_name
-    $trunk swapMaster [find_master $master_name]
-    estimate_parasitics -placement
+    set_trunk $block $trunk $feed_name $master_name
     puts [format "%s fed from %s as %s, %.1f ps off its target" $trunk_name $feed_name $master_name $chosen_error]
 }
 
