@@ -117,8 +117,8 @@ and gives an empty HOME a folder of its own. It runs the model tests, the
 lock, design and bench of both configurations (coverage and mutants at
 1.1 GHz) beside the flow through detailed placement at 800 ps, then the
 placed database's checks and `signoff run --early` of both configurations.
-On a fresh clone of 3c41948, with an empty HOME and nothing else running,
-it passed 11 steps in 649 s.
+On a fresh clone of a35ecf5, with an empty HOME and nothing else running,
+it passed 11 steps in 677 s.
 
 ## Sign-off
 
